@@ -95,9 +95,16 @@ module rfc_xbar (
   logic [3:0][3:0]    core_grant;
   logic [3:0]         core_rsp_valid;
 
+  // port register of the reset, as in every partition
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // picture and port state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ports_open_q <= 1'b0;
     end else begin
       ports_open_q <= ports_open;
@@ -112,7 +119,7 @@ module rfc_xbar (
   // core ports
   rfc_core_port u_core_port0 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .ports_open     (ports_open_q),
     .pic_width      (width_q),
@@ -130,7 +137,7 @@ module rfc_xbar (
 
   rfc_core_port u_core_port1 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .ports_open     (ports_open_q),
     .pic_width      (width_q),
@@ -148,7 +155,7 @@ module rfc_xbar (
 
   rfc_core_port u_core_port2 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .ports_open     (ports_open_q),
     .pic_width      (width_q),
@@ -166,7 +173,7 @@ module rfc_xbar (
 
   rfc_core_port u_core_port3 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .ports_open     (ports_open_q),
     .pic_width      (width_q),
@@ -195,7 +202,7 @@ module rfc_xbar (
   // bank arbiters
   rfc_bank_arbiter u_bank_arbiter0 (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .request           (bank_request[0]),
     .request_tag       (port_tag),
@@ -214,7 +221,7 @@ module rfc_xbar (
 
   rfc_bank_arbiter u_bank_arbiter1 (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .request           (bank_request[1]),
     .request_tag       (port_tag),
@@ -233,7 +240,7 @@ module rfc_xbar (
 
   rfc_bank_arbiter u_bank_arbiter2 (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .request           (bank_request[2]),
     .request_tag       (port_tag),
@@ -252,7 +259,7 @@ module rfc_xbar (
 
   rfc_bank_arbiter u_bank_arbiter3 (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .request           (bank_request[3]),
     .request_tag       (port_tag),
@@ -272,7 +279,7 @@ module rfc_xbar (
   // response queues
   rfc_rsp_queue u_rsp_queue0 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .rsp_valid  (bank0_rsp_valid),
     .rsp_core   (bank0_rsp_core),
@@ -285,7 +292,7 @@ module rfc_xbar (
 
   rfc_rsp_queue u_rsp_queue1 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .rsp_valid  (bank1_rsp_valid),
     .rsp_core   (bank1_rsp_core),
@@ -298,7 +305,7 @@ module rfc_xbar (
 
   rfc_rsp_queue u_rsp_queue2 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .rsp_valid  (bank2_rsp_valid),
     .rsp_core   (bank2_rsp_core),
@@ -311,7 +318,7 @@ module rfc_xbar (
 
   rfc_rsp_queue u_rsp_queue3 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .rsp_valid  (bank3_rsp_valid),
     .rsp_core   (bank3_rsp_core),
@@ -325,7 +332,7 @@ module rfc_xbar (
   // response arbiters
   rfc_rsp_arbiter u_rsp_arbiter0 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .request      (core_request[0]),
     .request_data (queue_data),
@@ -336,7 +343,7 @@ module rfc_xbar (
 
   rfc_rsp_arbiter u_rsp_arbiter1 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .request      (core_request[1]),
     .request_data (queue_data),
@@ -347,7 +354,7 @@ module rfc_xbar (
 
   rfc_rsp_arbiter u_rsp_arbiter2 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .request      (core_request[2]),
     .request_data (queue_data),
@@ -358,7 +365,7 @@ module rfc_xbar (
 
   rfc_rsp_arbiter u_rsp_arbiter3 (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .request      (core_request[3]),
     .request_data (queue_data),
@@ -368,7 +375,7 @@ module rfc_xbar (
   );
 
   // core handshake gates
-  // rst_n arrives two edges after the reset synchronizer asserts, so its
+  // rst_n arrives three edges after the reset synchronizer asserts, so its
   // unregistered output gates ready and rsp_valid to stop core transfers
   // from the moment the reset input falls
   assign core0_req_ready = port_ready[0] & rst_sync_n;
