@@ -1,0 +1,68 @@
+module rfc_occupancy #(
+  parameter int MISS_DEPTH = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [43:0] quota,
+  output logic [43:0] occupancy,
+  output logic [3:0]  below_quota,
+
+  input  logic        pending_add,
+  input  logic [1:0]  pending_add_tile,
+  input  logic        pending_drop,
+  input  logic [1:0]  pending_drop_tile,
+  input  logic        line_gain,
+  input  logic [1:0]  line_gain_tile,
+  input  logic [3:0]  fill_loss,
+  input  logic [3:0]  flush_loss,
+  input  logic [7:0]  line_owner
+);
+
+  localparam int PENDING_BITS = $clog2(MISS_DEPTH + 1);
+
+  logic [10:0] quota_q [4];
+  logic [10:0] lines [4];
+  logic [PENDING_BITS-1:0] pending [4];
+
+  for (genvar t = 0; t < 4; t++) begin : g_tile
+    logic [2:0]  loss;
+    logic [10:0] gain;
+    logic [10:0] total;
+
+    always_ff @(posedge clk) begin
+      quota_q[t] <= quota[11*t+10 -: 11];
+    end
+
+    // a flush can clear up to four lines of one tile in one set
+    always_comb begin
+      loss = '0;
+      for (int w = 0; w < 4; w++) begin
+        if ((fill_loss[w] || flush_loss[w]) && line_owner[2*w+1 -: 2] == 2'(t)) begin
+          loss = loss + 3'd1;
+        end
+      end
+    end
+
+    assign gain = 11'(line_gain && line_gain_tile == 2'(t));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lines[t] <= '0;
+        pending[t] <= '0;
+      end else begin
+        lines[t] <= lines[t] + gain - 11'(loss);
+        if (pending_add && pending_add_tile == 2'(t)) begin
+          pending[t] <= pending[t] + 1'b1;
+        end else if (pending_drop && pending_drop_tile == 2'(t)) begin
+          pending[t] <= pending[t] - 1'b1;
+        end
+      end
+    end
+
+    assign total = lines[t] + 11'(pending[t]);
+    assign below_quota[t] = total < quota_q[t];
+    assign occupancy[11*t+10 -: 11] = lines[t];
+  end
+
+endmodule
