@@ -1,5 +1,5 @@
 module rfc_bank #(
-  parameter int MISS_DEPTH = 8
+  parameter int MISS_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
