@@ -1,0 +1,30 @@
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+SIM := poppy
+
+THREADS ?= 4
+CPUS ?=
+PIN := $(if $(strip $(CPUS)),taskset -c $(CPUS))
+
+# synthesis of one level: $(call synthesize,log)
+synthesize = $(PIN) $(SYNTH) tools/synth.tcl > $(1) 2>&1
+
+# the synthesis log's line on the clock it reached
+synthesis_summary = grep -h "FLOW-040" $(1) || true
+
+# tools that every flow step needs, for a check before CI starts
+TOOLS := $(SYNTH) $(PNR) $(EQUIV) $(SIM)
+
+# one layout stage: $(call layout,script,log)
+layout = $(PIN) $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1
+
+# equivalence of a layout's netlist with the RTL: $(call prove,level netlist stages folder rtl..,log)
+prove = $(PIN) tools/prove.sh $(1) > $(2) 2>&1
+
+TOOL_VERSIONS := $(shell $(SYNTH) --version) | $(shell $(PNR) --version 2>&1 | head -1) | $(shell $(EQUIV) --version)
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools present: $(TOOLS)"
