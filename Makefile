@@ -1,0 +1,154 @@
+include flow/platform.mk
+include tools/tools.mk
+
+BUILD := build/flow
+LEVELS := rfc_bank rfc_xbar rfc_top
+short_rfc_bank := bank
+short_rfc_xbar := xbar
+short_rfc_top := top
+
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+RTL_rfc_bank ?= $(RTL_COMMON) $(sort $(wildcard rtl/bank/*.sv))
+RTL_rfc_xbar ?= $(RTL_COMMON) $(sort $(wildcard rtl/xbar/*.sv))
+RTL_rfc_top ?= $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) rtl/bank/rfc_bank.sv rtl/xbar/rfc_xbar.sv
+BLACKBOXES_rfc_top := rfc_bank rfc_xbar
+
+# stages after synthesis, each with its script and the stage that it reads
+STAGES := floorplan scan pdn place stitch detail
+script_floorplan := floorplan.tcl
+script_scan := scan_replace.tcl
+script_pdn := pdn.tcl
+script_place := global_place.tcl
+script_stitch := scan_stitch.tcl
+script_detail := detail_place.tcl
+input_floorplan := synth.v
+input_scan := floorplan.odb
+input_pdn := scan.odb
+input_place := pdn.odb
+input_stitch := place.odb
+input_detail := stitch.odb
+
+# partitions hand their placed abstracts and timing views, a corner each, to the top
+PARTITIONS := rfc_bank rfc_xbar
+VIEW_CORNERS := SS TT FF
+BLOCK_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
+BLOCK_LIBS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_SS.lib)
+block_inputs_rfc_top := $(BLOCK_LEFS) $(BLOCK_LIBS)
+block_env_rfc_top := BLOCK_LEFS="$(BLOCK_LEFS)" BLOCK_LIBS="$(BLOCK_LIBS)"
+
+# a level's own script wins over the shared one
+stage_script = $(firstword $(wildcard flow/$(1)/$(script_$(2))) flow/$(script_$(2)))
+flow_inputs = flow/common.tcl flow/plan.tcl flow/$(1)/settings.tcl constraints/$(1)/func.sdc
+settings = $(LIB_SLOW) $(LEF_FILES) $(DONT_USE) $(REPAIR_DONT_USE) $(TOOL_VERSIONS)
+stage_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC=constraints/$(1)/func.sdc $(block_env_$(1))
+
+.PHONY: FORCE all ci-flow equivalence check-floorplan check-floorplan-case clean-flow
+
+all: $(foreach level,$(LEVELS),$(short_$(level))-detail)
+
+# a stage is redone when the content of its inputs changes, not their dates
+define inputs_of
+$(BUILD)/$(1)/$(2).inputs: $(3) FORCE
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@{ sha256sum $(3) | sed 's| [^ ]*/| |'; echo '$(4)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+endef
+
+define synth_rules
+$(call inputs_of,$(1),synth,tools/synth.tcl $(RTL_$(1)) constraints/$(1)/func.sdc,$(BLACKBOXES_$(1)) $(settings))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
+	@echo "$(1) synth"
+	@SYNTH_TOP=$(1) SYNTH_DIR=$(BUILD)/$(1) SYNTH_FILES="$(RTL_$(1))" SYNTH_SDC=constraints/$(1)/func.sdc \
+	  SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" THREADS=$(THREADS) \
+	  $(call synthesize,$(BUILD)/$(1)/logs/synth.log) || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
+	@$(call synthesis_summary,$(BUILD)/$(1)/logs/synth.log)
+
+$(short_$(1))-synth: $(BUILD)/$(1)/synth.v
+.PHONY: $(short_$(1))-synth
+endef
+
+define stage_rules
+$(call inputs_of,$(1),$(2),$(call stage_script,$(1),$(2)) $(call flow_inputs,$(1)) $(BUILD)/$(1)/$(input_$(2)) $(block_inputs_$(1)),$(settings))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
+	@echo "$(1) $(2)"
+	@start=$$$$(date +%s); $(stage_env) $(call layout,$(call stage_script,$(1),$(2)),$(BUILD)/$(1)/logs/$(2).log) \
+	  || { grep -B2 -A2 -E "^(Error|\[ERROR)" $(BUILD)/$(1)/logs/$(2).log | tail -20; exit 1; }; \
+	  echo "$(1) $(2): $$$$(( $$$$(date +%s) - start )) s"
+
+$(short_$(1))-$(2): $(BUILD)/$(1)/$(2).odb
+.PHONY: $(short_$(1))-$(2)
+endef
+
+define picture_rules
+$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/detail.odb flow/picture.tcl
+	@LEVEL_DIR=$(BUILD)/$(1) PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+	@echo "picture: $$@"
+
+$(short_$(1))-picture: $(BUILD)/$(1)/$(1).png
+$(short_$(1))-detail: $(BUILD)/$(1)/$(1).png
+.PHONY: $(short_$(1))-picture
+endef
+
+define views_rules
+$(call inputs_of,$(1),views,flow/views.tcl $(call flow_inputs,$(1)) $(BUILD)/$(1)/detail.odb,$(settings))
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.inputs
+	@echo "$(1) views"
+	@$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) LIB_CORNER="$(LIB_$(corner))" $(stage_env) \
+	  $(call layout,flow/views.tcl,$(BUILD)/$(1)/logs/views_$(corner).log) \
+	  || { grep -E "^(Error|\[ERROR)" $(BUILD)/$(1)/logs/views_$(corner).log; exit 1; };)
+
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
+
+$(short_$(1))-views: $(BUILD)/$(1)/views/$(1).lef
+.PHONY: $(short_$(1))-views
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call views_rules,$(level))))
+
+# continuous integration: the bank through global placement and stitching, then its checks
+ci-flow: $(BUILD)/rfc_bank/stitch.odb
+	@$(call stage_env,rfc_bank) $(call layout,flow/ci_checks.tcl,$(BUILD)/rfc_bank/logs/ci_checks.log) \
+	  || { grep -E "^FAULT|^Error" $(BUILD)/rfc_bank/logs/ci_checks.log; exit 1; }
+	@tail -1 $(BUILD)/rfc_bank/logs/ci_checks.log
+
+# equivalence of the last netlist of that flow with the RTL
+equivalence: $(BUILD)/rfc_bank/stitch.odb
+	@EQUIV_CLOCKS=clk THREADS=$(THREADS) $(call prove,rfc_bank $(BUILD)/rfc_bank/stitch.v $(BUILD)/rfc_bank/stages \
+	  $(BUILD)/rfc_bank/equivalence $(RTL_rfc_bank),$(BUILD)/rfc_bank/logs/equivalence.log) \
+	  || { tail -20 $(BUILD)/rfc_bank/logs/equivalence.log; exit 1; }
+	@tail -3 $(BUILD)/rfc_bank/logs/equivalence.log
+
+# the placed design and the flow's settings against the floorplan and scan targets
+CHECK_LEVEL ?= rfc_bank
+CHECK_STAGE ?= stitch
+check-floorplan: $(BUILD)/$(CHECK_LEVEL)/$(CHECK_STAGE).odb
+	@LEVEL=$(CHECK_LEVEL) DEF=$(BUILD)/$(CHECK_LEVEL)/$(CHECK_STAGE).def \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/$(CHECK_LEVEL)/logs/check_floorplan.log 2>&1 \
+	  || { grep -E "^FAULT|^Error" $(BUILD)/$(CHECK_LEVEL)/logs/check_floorplan.log; exit 1; }
+	@grep -E "^utilization|^chain|targets met" $(BUILD)/$(CHECK_LEVEL)/logs/check_floorplan.log
+
+# the same check must fail on a bank whose floorplan breaks the targets
+check-floorplan-case:
+	@mkdir -p $(BUILD)/cases
+	@if LEVEL=rfc_bank DEF=tests/cases/bank_bad_floorplan.def SETTINGS=tests/cases/bank_bad_settings.tcl \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/cases/bank_bad_floorplan.log 2>&1; \
+	  then echo "the check passed a bad floorplan"; exit 1; fi
+	@grep -E "^FAULT" $(BUILD)/cases/bank_bad_floorplan.log
+	@for fault in "routing stops at M7" "not MY and R0" "is on the east edge, not the west" "row" "chains stitched"; do \
+	  grep -q "$$fault" $(BUILD)/cases/bank_bad_floorplan.log || { echo "missed: $$fault"; exit 1; }; done
+	@echo "the check fails on tests/cases/bank_bad_floorplan.def, as it must"
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# the checks of every landing, as the README gives them
+.PHONY: ci
+ci:
+	@bash scripts/ci.sh

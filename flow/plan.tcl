@@ -1,0 +1,33 @@
+# outline of the cluster: banks in one column between the crossbar strip and the top's east strip
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set bank_rows 338
+set east_strip_least 45.0
+set notch_size 45.0
+
+# blocks stand on a 0.192 um grid, common to the M4 and M6 tracks, and banks repeat every
+# 93.312 um (2.052 um gaps), eighteen M6 strap pitches, so that a bank's pins and straps
+# fall on the same tracks as those of the crossbar that face them
+set block_grid 0.192
+set bank_pitch 93.312
+set partition_gap 2.052
+
+# supply straps of every partition, shared with its pin placement
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.184 offset 0.513}
+
+# rows narrower than the tap reach beside a macro get no tap
+set least_row_width 14.0
+set tap_distance 25.0
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# global placement aims this far above the rows' mean fill
+set density_margin 0.10
+
+# scan chains: at most this long, stitched through strips of this width
+set max_chain_length 1500
+set scan_strip 6.0
+
+# pins keep this far from a block's corners and from the ends of a facing bank
+set pin_margin 0.5

@@ -1,0 +1,14 @@
+# placement adds buffers and sizes: 1,657 um2 of scan netlist became 1,969 um2 placed in the first runs
+set placement_growth 0.19
+set utilization 0.54
+set core_rows $bank_rows
+set top_layer M6
+set pin_layers {M4 M6}
+
+# data pairs face a shared channel; rows between pairs hold the way select
+set pair_channel 4.0
+set east_end 21.6
+set macro_halo 1.0
+
+# chains by clock port
+set scan_chains {clk {0 1 2 3}}

@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] .. common.tcl]
+load_stage scan
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and low straps serve the top's own rows; M7 runs over everything but the notch,
+# and M8 and M9 over the whole die, with the supply pins on M9 under the bumps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width [dict get $strap_m5 width] -spacing [dict get $strap_m5 spacing] \
+  -pitch [dict get $strap_m5 pitch] -offset [dict get $strap_m5 offset]
+add_pdn_stripe -grid core -layer M6 -width [dict get $strap_m6 width] -spacing [dict get $strap_m6 spacing] \
+  -pitch [dict get $strap_m6 pitch] -offset [dict get $strap_m6 offset]
+foreach layer {M7 M8 M9} {
+  set strap [set strap_[string tolower $layer]]
+  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -pitch [dict get $strap pitch] \
+    -offset [dict get $strap offset] -extend_to_boundary
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# rails in the channels between banks have no low straps to reach; M7 crosses them
+add_pdn_connect -grid core -layers {M2 M7}
+
+# the default via arrays between M6 and M7, and between M8 and M9, break the cut spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# each partition's M6 supply pins take the M7 straps that cross them
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {rfc_bank rfc_xbar} -grid_over_pg_pins
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# bumps: on every second M9 strap of each net, a bump pitch apart along it, the ground
+# rows half a pitch from the power rows; the points on the strap under each pad feed the
+# grid, and sign-off takes them as its sources
+set block [ord::get_db_block]
+set m9 [[ord::get_db_tech] findLayer M9]
+set side [microns [[$block getDieArea] yMax]]
+set half_pad [expr {$bump_pad / 2}]
+set report [open $build/reports/bumps.txt w]
+foreach net {VDD VSS} first_y [list [expr {$bump_pitch / 2}] $bump_pitch] {
+  set columns {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+      lappend columns [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+  set columns [lsort -real -unique $columns]
+  foreach x [lmap {skip x} $columns { set x }] {
+    if {$x eq "" || $x - $half_pad < 0 || $x + $half_pad > $side} continue
+    for {set y $first_y} {$y + $half_pad <= $side} {set y [expr {$y + $bump_pitch}]} {
+      set points [list [expr {$y - $half_pad + 1}] $y [expr {$y + $half_pad - 1}]]
+      puts $report [format "%s %.3f %.3f %s" $net $x $y [join [lmap point $points { format %.3f $point }] ,]]
+    }
+  }
+}
+close $report
+save_stage pdn

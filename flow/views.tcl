@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] common.tcl]
+read_db $build/detail.odb
+source $::env(RC_FILE)
+
+# the views come from the constraints without the ports' driving cells, which the parent
+# gives again; kept, they would count twice in every arc
+set source [open $::env(SDC)]
+set text [read $source]
+close $source
+set filtered [open $build/views.sdc w]
+foreach line [split $text \n] {
+  if {![string match set_driving_cell* [string trim $line]]} { puts $filtered $line }
+}
+close $filtered
+read_sdc $build/views.sdc
+
+# one corner a session, so that no corner's delays leak into another's view
+set corner $::env(VIEW_CORNER)
+file mkdir $build/views
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib
+if {$corner eq "SS"} { write_abstract_lef $build/views/$level.lef }

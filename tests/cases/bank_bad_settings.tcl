@@ -1,0 +1,1 @@
+set top_layer M7
