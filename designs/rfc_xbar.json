@@ -1,0 +1,75 @@
+{
+  "top": "rfc_xbar",
+  "files": [
+    "rtl/common/rfc_clock_gate.sv",
+    "rtl/common/rfc_sram_256x128.sv",
+    "rtl/common/rfc_sram_256x64.sv",
+    "rtl/xbar/rfc_bank_arbiter.sv",
+    "rtl/xbar/rfc_core_port.sv",
+    "rtl/xbar/rfc_rsp_arbiter.sv",
+    "rtl/xbar/rfc_rsp_queue.sv",
+    "rtl/xbar/rfc_xbar.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rfc_tb",
+    "files": [
+      "rtl/bank/rfc_bank.sv",
+      "rtl/bank/rfc_bank_out.sv",
+      "rtl/bank/rfc_data_array.sv",
+      "rtl/bank/rfc_decide.sv",
+      "rtl/bank/rfc_fill_seq.sv",
+      "rtl/bank/rfc_lookup_queue.sv",
+      "rtl/bank/rfc_miss_table.sv",
+      "rtl/bank/rfc_occupancy.sv",
+      "rtl/bank/rfc_plru.sv",
+      "rtl/bank/rfc_tag_array.sv",
+      "rtl/bank/rfc_walker.sv",
+      "rtl/top/rfc_ahb_regs.sv",
+      "rtl/top/rfc_cfg_cdc.sv",
+      "rtl/top/rfc_fill_engine.sv",
+      "rtl/top/rfc_top.sv",
+      "tb/rfc_ref_model.sv",
+      "tb/rfc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_xbar"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/rfc_ref_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rfc_xbar/settings.tcl",
+    "sdc": [
+      "constraints/rfc_xbar/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

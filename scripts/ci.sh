@@ -1,0 +1,61 @@
+#!/bin/bash
+# the checks of every landing; each step runs even when an earlier one failed
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+jobs=${CI_CORES:-8}
+
+step() {
+  local name=$1
+  shift
+  local start
+  start=$(date +%s)
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "-- $name: passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "-- $name: FAILED after $(( $(date +%s) - start )) s"
+  fi
+}
+
+# sign-off reports its verdict on the last line; PARTIAL is the best that --only can give
+verdict() {
+  local log=$1
+  shift
+  "$@" > "$log" 2>&1
+  local status=$?
+  grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" "$log"
+  [ $status -eq 0 ] && tail -1 "$log" | grep -q "^SIGNOFF PARTIAL"
+}
+
+mkdir -p build/ci
+
+# function: lock, design, bench and mutants of each level, partitions first
+for level in rfc_bank rfc_xbar rfc_top; do
+  step "$level-function" verdict build/ci/$level-function.log \
+    signoff run signoff/$level.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci-$level-function
+done
+
+# the bank through global placement, its checks, and equivalence of that netlist
+step "bank-flow" make ci-flow
+step "bank-equivalence" make equivalence
+step "bank-floorplan" make check-floorplan
+step "floorplan-check-fails-on-bad-input" make check-floorplan-case
+
+# constraints and taps of every level before routing
+step "rfc_bank-early" verdict build/ci/rfc_bank-early.log \
+  signoff run signoff/rfc_bank.toml --early build/flow/rfc_bank/stitch.def -j "$jobs" --out build/signoff/ci-rfc_bank-early
+step "rfc_xbar-early" verdict build/ci/rfc_xbar-early.log \
+  signoff run signoff/rfc_xbar.toml --early build/flow/rfc_xbar/synth.v -j "$jobs" --out build/signoff/ci-rfc_xbar-early
+step "rfc_top-early" verdict build/ci/rfc_top-early.log \
+  signoff run signoff/rfc_top.toml --early build/flow/rfc_top/synth.v -j "$jobs" --out build/signoff/ci-rfc_top-early
+
+[ -n "$failures" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
