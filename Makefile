@@ -39,7 +39,7 @@ block_env_rfc_top := BLOCK_LEFS="$(BLOCK_LEFS)" BLOCK_LIBS="$(BLOCK_LIBS)"
 # a level's own script wins over the shared one
 stage_script = $(firstword $(wildcard flow/$(1)/$(script_$(2))) flow/$(script_$(2)))
 flow_inputs = flow/common.tcl flow/plan.tcl flow/$(1)/settings.tcl constraints/$(1)/func.sdc
-settings = $(LIB_SLOW) $(LEF_FILES) $(DONT_USE) $(REPAIR_DONT_USE) $(TOOL_VERSIONS)
+settings = $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) $(LEF_FILES) $(DONT_USE) $(REPAIR_DONT_USE) $(TOOL_VERSIONS)
 stage_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC=constraints/$(1)/func.sdc $(block_env_$(1))
 
 .PHONY: FORCE all ci-flow equivalence check-floorplan check-floorplan-case clean-flow

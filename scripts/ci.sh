@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=""
-jobs=${CI_CORES:-8}
+jobs=${CI_CORES:-4}
 
 step() {
   local name=$1
@@ -34,12 +34,23 @@ verdict() {
   [ $status -eq 0 ] && tail -1 "$log" | grep -q "^SIGNOFF PARTIAL"
 }
 
+# a background run's verdict, read from its log once it ends
+finished() {
+  local pid=$1
+  local log=$2
+  wait "$pid"
+  local status=$?
+  grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" "$log"
+  [ $status -eq 0 ] && tail -1 "$log" | grep -q "^SIGNOFF PARTIAL"
+}
+
 mkdir -p build/ci
 
-# function: lock, design, bench and mutants of each level, partitions first
+# function: lock, design, bench and mutants of each level, side by side with the flow
 for level in rfc_bank rfc_xbar rfc_top; do
-  step "$level-function" verdict build/ci/$level-function.log \
-    signoff run signoff/$level.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci-$level-function
+  signoff run signoff/$level.toml --only lock,design,bench,mutants -j "$jobs" \
+    --out build/signoff/ci-$level-function > build/ci/$level-function.log 2>&1 &
+  eval "function_$level=$!"
 done
 
 # the bank through global placement, its checks, and equivalence of that netlist
@@ -48,7 +59,15 @@ step "bank-equivalence" make equivalence
 step "bank-floorplan" make check-floorplan
 step "floorplan-check-fails-on-bad-input" make check-floorplan-case
 
-# constraints and taps of every level before routing
+# the function runs' verdicts, once each has ended
+for level in rfc_bank rfc_xbar rfc_top; do
+  eval "pid=\$function_$level"
+  step "$level-function" finished "$pid" build/ci/$level-function.log
+done
+
+# constraints and taps of every level before routing, on the latest netlist CI builds
+step "rfc_xbar-synthesis" make xbar-synth
+step "rfc_top-synthesis" make top-synth
 step "rfc_bank-early" verdict build/ci/rfc_bank-early.log \
   signoff run signoff/rfc_bank.toml --early build/flow/rfc_bank/stitch.def -j "$jobs" --out build/signoff/ci-rfc_bank-early
 step "rfc_xbar-early" verdict build/ci/rfc_xbar-early.log \

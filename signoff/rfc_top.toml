@@ -48,3 +48,22 @@ reason = "core reset input, asserted asynchronously and released through the res
 scheme = "synchroniser"
 from = ["hresetn"]
 reason = "the hclk side samples its own reset through two flops before it releases a new register set"
+
+# hresetn is released on an hclk edge, so it has the AHB budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
+# test ports carry no functional data in the functional mode and are timed to the pin
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -21,8 +21,8 @@ set outside [at_mean_arrival clk]
 set input_budget [expr {0.70 * $period}]
 set output_budget [expr {0.75 * $period}]
 
-# core ports: the cluster's 375 ps outside and 25 ps of top wire at the west edge
-set core_budget 400
+# core ports: the cluster's 2 ns outside in shift and 25 ps of top wire at the west edge
+set core_budget 2025
 set core_in [get_ports {core*_req_valid core*_req_data*}]
 set core_out [get_ports {core*_req_ready core*_rsp_valid core*_rsp_data*}]
 set_input_delay -max $core_budget {*}$outside $core_in
