@@ -62,9 +62,20 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 8,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=miss",
+      "+test=quota",
+      "+test=flush",
+      "+test=axi_error",
+      "+test=core_reset +seed=3",
+      "+test=ahb_reset +seed=4",
+      "+test=credit_flush",
+      "+test=random +seed=1",
+      "+test=random_quota +seed=2",
+      "+test=regs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -521,7 +521,7 @@ hit is preferred over a merge, and a merge over a new miss. A pending miss holds
 waiters, and each waiter gets its own response with its tag, in the order they joined. A miss
 closes when its fill writes the tag, after which no lookup can join it. Otherwise the lookup
 allocates the lowest free entry of the miss table, chooses a victim way and makes one AXI read.
-Each bank holds 8 pending misses. The line is owned by the tile whose lookup allocated the
+Each bank holds 16 pending misses. The line is owned by the tile whose lookup allocated the
 entry.
 
 Victim choice and quotas
@@ -970,4 +970,4 @@ and the top holds a 16-entry miss queue for each bank, which cannot overflow bec
 miss table holds at most 16 entries. Entry numbers are 4 bits for the same reason. All four
 bank instances are one master and cannot know their index, so the top appends xc[0] = b[0]
 and yc[0] = b[1] to the coordinates of a miss from u_bank{b} when it forms the AXI address.
-The miss-table depth is the parameter MISS_DEPTH of rfc_bank, 8 by default.
+The miss-table depth is the parameter MISS_DEPTH of rfc_bank, 16 by default.

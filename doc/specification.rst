@@ -463,7 +463,7 @@ them.
 
 Wide registers written rarely are clocked through rfc_clock_gate, whose SE pin takes
 ``scan_en``. The crossbar has 40 gates (port slots, lookup registers, queue entries, core
-response registers), the bank 11 + 4 x MISS_DEPTH, which is 43 at the default (lookup queue
+response registers), the bank 11 + 4 x MISS_DEPTH, which is 75 at the default (lookup queue
 entries, miss-table entries, fill buffer, response register), and the top 89 (miss queue
 entries, address and R registers, fill bus, AHB registers, held copy, core-side set and status
 snapshots). The root of the core clock tree is placed in the top's east strip. The tree aligns
@@ -870,7 +870,7 @@ miss-table compare, with no margin left, because the match logic of the single-c
 widens with the depth. A bank keeps MISS_DEPTH distinct misses in flight, while the fill engine
 keeps 16 reads outstanding for the whole cluster. With 8 entries, two banks that miss together
 can use all 16 reads. With 4, all four banks must miss at once to do so, and with 16 a single
-bank can. The default is 8, and 4 to 16 are allowed. Entry numbers are 4 bits on all ports and
+bank can. The default is 16, the allowed depth that brings the bank nearest its estimate of 20,000 cells, and 4 to 16 are allowed. Entry numbers are 4 bits on all ports and
 the top's miss queues are 16 deep, so the parameter changes only the bank. It is a default of
 rfc_bank and is never overridden at instantiation. The synthesis figures rest on the SRAM
 macros' typical-only timing views and are estimates.

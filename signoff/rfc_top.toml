@@ -67,3 +67,8 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+[power]
+workload = "test=workload"
+from_ns = "hit_window_start_ns"
+to_ns = "hit_window_end_ns"
