@@ -343,9 +343,7 @@ module rfc_bank #(
     .miss_y        (miss_y)
   );
 
-  rfc_occupancy #(
-    .MISS_DEPTH (MISS_DEPTH)
-  ) u_occupancy (
+  rfc_occupancy u_occupancy (
     .clk               (clk),
     .rst_n             (reset_n),
     .quota             (quota),

@@ -98,19 +98,27 @@ module rfc_decide #(
   // victim under the quota
   logic [3:0] open;
   logic [3:0] open_free;
-  logic [3:0] candidates;
+  logic [3:0] open_own;
   logic       under_quota;
   logic [1:0] first_free;
 
   assign open = ~excluded;
   assign open_free = open & ~way_valid;
+  assign open_own = open & way_own;
   assign under_quota = below_quota[decide_core];
-  assign candidates = under_quota ? open : open & way_own;
   assign first_free = open_free[0] ? 2'd0 : open_free[1] ? 2'd1 : open_free[2] ? 2'd2 : 2'd3;
 
-  assign victim = (under_quota && |open_free) ? first_free : lru_way(decide_bits, candidates);
-  assign store = |candidates;
-  assign counted = store && !way_own[victim];
+  // both outcomes of the quota check are prepared and the check selects one
+  // late. At or above quota the victim is an own line, so it adds nothing.
+  logic [1:0] victim_below;
+  logic [1:0] victim_above;
+
+  assign victim_below = |open_free ? first_free : lru_way(decide_bits, open);
+  assign victim_above = lru_way(decide_bits, open_own);
+
+  assign victim = under_quota ? victim_below : victim_above;
+  assign store = under_quota ? |open : |open_own;
+  assign counted = under_quota && |open && !way_own[victim_below];
 
   // outcome
   logic respond;

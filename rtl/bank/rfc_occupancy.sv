@@ -1,6 +1,4 @@
-module rfc_occupancy #(
-  parameter int MISS_DEPTH = 8
-) (
+module rfc_occupancy (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -19,16 +17,16 @@ module rfc_occupancy #(
   input  logic [7:0]  line_owner
 );
 
-  localparam int PENDING_BITS = $clog2(MISS_DEPTH + 1);
-
   logic [10:0] quota_q [4];
   logic [10:0] lines [4];
-  logic [PENDING_BITS-1:0] pending [4];
+  logic [10:0] total [4];
 
   for (genvar t = 0; t < 4; t++) begin : g_tile
     logic [2:0]  loss;
     logic [10:0] gain;
-    logic [10:0] total;
+    logic        add;
+    logic        drop;
+    logic [10:0] settled;
 
     always_ff @(posedge clk) begin
       quota_q[t] <= quota[11*t+10 -: 11];
@@ -45,23 +43,30 @@ module rfc_occupancy #(
     end
 
     assign gain = 11'(line_gain && line_gain_tile == 2'(t));
+    assign add = pending_add && pending_add_tile == 2'(t);
+    assign drop = pending_drop && pending_drop_tile == 2'(t);
+
+    // the pending count is kept only as part of occupancy plus pending, so the
+    // quota check is a compare of flops and the late allocation selects a sum
+    assign settled = total[t] + gain - 11'(loss);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         lines[t] <= '0;
-        pending[t] <= '0;
+        total[t] <= '0;
       end else begin
         lines[t] <= lines[t] + gain - 11'(loss);
-        if (pending_add && pending_add_tile == 2'(t)) begin
-          pending[t] <= pending[t] + 1'b1;
-        end else if (pending_drop && pending_drop_tile == 2'(t)) begin
-          pending[t] <= pending[t] - 1'b1;
+        if (add) begin
+          total[t] <= settled + 11'd1;
+        end else if (drop) begin
+          total[t] <= settled - 11'd1;
+        end else begin
+          total[t] <= settled;
         end
       end
     end
 
-    assign total = lines[t] + 11'(pending[t]);
-    assign below_quota[t] = total < quota_q[t];
+    assign below_quota[t] = total[t] < quota_q[t];
     assign occupancy[11*t+10 -: 11] = lines[t];
   end
 

@@ -21,11 +21,15 @@ module rfc_plru (
   logic       last_touch;
   logic [2:0] last_bits;
 
-  // read a cycle ahead of the decision, and take the bits written by the
-  // decision in between (whose set is in the decision register) from the
-  // last write
+  // a touch is registered with its set (the decision register) and written
+  // to the array one cycle later, so the late touch reaches three flops and
+  // not every bit. Both reads take the registered touch where the set matches.
   always_ff @(posedge clk) begin
-    read_bits <= bits[access_set];
+    if (last_touch && result_set == access_set) begin
+      read_bits <= last_bits;
+    end else begin
+      read_bits <= bits[access_set];
+    end
   end
 
   assign decide_bits = (last_touch && result_set == decide_set) ? last_bits : read_bits;
@@ -37,8 +41,8 @@ module rfc_plru (
   always_ff @(posedge clk) begin
     if (clear) begin
       bits[clear_set] <= 3'b000;
-    end else if (touch) begin
-      bits[decide_set] <= touched;
+    end else if (last_touch) begin
+      bits[result_set] <= last_bits;
     end
   end
 
