@@ -72,8 +72,8 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 create_blockage -region [list $notch_x $notch_y $side $side]
 
-# taps; the rows under the blocks and in the narrow gaps beside them go, those in the
-# channels between banks stay for the repeaters of the nets from the east strip to the crossbar
+# taps, with no rows under the blocks or in the narrow gaps beside them. Rows stay in the
+# channels between banks for the repeaters of the nets from the east strip to the crossbar.
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $block_halo -halo_width_y $channel_halo -row_min_width $least_row_width
 
@@ -87,17 +87,54 @@ foreach bterm [$crossbar_master getMTerms] {
   place_pin -pin_name $name -layer $layer -location [list 0 $y] -force_to_die_boundary
 }
 
-# east edge under the notch: AXI at the middle beside the fill engine, AHB to the south,
-# clocks, resets and test to the north
-set east_pins {}
-foreach name {ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hwdata* ahb_hreadyout ahb_hrdata* ahb_hresp
-              hclk hresetn
-              axi_arready axi_rvalid axi_rlast axi_rid* axi_rresp* axi_rdata* axi_rready
-              axi_arvalid axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst* axi_arcache* axi_arprot*
-              clk rst_n test_mode scan_en scan_in* scan_out*} {
-  lappend east_pins {*}[port_bits $name]
+# east edge under the notch. The clock, the core reset and the reset bypass enter at the middle
+# channel, whose far end holds the crossbar's clock and reset pins, so that the synchronizer
+# and the port gates sit at its mouth. AHB and the AXI read data lie to the south beside the
+# fill engine, the AXI address and test to the north.
+proc east_group {names} {
+  set ports {}
+  foreach name $names { lappend ports {*}[port_bits $name] }
+  return $ports
 }
-place_edge_pins $east_pins east [expr {$edge_gap + $pin_margin}] [expr {$notch_y - $pin_margin}]
+set channel_low [expr {$edge_gap + $bank_pitch + [microns [$bank_master getHeight]]}]
+set channel_high [expr {$edge_gap + 2 * $bank_pitch}]
+place_edge_pins [east_group {ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hwdata*
+                             ahb_hreadyout ahb_hrdata* ahb_hresp hclk hresetn
+                             axi_rvalid axi_rlast axi_rid* axi_rresp* axi_rdata* axi_rready}] \
+  east [expr {$edge_gap + $pin_margin}] [expr {$channel_low - $pin_margin}]
+place_edge_pins [east_group {clk rst_n test_mode}] east $channel_low $channel_high
+place_edge_pins [east_group {axi_arready axi_arvalid axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst*
+                             axi_arcache* axi_arprot* scan_en scan_in* scan_out*}] \
+  east [expr {$channel_high + $pin_margin}] [expr {$notch_y - $pin_margin}]
+
+# nets without a cell of the top's own whose ends lie across a gap, between facing partition
+# pins or from a core port to the crossbar's pin under it, are straight wires. A repair buffer
+# on one of them would sit in a channel far from both ends, so repair must leave them alone.
+set straight 0
+foreach net [$block getNets] {
+  if {![$net getITermCount]} continue
+  set own 0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} { set own 1; break }
+    set box [$iterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {$own} continue
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span <= 2 * $partition_gap + 1.0} {
+    $net setDoNotTouch 1
+    incr straight
+  }
+}
+puts "$straight nets kept as straight wires"
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

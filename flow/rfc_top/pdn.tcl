@@ -6,8 +6,8 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails and low straps serve the top's own rows; M7 runs over everything but the notch,
-# and M8 and M9 over the whole die, with the supply pins on M9 under the bumps
+# rails and low straps in the top's own rows, M7 over all but the notch, M8 and M9 over the
+# whole die with the supply pins on M9
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -24,7 +24,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# rails in the channels between banks have no low straps to reach; M7 crosses them
+# the rails in the channels between banks reach no low strap, so stacked vias tie them to M7
 add_pdn_connect -grid core -layers {M2 M7}
 
 # the default via arrays between M6 and M7, and between M8 and M9, break the cut spacing
@@ -42,9 +42,9 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# bumps: on every second M9 strap of each net, a bump pitch apart along it, the ground
-# rows half a pitch from the power rows; the points on the strap under each pad feed the
-# grid, and sign-off takes them as its sources
+# bumps sit on every second M9 strap of each net, a bump pitch apart along it, with the ground
+# rows half a pitch from the power rows. The points on the strap under each pad feed the grid,
+# and sign-off takes them as its sources.
 set block [ord::get_db_block]
 set m9 [[ord::get_db_tech] findLayer M9]
 set side [microns [[$block getDieArea] yMax]]
@@ -59,7 +59,7 @@ foreach net {VDD VSS} first_y [list [expr {$bump_pitch / 2}] $bump_pitch] {
     }
   }
   set columns [lsort -real -unique $columns]
-  foreach x [lmap {skip x} $columns { set x }] {
+  foreach {skip x} $columns {
     if {$x eq "" || $x - $half_pad < 0 || $x + $half_pad > $side} continue
     for {set y $first_y} {$y + $half_pad <= $side} {set y [expr {$y + $bump_pitch}]} {
       set points [list [expr {$y - $half_pad + 1}] $y [expr {$y + $half_pad - 1}]]

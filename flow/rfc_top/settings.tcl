@@ -11,12 +11,12 @@ set block_halo 1.0
 # rows in the channels between banks start a little clear of the banks' own rails
 set channel_halo 0.1
 
-# supply above the partitions: M7 lands on their M6 pins, M8 and M9 carry the bumps' feed
+# supply above the partitions, with M7 on their M6 pins and the bumps on M9
 set strap_m7 {width 0.544 pitch 10.368 offset 1.0}
 set strap_m8 {width 1.6 pitch 21.6 offset 2.0}
 set strap_m9 {width 1.6 pitch 21.6 offset 2.0}
 set bump_pitch 43.2
 set bump_pad 16.0
 
-# chains by clock port: three on clk, one on hclk
+# chains by clock port
 set scan_chains {clk {0 1 2} hclk {3}}
