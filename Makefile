@@ -83,7 +83,7 @@ endef
 
 define picture_rules
 $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/detail.odb flow/picture.tcl
-	@LEVEL_DIR=$(BUILD)/$(1) PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+	@LEVEL_DIR=$(BUILD)/$(1) PICTURE=$$@ QT_QPA_PLATFORM=offscreen $(block_env_$(1)) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
 	@echo "picture: $$@"
 
@@ -129,7 +129,7 @@ equivalence: $(BUILD)/rfc_bank/stitch.odb
 CHECK_LEVEL ?= rfc_bank
 CHECK_STAGE ?= stitch
 check-floorplan: $(BUILD)/$(CHECK_LEVEL)/$(CHECK_STAGE).odb
-	@LEVEL=$(CHECK_LEVEL) DEF=$(BUILD)/$(CHECK_LEVEL)/$(CHECK_STAGE).def \
+	@LEVEL=$(CHECK_LEVEL) DEF=$(BUILD)/$(CHECK_LEVEL)/$(CHECK_STAGE).def $(block_env_$(CHECK_LEVEL)) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/$(CHECK_LEVEL)/logs/check_floorplan.log 2>&1 \
 	  || { grep -E "^FAULT|^Error" $(BUILD)/$(CHECK_LEVEL)/logs/check_floorplan.log; exit 1; }
 	@grep -E "^utilization|^chain|targets met" $(BUILD)/$(CHECK_LEVEL)/logs/check_floorplan.log

@@ -1,4 +1,7 @@
 foreach lef $::env(LEF_FILES) { read_lef $lef }
+if {[info exists ::env(BLOCK_LEFS)]} {
+  foreach lef $::env(BLOCK_LEFS) { read_lef $lef }
+}
 read_def $::env(LEVEL_DIR)/detail.def
 
 # cells, macros and pins; the supply grid and wires are left out

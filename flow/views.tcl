@@ -19,4 +19,5 @@ set corner $::env(VIEW_CORNER)
 file mkdir $build/views
 estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib
-if {$corner eq "SS"} { write_abstract_lef $build/views/$level.lef }
+# the top may cross a partition on M7 only, so M1 to M6 are closed over the whole outline
+if {$corner eq "SS"} { write_abstract_lef -bloat_occupied_layers $build/views/$level.lef }

@@ -25,6 +25,9 @@ set faults {}
 proc fault {text} { lappend ::faults $text }
 
 foreach lef $::env(LEF_FILES) { read_lef $lef }
+if {[info exists ::env(BLOCK_LEFS)]} {
+  foreach lef $::env(BLOCK_LEFS) { read_lef $lef }
+}
 read_def $::env(DEF)
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]

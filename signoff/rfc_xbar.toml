@@ -6,6 +6,13 @@ synth = "build/flow/rfc_xbar/synth.v"
 def = "build/flow/rfc_xbar/final.def"
 gds = "build/flow/rfc_xbar/final.gds"
 
+# the banks' SRAMs, for the cluster testbench that tests the crossbar where it stands
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rfc_xbar/func.sdc"]

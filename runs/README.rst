@@ -1,0 +1,439 @@
+=========
+Run table
+=========
+
+The runs that brought the three levels to their present state are listed below, and each run
+that decided something links to its record. Timing is at SS (0.63 V, 100 C) with ideal clocks,
+5% derates, 28 ps of setup uncertainty and wires estimated after detailed placement. No run has
+reached the clock tree, so hold is not timed and no DRC has run. The SRAM Liberty models are
+typical-only and the top sees its partitions through placement-stage views, so every slack of
+the bank and of the top is an estimate. A synthesis slack is the synthesis estimate of the
+layout. Area is the standard cell area and the core area in um2, and the bank's core also holds
+its macros (11,938 um2). The bank's changes 1 to 4 are described in its placement record. Where
+no time is given, the run was not logged with one.
+
+Commit hashes name the repository's commits. A working copy is RTL or scripts not yet in a
+commit at the time of the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 7 14 16 7 7 6 9 6 11
+
+   * - Run
+     - Date
+     - Level
+     - Commit or RTL state
+     - Stage reached
+     - WNS (ps, SS)
+     - TNS (ps)
+     - Hold (ps)
+     - Global-route overflow
+     - DRC count
+     - Area (um2)
+   * - `First synthesis <first-synthesis.rst>`__
+     - 2026-12-20
+     - rfc_bank
+     - working RTL of 14:31
+     - synthesis
+     - +1 (estimate)
+     - not reported
+     - not timed
+     - not run
+     - not run
+     - 13,144 with 11,938 of macros, no floorplan
+   * - `First synthesis <first-synthesis.rst>`__
+     - 2026-12-20
+     - rfc_xbar
+     - working RTL of 14:31
+     - synthesis
+     - -18 (estimate)
+     - not reported
+     - not timed
+     - not run
+     - not run
+     - 3,354, no floorplan
+   * - `First synthesis <first-synthesis.rst>`__
+     - 2026-12-20
+     - rfc_top
+     - working RTL of 14:31, partitions as black boxes
+     - synthesis
+     - +1 (estimate)
+     - not reported
+     - not timed
+     - not run
+     - not run
+     - 1,614 of its own, no floorplan
+   * - `MISS_DEPTH 4 <first-synthesis.rst>`__
+     - 2026-12-20 14:42
+     - rfc_bank
+     - working RTL of 14:42
+     - quick synthesis
+     - +1 (estimate)
+     - not reported
+     - not timed
+     - not run
+     - not run
+     - 13,018.6 with macros
+   * - `MISS_DEPTH 8 <first-synthesis.rst>`__
+     - 2026-12-20 14:43
+     - rfc_bank
+     - working RTL of 14:42
+     - quick synthesis
+     - -1 (estimate)
+     - not reported
+     - not timed
+     - not run
+     - not run
+     - 13,165.5 with macros
+   * - `MISS_DEPTH 16 <first-synthesis.rst>`__
+     - 2026-12-20 14:43
+     - rfc_bank
+     - working RTL of 14:42
+     - quick synthesis
+     - 0 (estimate)
+     - not reported
+     - not timed
+     - not run
+     - not run
+     - 13,457.3 with macros
+   * - `Bank at 14:37 <bank-placement.rst>`__
+     - 2026-12-20 14:37
+     - rfc_bank
+     - working RTL of 14:35
+     - detailed placement
+     - -40.8
+     - -8,169
+     - not timed
+     - not run
+     - not run
+     - not recorded
+   * - `Bank, base <bank-placement.rst>`__
+     - 2026-12-20 15:03
+     - rfc_bank
+     - e749830
+     - detailed placement
+     - +13.9
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 2,351.8 cells, core 292.90 x 91.26 um (26,730)
+   * - `Bank, change 1 <bank-placement.rst>`__
+     - 2026-12-20 15:12
+     - rfc_bank
+     - e749830 with change 1 (working copy)
+     - detailed placement
+     - +17.9
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 2,402.6 cells, core 293.49 x 91.26 um (26,784)
+   * - `Bank, changes 1, 2 <bank-placement.rst>`__
+     - 2026-12-20 15:07
+     - rfc_bank
+     - e749830 with changes 1, 2 (working copy)
+     - detailed placement
+     - +53.5
+     - 0
+     - not timed
+     - not run
+     - not run
+     - not recorded
+   * - `Bank, changes 1 to 3 <bank-placement.rst>`__
+     - 2026-12-20 15:10
+     - rfc_bank
+     - e749830 with changes 1 to 3 (working copy)
+     - detailed placement
+     - +55.5
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 2,416.9 cells, core 26,808.5
+   * - `Bank, final <bank-placement.rst>`__
+     - 2026-12-20 15:13, again 15:18
+     - rfc_bank
+     - e749830 with changes 1 to 4 (working copy of 15:12)
+     - detailed placement, global route trial
+     - +55.5
+     - 0
+     - not timed
+     - 0 (trial, 15:14)
+     - not run
+     - 2,416.9 cells, core 26,808.5 (293.76 x 91.26 um)
+   * - `Crossbar at 20.8 um <xbar-routing-cut.rst>`__
+     - 2026-12-20
+     - rfc_xbar
+     - 47c12fb
+     - detailed placement, global route trial
+     - +12.3
+     - 0
+     - not timed
+     - 37,512 tracks
+     - not run
+     - core 20.8 x 371.25 um, 54.3%
+   * - `Crossbar, placer alone <xbar-routing-cut.rst>`__
+     - 2026-12-20
+     - rfc_xbar
+     - 47c12fb
+     - detailed placement, global route check
+     - +6.1
+     - 0
+     - not timed
+     - 54% of the die over capacity
+     - not run
+     - core 22.19 x 371.25 um
+   * - `Crossbar at 22.2 um <xbar-routing-cut.rst>`__
+     - 2026-12-20 15:15, again 15:20
+     - rfc_xbar
+     - 47c12fb
+     - detailed placement, global route trial
+     - +66.7
+     - 0
+     - not timed
+     - 24,437 tracks (15:16)
+     - not run
+     - 4,155.3 cells, core 8,239.5 (22.19 x 371.25 um), 50.4%
+   * - `Crossbar at 30.3 um <xbar-routing-cut.rst>`__
+     - 2026-12-20
+     - rfc_xbar
+     - 47c12fb
+     - detailed placement, global route trial
+     - +9.6
+     - 0
+     - not timed
+     - 3,628 tracks
+     - not run
+     - core 30.3 x 371.25 um, 38.3%
+   * - `Crossbar at 40.18 um <xbar-routing-cut.rst>`__
+     - 2026-12-20
+     - rfc_xbar
+     - 47c12fb
+     - detailed placement, global route check
+     - not recorded
+     - not recorded
+     - not timed
+     - routes, 5% of the die over capacity
+     - not run
+     - core 40.18 x 371.25 um, 29%
+   * - `Top, no channel rows <top-placement.rst>`__
+     - 2026-12-20
+     - rfc_top
+     - 47c12fb, partition views of the time
+     - detailed placement
+     - -190.6
+     - not recorded
+     - not timed
+     - not run
+     - not run
+     - die 371.328 um square
+   * - `Top, channel rows <top-placement.rst>`__
+     - 2026-12-20
+     - rfc_top
+     - 47c12fb, partition views of the time
+     - detailed placement, global route check
+     - +42.5
+     - not recorded
+     - not timed
+     - routes (open views)
+     - not run
+     - die 371.328 um square
+   * - `Top, closed views <top-placement.rst>`__
+     - 2026-12-20
+     - rfc_top
+     - 47c12fb, partition views of the time
+     - detailed placement, global route check
+     - -19.7
+     - not recorded
+     - not timed
+     - 365 tracks
+     - not run
+     - die 371.328 um square
+   * - `Top, straight wires <top-placement.rst>`__
+     - 2026-12-20 15:36
+     - rfc_top
+     - 47c12fb, bank views of changes 1 to 4
+     - detailed placement, global route check
+     - +14.6
+     - 0
+     - not timed
+     - routes, 121% at the tightest place
+     - not run
+     - 2,345.2 own cells, core 121,104.5, 85.5%
+   * - `Top, straight wires, closed views <top-placement.rst>`__
+     - 2026-12-20
+     - rfc_top
+     - 47c12fb, partition views of the time
+     - detailed placement, global route check
+     - +46.2
+     - not recorded
+     - not timed
+     - routes, 116% at the tightest place
+     - not run
+     - die 371.328 um square
+   * - `Top, rst_n pin at the north end <top-placement.rst>`__
+     - 2026-12-20
+     - rfc_top
+     - 47c12fb with held port gates (working copy of 15:36)
+     - detailed placement
+     - -77.5
+     - not recorded
+     - not timed
+     - not run
+     - not run
+     - die 371.328 um square
+   * - `Top, clock and reset pins at the middle <top-placement.rst>`__
+     - 2026-12-20 15:40
+     - rfc_top
+     - 47c12fb with held port gates and a newer floorplan script (working copies)
+     - detailed placement, global route check
+     - +60.1
+     - 0
+     - not timed
+     - routes, 119% at the tightest place
+     - not run
+     - 2,355.5 own cells, core 121,104.5, 85.5%
+   * - `Top, clock and reset pins at the middle, closed views <top-placement.rst>`__
+     - 2026-12-20
+     - rfc_top
+     - as the run above
+     - detailed placement, global route check
+     - +41.7
+     - not recorded
+     - not timed
+     - routes, 117% at the tightest place
+     - not run
+     - die 371.328 um square
+   * - `Workload bench <bench-first-runs.rst>`__
+     - 2026-12-20 14:43
+     - rfc_top
+     - 47c12fb, bank working RTL of 14:43
+     - sign-off bench, workload only: PASS, 136.46 GB/s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `First bank mutants <bench-first-runs.rst>`__
+     - 2026-12-20 14:46 to 14:57
+     - rfc_bank
+     - e749830
+     - sign-off mutants: FAIL, 9 of 30 caught (at least 85% needed), control 4 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - Bank early check
+     - 2026-12-20 15:04
+     - rfc_bank
+     - placement of that time, sign-off configuration of 2986461
+     - sign-off early: FAIL in sdc, no port budgets
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - Top early check
+     - 2026-12-20 15:07
+     - rfc_top
+     - synthesized netlist of 47c12fb
+     - sign-off early: FAIL in sdc, port delays on the wrong direction in the shift constraints and no port budgets
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - Crossbar early check
+     - 2026-12-20 15:09
+     - rfc_xbar
+     - placement of that time, sign-off configuration of 2986461
+     - sign-off early: FAIL in sdc, no port budgets
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `Bank bench <bank-placement.rst>`__
+     - 2026-12-20 15:13 to 15:15
+     - rfc_bank
+     - e749830 with changes 1 to 4 (working copy)
+     - sign-off bench, workload only: PASS, 136.46 GB/s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - Top early check
+     - 2026-12-20 15:18
+     - rfc_top
+     - synthesized netlist of 47c12fb, sign-off configuration of 2986461
+     - sign-off early: FAIL in sdc, no port budgets for hresetn, the scan ports and the shift mode
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - Bank early check
+     - 2026-12-20 15:21 to 15:23
+     - rfc_bank
+     - placement of 15:18, sign-off configuration of 58cddbb
+     - sign-off early: PASS, 16,880 endpoints timed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - Crossbar early check
+     - 2026-12-20 15:23 to 15:27
+     - rfc_xbar
+     - placement of 15:15 at 22.2 um, sign-off configuration of 58cddbb
+     - sign-off early: PASS, 34,668 endpoints timed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `Full bench <bench-first-runs.rst>`__
+     - 2026-12-20 15:28 to 15:30
+     - rfc_top
+     - 47c12fb, bank changes 1 to 4, bench before a9054ee
+     - sign-off bench: FAIL, 10 of 12 runs pass (quota, core_reset fail), 136.46 GB/s, hit latency 10 cycles
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `Bank mutants <bench-first-runs.rst>`__
+     - 2026-12-20 15:36 to 15:43
+     - rfc_bank
+     - a9054ee with bank changes 1 to 4 and held port gates (working copies)
+     - sign-off mutants: PASS, 29 of 30 caught, control 17 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - Crossbar mutants
+     - 2026-12-20 15:36 to 15:37
+     - rfc_xbar
+     - a9054ee
+     - sign-off mutants: ERROR, the bench does not build without a model of fakeram_256x64
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
