@@ -93,6 +93,18 @@ module rfc_top (
     rst_cdc_n <= rst_stage2_n;
   end
 
+  // port gates
+  // the gates stay closed until the reset has passed the three stages to every unit, because a
+  // pulse that spans at most one clk edge releases the synchronizer before the units are reset
+  logic [2:0] rst_hold_n;
+  logic       rst_gate_n;
+
+  always_ff @(posedge clk) begin
+    rst_hold_n <= {rst_hold_n[1:0], rst_sync_n};
+  end
+
+  assign rst_gate_n = rst_sync_n && (&rst_hold_n);
+
   // crossbar to banks
   logic [3:0]         lookup_valid;
   logic [3:0][1:0]    lookup_core;
@@ -133,7 +145,7 @@ module rfc_top (
   rfc_xbar u_xbar (
     .clk                 (clk),
     .rst_n               (rst_xbar_n),
-    .rst_sync_n          (rst_sync_n),
+    .rst_sync_n          (rst_gate_n),
     .ports_open          (ports_open),
     .pic_width           (pic_width),
     .pic_height          (pic_height),
@@ -376,8 +388,8 @@ module rfc_top (
   );
 
   // no handshake on either channel from the moment rst_n falls
-  assign axi_arvalid = arvalid_q && rst_sync_n;
-  assign axi_rready = rready_q && rst_sync_n;
+  assign axi_arvalid = arvalid_q && rst_gate_n;
+  assign axi_rready = rready_q && rst_gate_n;
 
   assign axi_arlen = 8'd0;
   assign axi_arsize = 3'd5;
