@@ -67,7 +67,10 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/rfc_ref_model.sv",
-  "macros": [],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/rfc_xbar/settings.tcl",

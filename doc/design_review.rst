@@ -5,7 +5,9 @@ Namchi-RFC design review
 The plan of Namchi-RFC was reviewed before design work began, against the requirements only,
 by working concrete cases through it and recomputing its budgets. Each row below is a fault
 shown by such a case. Every fix is part of the specification, and the last column names the
-test or run that shows the fault is gone.
+test or run that shows the fault is gone. Runs of the cluster testbench are named by their test
+(the ``+test`` plusarg), for example credit_flush. Later changes to the architecture got the
+same review, and the faults that are still open are listed last.
 
 Plan
 ====
@@ -28,15 +30,15 @@ Plan
      - A hit takes its response credit at the decision edge, which makes a loop of 6 edges
        and a queue of 6. A hit without a credit replays. The lookup queue is 8 deep. Both
        loops are derived in the specification.
-     - Sustained hit workload, at least 136 GB/s.
+     - workload, which fails below four lines per cycle (136.46 GB/s measured).
    * - 2
      - serious
      - A ready driven from a flop in front of a single port register cannot know at edge 0
        that the register frees at edge 1. A core could send only in every second cycle, which
        gives two lines per cycle.
      - Two-entry port buffer with a registered ready.
-     - All four cores sending in every cycle, with a check that ready never falls without
-       back-pressure.
+     - workload, which fails if ``core{c}_req_ready`` is 0 while a request waits in the
+       stream.
    * - 3
      - serious
      - The miss table, pseudo-LRU and occupancy were written one edge after the decision,
@@ -45,8 +47,8 @@ Plan
        core got the other's data.
      - The decision writes the miss table, waiters, pseudo-LRU, pending counts and credits
        at the decision edge itself.
-     - Misses to one line from two cores in consecutive cycles, and to two lines with one free
-       entry. Pipeline model.
+     - miss (one line from tiles 0 and 1 in adjacent cycles, two lines with one free entry).
+       Pipeline model.
    * - 4
      - serious
      - Occupancy moved at allocation. An AXI error left the victim valid while its owner had
@@ -55,15 +57,15 @@ Plan
      - Occupancy moves only when a fill writes a way or a flush clears a line. A pending
        count for each tile is checked with occupancy against the quota. An error fill clears
        only the pending count.
-     - AXI error on a miss whose victim belongs to another tile, followed by a read of OCC.
-       Quota run with fills returned out of order.
+     - axi_error (six error fills on a victim of tile 1, OCC read after each). quota (fills
+       returned in reverse and random order).
    * - 5
      - serious
      - An AHB reset cleared the request toggle from 1 to 0. The core side took this as a new
        request and loaded the reset values (REF_BASE 0, quota 0) in mid-traffic.
      - The toggles, their synchronizers and the held copy of the set are not cleared by
        ``hresetn``.
-     - AHB reset alone in mid-traffic with the toggle at 1, checking data and quotas.
+     - ahb_reset (``hresetn`` falls in mid-traffic with the toggle at 1).
    * - 6
      - serious
      - ``hresetn`` passed through a synchronizer, so the AHB logic stayed in reset for two
@@ -71,23 +73,26 @@ Plan
        was 1.
      - The AHB logic takes ``hresetn`` directly as its synchronous reset, because AMBA
        releases it on an ``hclk`` edge.
-     - AHB write in the first cycle after ``hresetn`` rises, then read back.
+     - ahb_reset (a write in the first cycle after ``hresetn`` rises, read back).
    * - 7
      - serious
      - The synchronized core reset reached the partitions two or three edges after ``rst_n``
        fell. ``core{c}_req_ready`` stayed 1 and ``axi_arvalid`` could stay 1 while ``rst_n``
        was 0.
      - ``core{c}_req_ready``, ``core{c}_rsp_valid``, ``axi_arvalid`` and ``axi_rready`` are
-       gated with the reset synchronizer's output, which asserts at once.
-     - Core reset in mid-traffic, with assertions on these ports in every cycle that
-       ``rst_n`` is 0.
+       gated with the reset synchronizer's output, which asserts at once, held by three hold
+       flops (row 21).
+     - core_reset, and the power-on of every run. The four ports are checked 5 ps after
+       ``rst_n`` falls and at every ``clk`` edge while it is 0.
    * - 8
      - serious
      - The 1,228 core-port pins on the crossbar's 62-um west edge needed 67 um of M4 and M6
        tracks at one pin on every second track, before any power strap.
      - Column floorplan. The crossbar is a strip along the west edge, with the core ports in
        a window of about 100 um at its hub.
-     - Floorplan check of pin sides and pin density. Global route overflow at the crossbar.
+     - scripts/check_floorplan.tcl on the crossbar and the top (pin sides and layers, core
+       ports north to south). The crossbar's global route overflows at its middle cut, not at
+       the pins (specification, Crossbar routing).
    * - 9
      - serious
      - The gap between the two rows of banks was as tall as the crossbar, 62 um or more, and
@@ -95,39 +100,45 @@ Plan
        did not count it. A 12-um channel holds 437 tracks against about 870 wires.
      - Column floorplan. The banks stand in one column, each abutting the crossbar strip on
        the west and the top's strip on the east, with gaps of about 2 um.
-     - Floorplan check of channel widths. Global route of the top.
+     - scripts/check_floorplan.tcl on the top (channels at most 12 um). Global route check of
+       the top (run record Top placement).
    * - 10
      - serious
      - A launch share of 25% leaves 206 ps after uncertainty, less than a bank's clock
        insertion delay of about 150 ps plus clock to output and a buffer.
      - Budgets count from the mean clock arrival at each level's port registers. The top's
        clock tree aligns those arrivals across the levels to within 30 ps.
-     - Partition sign-off of port budgets. Cross-level skew script. Flat timing.
+     - Sign-off's port budgets, whose early check passes on the placed bank and crossbar. The
+       skew check and flat timing wait for the clock tree.
    * - 11
      - minor
      - The top's own cells had no rails or low straps, so the check for unconnected supplies
        fails at the first placement.
      - The top's regions get M1 and M2 rails and M5 and M6 straps.
-     - Placement of the top in CI with the supply check.
+     - ``check_power_grid`` in the top's grid stage. The CI placement and its supply check
+       cover the bank.
    * - 12
      - minor
      - Abutting partitions left no boundary track to the top, against the rule that pins lie
        only on tracks the child owns.
      - Gaps of about 2 um between partitions.
-     - Floorplan check.
+     - scripts/check_floorplan.tcl (partition pins on their own edges, on M4 and M6). The top's
+       floorplan leaves gaps of 2.052 and 2.19 um.
    * - 13
      - minor
      - Misses and squashed lookups took response credits that no queue entry returned, so
        four misses could stop a bank.
      - Only hits and fill deliveries take a response credit, at the decision edge.
-     - Random run rich in misses, under the watchdog.
+     - random, random_quota and credit_flush, under the hang check (no request waits 6,000
+       cycles).
    * - 14
      - minor
      - A miss between FLUSH_BUSY reading 0 and a later REF_BASE write reaching the core side
        could cache a line from the old base.
      - The register set crosses in the order written, and software commits the new REF_BASE
        before it flushes.
-     - Flush run that changes REF_BASE, commits, flushes and checks the new data.
+     - flush, ahb_reset and random_quota (REF_BASE, COMMIT and FLUSH back to back, then every
+       line of the slot from the new base).
 
 Interface decisions
 ===================
@@ -150,8 +161,8 @@ faults.
        retired. With the miss table empty no entry ever retires, so the bank stopped for good.
      - A squashed lookup reissues when the condition that blocked it has cleared, tested as a
        level in every cycle. For a hit this is a free response credit.
-     - Hit traffic from four cores to all banks that fills the response queues while no miss
-       is pending, under the watchdog. Pipeline model.
+     - credit_flush (hits squashed for want of a credit in a bank with no miss to retire).
+       Pipeline model.
    * - 16
      - serious
      - After an AHB reset alone the AHB registers held their reset values. A following FLUSH
@@ -159,8 +170,9 @@ faults.
        REF_BASE 0 and quota 0.
      - Only a write to COMMIT sends a new set. FLUSH crosses as a command with the last
        committed set, and a core reset fetches the last committed set.
-     - AHB reset alone, then FLUSH, then a core reset, checking that data and quotas follow
-       the last committed set.
+     - ahb_reset (registers rewritten without COMMIT), core_reset (COMMIT written while
+       ``rst_n`` is 0, fetch after a quiet core reset), regs (reset values when nothing was
+       committed).
    * - 17
      - serious
      - ``hresetn`` asserts asynchronously. Falling near the edge that copies the set into the
@@ -169,8 +181,8 @@ faults.
      - After the copy the AHB side waits three ``hclk`` cycles and flips the toggle only if a
        two-flop synchronized copy of ``hresetn`` is still 1. That control is not reset by
        ``hresetn``.
-     - ``hresetn`` asserted at each ``hclk`` cycle around a COMMIT, checking that the core side
-       keeps the old set or gets the whole new one.
+     - ahb_reset (``hresetn`` falls 0 to 3 ``hclk`` cycles after a COMMIT that changes two
+       bases and PITCH).
    * - 18
      - serious
      - The flush walk started once issue had stopped and the miss table was empty, while a
@@ -178,14 +190,88 @@ faults.
        miss, whose fill wrote a line of the flushed slot into a set the walk had passed.
      - The walk starts only when issue has stopped, no issued lookup is still waiting for its
        decision, and the miss table is empty.
-     - FLUSH written under miss traffic to the flushed slot, checking that no old line is
-       returned after FLUSH_BUSY falls. Pipeline model.
+     - flush (FLUSH written while a miss is held), credit_flush. Pipeline model.
    * - 19
      - serious
      - The gates of the core ports on the asynchronously asserted reset were placed in the
        top, but the core pins land on the crossbar's hub at the west edge, where the
        floorplan has no top-level region.
-     - The gates sit in the crossbar's hub, fed by its ``rst_sync_n`` input, which is the
-       reset synchronizer's output without register stages.
-     - Core reset in mid-traffic with the port assertions of row 7. Floorplan check that no
-       top-level cell lies on the west edge.
+     - The gates sit in the crossbar's hub, fed by its ``rst_sync_n`` input, which the top
+       drives from its port gate without a register.
+     - core_reset, as row 7. The crossbar abuts the west edge in the top's floorplan, so no
+       cell of the top lies there.
+
+Later changes
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 20
+     - serious
+     - The decision cycle had no margin. The pending count was added to the occupancy,
+       compared with the quota, used for the victim and decoded to the enables of all 768
+       pseudo-LRU flops. The first placement of the bank failed by 40.8 ps, and at 16 entries
+       later flow scripts met by 13.9 ps before any clock tree.
+     - A register of occupancy plus pending for each tile. The pseudo-LRU array is written one
+       cycle after the decision from a touch register, whose pending write is forwarded to the
+       next read, a second bypass beside the plan's tag bypass. Both quota outcomes get a victim
+       and the check selects one. The bank places with +55.5 ps.
+     - miss, quota, random and random_quota, whose victims the reference model predicts, and
+       the equivalence proof of the placed netlist against the changed RTL (run record Bank
+       placement and the decision cycle). The pipeline model does not yet model the late
+       pseudo-LRU write.
+   * - 21
+     - serious
+     - core_reset, seed 3. A pulse of ``rst_n`` over a single ``clk`` edge released the
+       synchronizer after two or three edges, and the port gates opened one edge before the
+       units took their first reset edge. A read address from before the reset was accepted,
+       its beat went to stale waiters, OCC[1][1] read 2047, and responses from before the
+       reset reached the cores.
+     - The port gate is the synchronizer's output ANDed with three hold flops, so it opens at
+       the edge at which the units' resets rise. It drives the crossbar's ``rst_sync_n`` and the
+       AXI gates. Every unit gets three register stages.
+     - core_reset (pulses of 5.3 cycles and over a single ``clk`` edge, with the port checks of
+       row 7).
+
+Open faults
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 22
+     - serious, open
+     - ``hresetn`` falls near the edge that copies a COMMIT into the held copy. The send is
+       dropped as row 17 requires, but the copy can hold a mix of the old and the new set, and
+       a later FLUSH or the fetch after a core reset sends it.
+     - None yet. Software writes the registers and COMMIT after an AHB reset before any FLUSH.
+       The fetch after a core reset has no such guard.
+     - None. RTL simulation loads the held copy whole, so no run can show the mix.
+   * - 23
+     - minor, open
+     - A fill whose entry is not allocated, or a beat whose RID names no outstanding read, is
+       taken as it comes and answers the stale waiters of that entry. Neither can arise by
+       construction, but a corrupted response would.
+     - None. Each ARID stays outstanding until its beat is passed on, and each entry until its
+       last delivery, so only a memory that breaks the AXI ID rules can send one.
+     - None. The memory model returns only outstanding IDs.
+   * - 24
+     - minor, open
+     - A COMMIT or FLUSH written during a flush holds ``ahb_hreadyout`` at 0 for the whole
+       flush, at least 515 ``clk`` cycles, and stalls the AHB bus with it.
+     - None yet. Software polls FLUSH_BUSY before it writes COMMIT or FLUSH after a FLUSH, as
+       the interface document states.
+     - regs (a held COMMIT or FLUSH takes two or more wait states).

@@ -570,9 +570,10 @@ after the walk. A flush command that reaches a bank during its reset walk is run
 Resets
 ======
 
-Each domain has its own reset, and either may be asserted alone at any time. The reset inputs
-of all partitions and of the fill engine rise at the same edge, two ``clk`` edges after the
-reset synchronizer releases.
+Each domain has its own reset, and either may be asserted alone at any time. Every unit of the
+core side leaves reset on the same ``clk`` edge, three edges after the reset synchronizer
+releases. The partitions' reset inputs rise one edge earlier, because each partition registers
+its reset at its port.
 
 .. list-table::
    :header-rows: 1
@@ -582,11 +583,12 @@ reset synchronizer releases.
      - Effect
    * - ``rst_n`` alone
      - From the moment ``rst_n`` falls, ``core{c}_req_ready``, ``core{c}_rsp_valid``,
-       ``axi_arvalid`` and ``axi_rready`` are 0. The whole core side is cleared. Requests in
-       flight get no response, outstanding AXI reads are abandoned, and a COMMIT or FLUSH in
-       flight is acknowledged without effect. After release all occupancy counts are 0. Each
-       bank registers its reset once more and then clears its 256 sets, one per cycle, so its
-       first lookup issues 258 ``clk`` edges after its reset input rises. The core side fetches
+       ``axi_arvalid`` and ``axi_rready`` are 0, and they stay 0 until every unit has been
+       reset, also after a pulse that spans at most one ``clk`` edge. The whole core side is
+       cleared. Requests in flight get no response, outstanding AXI reads are abandoned, and a
+       COMMIT or FLUSH in flight is acknowledged without effect. After release all occupancy
+       counts are 0. Each bank clears its 256 sets, one per cycle, so its first lookup issues
+       258 ``clk`` edges after its reset input rises. The core side fetches
        the held copy of the last committed set, and ``core{c}_req_ready`` rises about 22
        ``clk`` cycles after ``rst_n``. A request accepted before its bank's walk has ended waits
        in the bank's lookup queue. The AHB registers keep their values, and STATUS.SET_VALID
@@ -673,7 +675,8 @@ testbench must accept either.
    * - Clearing AXI_ERROR as an error arrives
      - The error wins and the bit stays 1.
    * - Core-domain reset during traffic
-     - See `Resets`_. No response or AXI transfer completes while ``rst_n`` is 0.
+     - See `Resets`_. No response or AXI transfer completes from the moment ``rst_n`` falls
+       until every unit has been reset.
    * - COMMIT or FLUSH while ``rst_n`` is 0
      - The write completes. A COMMIT takes effect through the fetch after release. A FLUSH
        has no effect, since the reset clears the cache.
@@ -752,12 +755,15 @@ its bank.
    * - rst_n
      - in
      - 1
-     - synchronous reset, active low, from the top's reset stages
+     - synchronous reset, active low, from the top's reset stages, registered at the port
    * - rst_sync_n
      - in
      - 1
-     - reset synchronizer output without register stages. It gates ``core{c}_req_ready`` and
-       ``core{c}_rsp_valid`` directly, so these are 0 from the moment ``rst_n`` falls.
+     - the top's port gate, the reset synchronizer's output ANDed with three hold flops,
+       without a register after it. It falls at once with ``rst_n`` and rises at the edge at
+       which every unit's own reset rises. It gates ``core{c}_req_ready`` and
+       ``core{c}_rsp_valid`` directly, so these are 0 from the moment ``rst_n`` falls until
+       every unit has been reset.
    * - ports_open
      - in
      - 1
@@ -955,7 +961,7 @@ scan ports, on the east edge.
    * - rst_n
      - in
      - 1
-     - synchronous reset, active low
+     - synchronous reset, active low, from the top's reset stages, registered at the port
    * - scan_en
      - in
      - 1

@@ -46,10 +46,11 @@ Units
      - hit on four ways, miss-table match, quota check and victim choice in one cycle
    * -
      - rfc_plru
-     - 3-bit tree pseudo-LRU of each of the 256 sets, in flops
+     - 3-bit tree pseudo-LRU of each of the 256 sets, in flops, written from a touch
+       register one cycle after the decision
    * -
      - rfc_occupancy
-     - occupancy and pending count of each tile in this bank
+     - occupancy of each tile in this bank, and its sum with the tile's pending count
    * -
      - rfc_miss_table
      - MISS_DEPTH entries of line key, victim way, store and count flags and up to four
@@ -125,10 +126,11 @@ ends on a register, and every partition port is registered on both sides.
      - bank
    * - 5
      - decision register (hit way, merge, victim, allocation), together with the miss table,
-       waiters, pseudo-LRU, pending counts and response credit
+       waiters, occupancy and pending sums, response credit and the pseudo-LRU touch register
      - bank
    * - 6
-     - data SRAMs of the hit way capture the set address
+     - data SRAMs of the hit way capture the set address, and the pseudo-LRU array takes the
+       touch
      - bank
    * - 7
      - bank response register, after the way select
@@ -144,7 +146,8 @@ The core samples ``rsp_valid`` at edge 10, so a hit takes 10 cycles. The limit i
 so no stage is spare, and a bank that is farther from the crossbar's hub cannot take an extra
 stage. A lookup issues at edge 3 straight from the bank input register when no older lookup is
 waiting in the queue. Everything that a decision reads is written at the decision edge itself,
-so the next lookup's decision sees it without forwarding.
+so the next lookup's decision sees it without forwarding. The pseudo-LRU array is the exception.
+It is written one edge later, and its pending write is forwarded (see `Bypasses`_).
 
 Issue slots
 -----------
@@ -225,10 +228,12 @@ miss port is not credited. A miss-table entry sends its request once, in the cyc
 allocation, so the top's miss queue of 16 for each bank cannot overflow for any MISS_DEPTH up
 to 16.
 
-Stall, replay and bypass
-========================
+Stall, replay and bypasses
+==========================
 
-The bank pipeline has one stall point, one replay rule and one bypass.
+The bank pipeline has one stall point, one replay rule and two bypasses. The plan had a single
+bypass, of the tag word. The second, of the pseudo-LRU bits, was added later to shorten the
+decision cycle.
 
 Stall
 -----
@@ -274,18 +279,37 @@ level test cannot miss a retire in the cycle of the squash. The lookup issues ag
 first slot in which its condition holds and no operation of higher priority takes the slot.
 Lookups therefore retire, and leave the bank, in the order they entered it.
 
-Bypass
-------
+Bypasses
+--------
 
 A tag write that lands after a lookup's tag read and before its decision is not in the word
 that the lookup read. With the write-back two slots after its read, only the lookup in the
 slot between a fill's tag read and its write-back is affected, and only one write can fall in
 that window, because a write at the decision edge itself would belong to a read in the same
 slot. The decision stage therefore keeps the last tag write in a bypass register and takes the
-written entry for its way when the sets match. Walker writes never overlap lookups. Nothing
-else is forwarded, since the miss table, pending counts, occupancy and credits are written at
-the decision edge. The pseudo-LRU bits are read one cycle early and corrected from the previous
-decision's write, which behaves as a read at the decision.
+written entry for its way when the sets match. Walker writes never overlap lookups.
+
+The pseudo-LRU bits have a bypass of their own. In the planned pipeline the decision wrote the
+array at the decision edge. The touch is known only at the end of the decision cycle, after the
+quota check and the victim choice, and it then had to reach the enables of all 768 pseudo-LRU
+flops through the set decode. At the first placements of the bank the paths into those enables
+were the worst of the bank, with no margin for the clock tree (see `Size`_). The decision now
+writes a touch register at the decision edge (a valid flag, the set and its new bits), and the
+array is written from that register at the next edge, so the array's enables are decoded from
+flops.
+
+A lookup reads the bits of its set at edge 4, one cycle ahead of its decision. Two touches can
+be missing from the array at that point, and both are forwarded:
+
+* the read takes the touch register in place of the array when their sets match, because the
+  array takes that touch at the same edge,
+* the decision takes the touch register in place of the bits it read when the previous
+  decision touched the same set.
+
+Each decision therefore sees the bits that an array written at the decision edge would give,
+and the victims are those of the planned pipeline. The reset walk clears the bits while no
+lookup issues, so it never meets a pending touch. Nothing else is forwarded, since the miss
+table, the occupancy and pending sums and the credits are written at the decision edge.
 
 Misses and fills
 ================
@@ -295,6 +319,14 @@ entry on its line key joins it as a waiter. Otherwise it allocates the lowest fr
 chooses a victim and sends the entry number with ref, xc[9:1] and yc[10:1] on the miss port
 from its miss register at edge 5. The victim rules, the quota check and the pseudo-LRU are
 given in the interface document.
+
+Two more measures keep the decision within its cycle. Each tile's occupancy plus pending count
+is held in an 11-bit register of its own, which the decision edge updates with the same changes
+as the two counts, so the quota check compares two flops, and an allocation selects between
+two sums prepared before it. The victim is prepared for both outcomes of the quota check, the
+one below the quota and the one at or above it, from the tag word, and the check selects
+between them at the end. The bank keeps no separate pending counter, since the sum and the
+occupancy hold the same information.
 
 .. list-table::
    :header-rows: 1
@@ -475,31 +507,41 @@ Resets
 
 All flops reset synchronously, except the two flops of the reset synchronizer, because the
 ASAP7 scan flops have no asynchronous reset. Data flops that a valid flag guards are not reset.
-``rst_n`` enters rfc_reset_sync, which asserts at once and releases on ``clk``. Its output goes
-two ways:
+``rst_n`` enters rfc_reset_sync, which asserts at once and releases on ``clk``. Every unit gets
+the synchronizer's output through three register stages:
 
-* without a register, to the crossbar's ``rst_sync_n`` and to the top's gates on
-  ``axi_arvalid`` and ``axi_rready``,
-* through two register stages, one second-stage flop for each destination, to the ``rst_n``
-  of each partition, the fill engine and the core side of the crossing, so that all of them
-  enter and leave reset on the same edge.
+* a partition through a first stage and a second-stage flop of its own in the top, and then the
+  register at its ``rst_n`` port, which every partition keeps like any other input,
+* the fill engine and the core side of the crossing through three stages in the top.
 
-The register stages delay assertion by two edges. The crossbar's hub therefore ANDs
-``core{c}_req_ready`` and ``core{c}_rsp_valid`` with ``rst_sync_n`` itself, so no core port
-accepts or gives a transfer from the moment ``rst_n`` falls. These gates sit in the hub, next to
-the core pins, rather than in a top-level region of their own. In the two cycles before its own
-``rst_n`` arrives, the crossbar may still take a request or write a lookup internally. None of
-it reaches a core, because both core outputs are gated and all partitions enter reset on the
-same edge.
+Every unit therefore enters and leaves reset on the same edge, three edges after the
+synchronizer.
+
+Because the stages delay assertion, the core ports and the AXI handshakes are gated. The top
+forms a port gate, the synchronizer's output ANDed with three hold flops that follow it, and
+drives it to the crossbar's ``rst_sync_n`` and to its own gates on ``axi_arvalid`` and
+``axi_rready``. The crossbar's hub ANDs ``core{c}_req_ready`` and ``core{c}_rsp_valid`` with
+``rst_sync_n``. These gates sit in the hub, next to the core pins, rather than in a top-level
+region of their own. The port gate falls at once with ``rst_n``, so no core port or AXI channel
+accepts or gives a transfer from that moment. In the three cycles before their own reset
+arrives the units keep running, and none of it reaches a port.
+
+The hold flops keep the gate closed until every unit has been reset. A pulse of ``rst_n`` that
+spans at most one rising edge of ``clk`` holds the synchronizer's output low for only two or
+three edges, which ends before the reset has passed the three stages. Gated by the
+synchronizer alone, the ports opened one edge before the units took their first reset edge,
+and a read address and a response from before the reset reached the pins. With the hold flops
+the gate rises at the edge at which the units' own resets rise, which is their last reset edge,
+so every gated flop holds its reset value for one more cycle. The low intervals of the
+synchronizer and of the hold flops overlap by a full cycle, so the gate cannot rise in between.
 
 In a core reset the fill engine clears its miss queues, outstanding table, address stages, AR
 register and R slots, returns to 2 fill credits for each bank and abandons every outstanding
-read. The core side acknowledges a command in flight without acting on it. Each bank registers
-its ``rst_n`` once more, like any other input, so its logic leaves reset one edge after the
-crossbar and the fill engine. Its walker then writes an all-zero tag word and clears the
-pseudo-LRU bits of sets 0 to 255, one per cycle, and its first lookup issues 258 edges after its
-``rst_n`` input rises. The bank starts with 6 response credits and empty queues, which match
-the 8 lookup credits of the crossbar and the 2 fill credits of the top.
+read. The core side acknowledges a command in flight without acting on it. Each bank's walker
+then writes an all-zero tag word and clears the pseudo-LRU bits of sets 0 to 255, one per cycle,
+and its first lookup issues 258 edges after its ``rst_n`` input rises. The bank starts with 6
+response credits and empty queues, which match the 8 lookup credits of the crossbar and the 2
+fill credits of the top.
 
 After release the AHB side sees the core side out of reset and without a set, and it sends the
 held copy unchanged, by the same sequence as a COMMIT. ``ports_open`` then rises, and the
@@ -512,7 +554,11 @@ AMBA releases ``hresetn`` on an ``hclk`` edge, so the AHB logic takes it directl
 synchronous reset, and the first transfer after release is accepted. An AHB reset alone returns
 the AHB registers to their reset values. The core side keeps its set, because only a write to
 COMMIT sends a new one and a core reset fetches the held copy. A COMMIT whose three-cycle wait
-ends while the synchronized ``hresetn`` is 0 is dropped, and its set stays in the held copy. When
+ends while the synchronized ``hresetn`` is 0 is dropped, and its set stays in the held copy.
+When ``hresetn`` fell near the copy, that set can be partly loaded, and a later FLUSH or the
+fetch after a core reset sends it as it is. Software avoids the first by writing the registers
+and COMMIT after an AHB reset before any FLUSH. Nothing guards the fetch, which is an open item
+of the design review. When
 ``hresetn`` is 0 while the AHB side also sees the core reset through its synchronizer, which
 needs about 3 ``hclk`` cycles of overlap, the AHB side clears the request toggle, the send
 control and the status loop, and loads the held copy with the registers' reset values. The
@@ -520,7 +566,8 @@ core side needs no such step, because its acknowledge follows the request while 
 What each reset alone does at the ports is tabulated in the interface document.
 
 In ``test_mode`` the core reset synchronizer is bypassed, so ``rst_n`` acts directly from its
-pin. ``hresetn`` has no synchronizer.
+pin, and the port gate is ``rst_n`` ANDed with the hold flops. ``hresetn`` has no synchronizer.
+The hold flops have no reset and are on the top's ``clk`` chains.
 
 Modes
 =====
@@ -561,42 +608,105 @@ one clock, and no chain ends on the first stage of a synchronizer. Clock gates t
      - Top bits
    * - rfc_bank (each)
      - 4
-     - about 2,830
-     - 707 to 709
+     - 3,422
+     - 854 to 856
      - 15:12, 19:16, 23:20, 27:24
    * - rfc_xbar
      - 8
-     - 8,044
-     - 1,006
+     - 8,045
+     - 1,003 to 1,006
      - 11:4
    * - rfc_top, clk
      - 3
-     - about 3,260
-     - about 1,090
+     - 3,300
+     - 1,100
      - 2:0
    * - rfc_top, hclk
      - 1
-     - about 700
-     - about 700
+     - 695
+     - 695
      - 3
 
-The bank's chains are those stitched in its first placement, and the other counts are those of
-the first synthesis. The top's 3,963 flops are split between the clocks by estimate. The
-crossbar's count is set by its four six-entry response queues of 266 bits (6,384 flops) and four
-264-bit core response registers (1,056). The bank's is set by the pseudo-LRU (768 flops), the
-fill buffer, the miss table and the port registers. The top's ``clk`` flops are mostly the four
-16-entry miss queues and the AXI and fill bus registers, and its ``hclk`` flops are the
-registers, the held copy of the set and the occupancy mirror. In the RTL each level's scan
-outputs are tied to 0 and its scan inputs are unread. The flow stitches the chains after
-placement.
+The counts are those of the chains stitched in the placements of the present RTL, with the bank
+at its default MISS_DEPTH of 16. The crossbar's count is set by its four six-entry response
+queues of 266 bits (6,384 flops) and four 264-bit core response registers (1,056). The bank's
+is set by the miss table (about 70 flops an entry), the pseudo-LRU (768 flops), the fill buffer
+and the port registers. The top's ``clk`` flops are mostly the four 16-entry miss queues and the
+AXI and fill bus registers, and its ``hclk`` flops are the registers, the held copy of the set
+and the occupancy mirror. In the RTL each level's scan outputs are tied to 0 and its scan inputs
+are unread. The flow stitches the chains after placement.
 
 Power
 =====
 
-The partitions use M1 and M2 rails and M5 and M6 straps, with their supply pins on M6. The top's
-own regions get the same rails and straps. The top adds M7 straps, which land on the
-partitions' M6 supply pins, and M8 and M9 straps fed from a bump array on M9. The bump positions
-are given to sign-off as the feed points.
+The partitions use M1 and M2 rails and M5 and M6 straps, and their supply pins are the M6
+straps over their whole length. The top's own regions get the same rails and straps. The top
+adds M7 straps, which land on the partitions' M6 supply pins, and M8 and M9 straps fed from a
+bump array on M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 12 12 40
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+     - Where
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.27
+     - every row
+   * - M5
+     - straps
+     - 0.12
+     - 5.4
+     - partitions and the top's own regions
+   * - M6
+     - straps, the partitions' supply pins
+     - 0.288
+     - 5.184
+     - partitions and the top's own regions
+   * - M7
+     - straps
+     - 0.544
+     - 10.368
+     - whole die but the notch
+   * - M8
+     - straps
+     - 1.6
+     - 21.6
+     - whole die
+   * - M9
+     - straps, the top's supply pins
+     - 1.6
+     - 21.6
+     - whole die
+
+The rails in the channels between banks have no low straps within reach, so they are tied by
+stacked vias to the M7 straps that cross them. The bumps form a checkerboard on M9, each
+centred on an M9 strap of its own net. Along a strap the bumps of one net are 43.2 um apart,
+and so are the columns of one net, with the VSS rows half a pitch from the VDD rows. A pad is
+16 um square and feeds its strap at three points, at its centre and 7 um to either side. These
+points are given to sign-off as the feed points of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Net
+     - Bumps
+     - Columns, x (um)
+     - Rows, y (um)
+   * - VDD
+     - 64
+     - 34.4 + 43.2 i, i = 0 to 7
+     - 21.6 + 43.2 j, j = 0 to 7
+   * - VSS
+     - 64
+     - 23.6 + 43.2 i, i = 0 to 7
+     - 43.2 + 43.2 j, j = 0 to 7
 
 Static IR drop is limited to 3% of the supply on each rail. The drops inside a partition and in
 the top's grid above it add, so the limit is split into 1.0% inside a partition and 2.0% for the
@@ -606,14 +716,13 @@ is 25.5 mW of macro power in each bank and 102 mW in the cluster.
 Floorplan
 =========
 
-The die is square with a 45 x 45 um notch at the north-east corner, kept free of cells and of
-routing below M8 for the process monitor and thermal sensor. The four banks stand in one
-column. The crossbar is a strip along the west edge, and the top's own logic is a strip along
-the east edge. Plain channels between partitions are about 2 um, well below the limit of
-12 um, and they leave the boundary tracks to the top, which joins facing pins with short
-straight wires. Partitions route up to M6 and the top up to M7. The top can cross a partition
-only on M7, which is vertical, so each partition abuts the partitions and top regions it talks
-to.
+The die is square with a 45 x 45 um notch at the north-east corner, kept free of cells, rows
+and every layer below M8 for the process monitor and thermal sensor. The crossbar is a strip
+along the west edge, the four banks stand east of it in one column with u_bank0 at the north,
+and the top's own logic fills a strip along the east edge. Partitions route up to M6 and the
+top up to M7. The top can cross a partition only on M7, which is vertical, so each partition
+abuts the partitions and top regions it talks to. Every partition is placed R0 from the
+abstract of its placed database.
 
 ::
 
@@ -628,71 +737,213 @@ to.
         |        | u_bank3                        |               |
         +--------+--------------------------------+---------------+
 
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 26 20 18
+
+   * - Level
+     - Planned cells
+     - Placed cells
+     - Macros
+     - Core or die
+     - Utilization, aimed and placed
+   * - rfc_bank
+     - 20,000
+     - 14,055
+     - 8 x 256x128, 1 x 256x64, 11,938 um2
+     - 293.76 x 91.26 um
+     - 54%, 53.5%
+   * - rfc_xbar
+     - 20,000
+     - 19,367
+     - none
+     - 22.19 x 371.25 um
+     - 52%, 50.4%
+   * - rfc_top
+     - 11,000 of its own
+     - 12,339 of its own
+     - the five partitions
+     - 371.33 um square
+     - derived, 12.8% of its own rows
+
+Utilization is cell, tap and macro area over core area. The plan sized the levels as follows.
+A 256x128 macro is 16.72 x 84.0 um and the 256x64 macro 16.72 x 42.0 um, so a bank holds
+8 x 1,404.5 + 702.2 = 11,938 um2 of macros. Taking a mean bank cell of 0.14 um2 (a flop is
+0.29 um2, a two-input gate 0.09 um2), 20,000 cells need 2,800 um2, and (11,938 + 2,800) / 0.54 =
+27,300 um2, which is 300 x 91 um. The 84-um macros stand north to south in the 91-um height.
+The crossbar, with a mean cell of 0.21 um2 because of its many flops, needs 4,200 um2, and
+4,200 / 0.52 = 8,080 um2 fits a 22-um strip 370 um long. The column sets the die at about
+370 um square.
+
+The floorplan scripts derive every outline from the netlist and the placed views, so the
+outlines follow the RTL. The bank is 338 rows of 0.27 um (91.26 um). Its width comes from the
+synthesized cell area, with each flop at the size of its scan twin and 19% added for the
+buffers and sizing of placement, the taps and the macros at 54%. The present RTL gives
+293.76 um, and the placed bank holds 2,416.9 um2 of cells at 53.5%. The crossbar is as tall
+as the bank column, rounded up to whole rows: 3 x 93.312 + 91.26 = 371.196 um, which is 1,375
+rows or 371.25 um. Its width is (4,202.6 um2 of scan netlist with 7% added for placement +
+80.2 um2 of taps) / (0.52 x 371.25 um) = 22.18 um, rounded up to 411 sites (22.194 um), and it
+places at 50.4%.
+
+Blocks stand on a 0.192-um grid, which is common to the M4 (0.048 um) and M6 (0.064 um) tracks.
+Banks repeat every 93.312 um, which is 486 grid steps and 18 pitches of the partitions' M6
+straps, so every bank's west pins and supply straps fall on the same tracks as the crossbar
+pins that face them. This leaves 2.052 um between banks. With grid() rounding up to the block
+grid, the die follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Quantity
+     - Arithmetic
+     - um
+   * - bank x
+     - grid(22.194 + 2.052)
+     - 24.384
+   * - east strip x
+     - grid(24.384 + 293.760 + 2.052)
+     - 320.256
+   * - width needed
+     - 320.256 + 45 (east strip at least the notch)
+     - 365.256
+   * - height needed
+     - the crossbar's height, above the bank column's 371.196
+     - 371.250
+   * - side
+     - grid(max(365.256, 371.250))
+     - 371.328
+   * - east strip
+     - 371.328 - 320.256
+     - 51.072
+
+The die is 371.328 um square (137,884 um2). The column's height sets it, and the width follows
+from the square. The east strip is 6.1 um wider than the notch, so u_bank0's east edge
+(318.144 um) stays 8.2 um clear of the notch, which starts at x = 326.328 um. The top's rows, in
+the east strip and in the channels between banks, cover 18,435 um2, of which its own cells take
+2,355.5 um2 after placement (12.8%). At a usual 50% the top's logic would need a strip of about
+10 um, so the strip's width is set by the notch and the square die, not by the logic.
+
+Channels
+--------
+
+The channels between partitions are plain and far below the limit of 12 um. They leave the
+boundary tracks to the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Channel
+     - Width (um)
+     - Use
+   * - crossbar to banks
+     - 2.19
+     - no rows. Facing pins are joined by straight wires on M4 and M6.
+   * - between banks (three)
+     - 2.052
+     - six rows, 0.1 um clear of the banks, for the repeaters of the nets from the east strip
+       to the crossbar (clock, resets, register set, scan)
+   * - banks to the east strip
+     - 1.0 without rows
+     - the fill group pins face the east strip's rows
+
+The nets from the east strip to the crossbar are about 300 um long. Without rows in the
+channels they had no repeater, and the first placement of the top lost 430 ps on
+``rst_sync_n`` alone. The 1,204 nets between facing pins of the crossbar and the banks, and the
+1,228 nets from the core ports to the crossbar's pins, hold no cell of the top. They are kept as
+straight wires, because repair would otherwise place their buffers in the channel rows away
+from both pins, and their wires would then fill the gap between the crossbar and the banks.
+
+Pins and placement
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 54
+
+   * - Group
+     - Edge
+     - Placement
+   * - core ports, core0 to core3
+     - west
+     - at the crossbar's own core pins, on the same layer and track
+   * - AHB-Lite, ``hclk``, ``hresetn``, AXI4 read data channel
+     - east
+     - from the south end up to the middle channel, the read data beside the fill engine
+   * - ``clk``, ``rst_n``, ``test_mode``
+     - east
+     - at the middle channel, between u_bank1 and u_bank2
+   * - AXI4 read address channel, ``scan_en``, ``scan_in``, ``scan_out``
+     - east
+     - from the middle channel up to the notch
+
+The clock and the core reset enter at the middle channel, whose far end holds the crossbar's
+clock, reset and register-set pins. The reset synchronizer, the hold flops and the port gate sit
+at the channel's east end, and the gate reaches the crossbar's ``rst_sync_n`` along the channel
+through repeaters. With ``rst_n`` at the north end of the east edge, the gate's logic was placed
+90 um north of the channel and the path to ``core0_rsp_valid`` failed by 77.5 ps.
+
 Every bank instance is R0 with the same pins. Its crossbar group (lookup, response and their
 credits) is placed on the west edge and its fill group (miss, fill, flush, quota, occupancy,
 clock, reset and scan) on the east edge, on M4 and M6 tracks that the bank owns.
 
-The core ports sit in a window of about 100 um at the middle of the west edge, core 0
-northmost. They are 4 x 307 = 1,228 pins. At one pin on every second track of M4 (48 nm) and M6
-(64 nm) an edge takes 18.2 pins per um, so the pins need 67 um, and the window leaves room for
-power straps. The crossbar's hub faces the window and holds the port buffers, clamps, response
-arbiters and core response registers. Its arms run north and south beside the banks, with each
-bank's arbiter, lookup register and response queue opposite its bank. At the middle of the
-strip two banks' response queue heads cross, 532 wires, on the 1,069 M3 and M5 tracks of the
-22-um strip.
+The core ports sit in a window of 100 um at the middle of the west edge, core 0 northmost. They
+are 4 x 307 = 1,228 pins. At one pin on every second track of M4 (48 nm) and M6 (64 nm) an edge
+takes 18.2 pins per um, so the pins need 67 um, and the window leaves room for power straps.
+The crossbar's hub faces the window and holds the port buffers, clamps, response arbiters and
+core response registers. Its arms run north and south beside the banks, with each bank's
+arbiter, lookup register and response queue opposite its bank. Placement keeps them there with
+five bands from the south (arm 3, arm 2, hub, arm 1, arm 0), sized by the area of their cells,
+and removes the bands before the timing-driven placement goes on. Without the bands the core
+port registers were placed about 100 um south of their pins.
 
 The fill engine sits at the middle of the east strip and drives the fill bus north and south to
-the banks' east edges. The strip is at least 45 um wide, so u_bank0 clears the notch, and it
-also holds the AHB block, the crossing logic, the reset synchronizers and the clock root. Its
-cells need far less than the strip, whose width is set by the notch.
+the banks' east edges. The strip also holds the AHB block, the crossing logic, the reset
+synchronizer and stages and the clock root.
 
-Inside a bank the tag SRAM and the decision logic lie at the west end, the eight data macros
-in four facing pairs across the middle, and the fill buffer at the east end. Way w is pair w,
-whose two macros face a shared channel of a few microns. Read data is selected way by way as
-the bus passes each pair westward on M6 over the macros, which block M1 to M4 only, and write
-data runs from the east end the same way. Rows narrower than 14 um beside a macro are blocked,
-because they would get no tap cells.
+Inside a bank, from west to east, lie the decision logic and the response register (about
+56 um), the tag SRAM, the four pairs of data macros and the fill buffer (21.6 um). The tag SRAM
+is R0 with its pins towards the decision logic. Way w is pair w, whose even macro is mirrored
+(MY) and odd macro R0, so that their pins face a shared channel of 4 um. Rows of 14.4 um
+between the pairs hold the way select. Read data is selected way by way as the bus passes each
+pair westward on M6 over the macros, which block M1 to M4 only, and write data runs from the
+east end the same way. Rows narrower than 14 um beside a macro are removed, because they would
+get no tap cells, and a strip of full-length rows about 6 um high stays above the macros.
+
+Crossbar routing
+----------------
+
+The crossbar meets timing at placement but does not route at its specified 52% utilization,
+and this is an open item of the floorplan. Each bank's response queue head must reach cores on
+both sides of the hub, so 4 x 266 = 1,064 response wires cross the middle of the strip whatever
+the placement, with about 130 request wires and the control besides. The placed netlist has
+about 1,400 nets across the hub's middle, against about 1,000 vertical tracks on M3 and M5 in a
+22-um strip (about 47 tracks per um, since M1 carries the rails and M7 is the top's). The plan
+counted two banks' queue heads, 532 wires, and left out this redistribution in the hub.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 30 24 16
+   :widths: 20 24 56
 
-   * - Level
-     - Cells
-     - Macros
-     - Size
-     - Utilization
-   * - rfc_bank
-     - 20,000
-     - 8 x 256x128, 1 x 256x64, 11,938 um2
-     - about 300 x 91 um
-     - 54%
-   * - rfc_xbar
-     - 20,000
-     - none
-     - about 22 x 370 um
-     - 52%
-   * - rfc_top
-     - 11,000 of its own
-     - the five partitions
-     - about 370 x 370 um
-     - derived
+   * - Strip width (um)
+     - Utilization placed
+     - Global route
+   * - 22.19
+     - 50.4%
+     - overflow of 24,437 tracks, 35% of the strip over capacity
+   * - 30.3 (trial)
+     - 38.3%
+     - overflow of 3,628 tracks
+   * - 40.18 (trial)
+     - 29%
+     - routes, 115% at the tightest place
 
-Utilization is cell, tap and macro area over core area. A 256x128 macro is 16.72 x 84.0 um and
-the 256x64 macro 16.72 x 42.0 um, so a bank holds 8 x 1,404.5 + 702.2 = 11,938 um2 of macros.
-Taking a mean bank cell of 0.14 um2 (a flop is 0.29 um2, a two-input gate 0.09 um2), 20,000
-cells need 2,800 um2, and (11,938 + 2,800) / 0.54 = 27,300 um2, which is 300 x 91 um. The 84-um
-macros stand north to south in the 91-um height. The crossbar, with a mean cell of 0.21 um2
-because of its many flops, needs 4,200 um2, and 4,200 / 0.52 = 8,080 um2 fits a 22-um strip
-370 um long. The column sets the die: four banks and three gaps give 4 x 91 + 3 x 2 = 370 um
-of height, and 22 + 2 + 300 + 2 + 45 = 371 um of width. The top's own 11,000 cells take about
-1,500 um2 of the 45 x 325 um of east strip below the notch.
-
-The bank is 338 rows of 0.27 um high (91.26 um). The floorplan computes its width from the
-synthesized cell area, with each flop at the size of its scan twin, the taps and the macros at
-54% utilization, so the outline follows the netlist until the RTL is frozen. The first
-placement of the bank gives a core of 278.5 x 91.26 um at 54.7% utilization, narrower than the
-planned 300 um.
+A strip of about 40 um breaks the 52% target and, with the present bank, makes the die about
+383 um square. A hub that widens only where banks 1 and 2 are set east, or a hub split over two
+levels, would keep the strip narrow elsewhere. Until one of these is chosen, the crossbar, its
+views and the die follow the specified 52%. The runs are recorded in the run record Crossbar
+routing at the middle cut.
 
 Timing budgets
 ==============
@@ -777,12 +1028,49 @@ clock and interface, in one file for each mode.
 
 The core pins lie on the die's west edge, against the crossbar's hub. The crossbar's core ports
 take the cluster's 375 ps and 25 ps of top wire, 400 ps in all, which leaves the crossbar
-938 - 400 - 28 = 510 ps. The unregistered ``rst_sync_n`` crosses the die from the east strip
-and releases on ``clk``, so the crossbar times it as a clocked input with 0.35 T = 328 ps
-outside. Through the hub's gate to a core output it then has 938 - 328 - 400 - 28 = 182 ps. Its
+938 - 400 - 28 = 510 ps. The crossbar's ``rst_sync_n`` comes from the top's port gate, which
+has no register after it. It crosses the die from the east strip along the middle channel and
+releases on ``clk``, so the crossbar times it as a clocked input with 0.35 T = 328 ps outside.
+Through the hub's gate to a core output it then has 938 - 328 - 400 - 28 = 182 ps. Its
 assertion is asynchronous by design, and the ``rst_n`` pin is bounded by the maximum delay
 above. The scan and test pins carry no functional data and are timed in func mode with nothing
 outside them.
+
+The partitions are constrained as follows. Every budget counts from the mean clock arrival at
+the partition's port registers, and the minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 25 25
+
+   * - Level
+     - Ports
+     - func (T = 938 ps)
+     - shift (T = 10 ns)
+   * - rfc_bank
+     - every input, ``rst_n`` and ``scan_in`` included
+     - 0.70 T = 656.6 ps
+     - 7.0 ns
+   * - rfc_bank
+     - every output
+     - 0.75 T = 703.5 ps
+     - 7.5 ns
+   * - rfc_xbar
+     - core ports, in and out
+     - 400 ps
+     - 2,025 ps
+   * - rfc_xbar
+     - ``rst_sync_n``
+     - 0.35 T = 328.3 ps
+     - 3.5 ns
+   * - rfc_xbar
+     - every other input
+     - 0.70 T = 656.6 ps
+     - 7.0 ns
+   * - rfc_xbar
+     - every other output
+     - 0.75 T = 703.5 ps
+     - 7.5 ns
 
 Uncertainty is 28 ps for setup and 8 ps for hold, with 5% on-chip variation. Setup is signed
 off at SS (0.63 V, 100 C) and hold at SS and FF. SLVT cells are at most 28% of the cells of each
@@ -800,7 +1088,7 @@ Size
 ====
 
 The plan sized each level before any RTL existed. The first synthesis, at the SS corner with
-an LVT base, gives the cells and flops below.
+an LVT base and with the bank at MISS_DEPTH 8, gives the cells and flops below.
 
 .. list-table::
    :header-rows: 1
@@ -832,7 +1120,10 @@ an LVT base, gives the cells and flops below.
 
 The mean cell area of the first synthesis is 0.135 um2 in the bank (1,206 um2 of cells),
 0.197 um2 in the crossbar (3,354 um2) and 0.19 um2 in the top (1,614 um2), close to the
-0.14 um2 and 0.21 um2 taken for the floorplan.
+0.14 um2 and 0.21 um2 taken for the floorplan. The present RTL, with the bank at MISS_DEPTH 16
+and its decision-cycle changes, synthesizes to 10,821 cells and 3,422 flops in the bank and
+17,049 cells and 8,045 flops in the crossbar. The placed cell counts are given under
+`Floorplan`_.
 
 MISS_DEPTH moves the size most. An entry is about 70 flops (a 21-bit key, victim, flags and
 four waiters of 10 bits), a key compare and a set compare in the decision cycle, and its clock
@@ -867,13 +1158,25 @@ Each entry thus costs about 208 cells and 70 flops. The required times include 2
 setup of the scan flops that replace the plain ones later. At 8 entries the worst path is the
 occupancy update at a fill's tag write-back. At 16 it is the pending-count update after the
 miss-table compare, with no margin left, because the match logic of the single-cycle decision
-widens with the depth. A bank keeps MISS_DEPTH distinct misses in flight, while the fill engine
-keeps 16 reads outstanding for the whole cluster. With 8 entries, two banks that miss together
-can use all 16 reads. With 4, all four banks must miss at once to do so, and with 16 a single
-bank can. The default is 16, the allowed depth that brings the bank nearest its estimate of 20,000 cells, and 4 to 16 are allowed. Entry numbers are 4 bits on all ports and
-the top's miss queues are 16 deep, so the parameter changes only the bank. It is a default of
-rfc_bank and is never overridden at instantiation. The synthesis figures rest on the SRAM
-macros' typical-only timing views and are estimates.
+widens with the depth.
+
+A bank keeps MISS_DEPTH distinct misses in flight, while the fill engine keeps 16 reads
+outstanding for the whole cluster. With 8 entries, two banks that miss together can use all 16
+reads. With 4, all four banks must miss at once to do so, and with 16 a single bank can, which
+also covers a longer memory latency. The default is 16, the allowed depth that brings the bank
+nearest its estimate of 20,000 cells, and 4 to 16 are allowed. Each entry adds four clock gates,
+so the bank has 75 at the default. Entry numbers are 4 bits on all ports and the top's miss
+queues are 16 deep, so the parameter changes only the bank. It is a default of rfc_bank and is
+never overridden at instantiation.
+
+The first placement of the bank failed by 40.8 ps, and at 16 entries with later flow scripts
+it met by 13.9 ps. In both the worst paths ran from the pending counts through the quota check
+and the victim choice to the pseudo-LRU enables. With the sum register, the late pseudo-LRU write and the two prepared victims (see
+`Bypasses`_ and `Misses and fills`_), the bank places at 16 entries with +55.5 ps of worst slack
+at SS with ideal clocks, on its ``rsp_data`` ports. Its worst internal path, from the miss-table
+set compare to a tile's sum, has +73.2 ps. Should the clock tree and routing take more than
+that, the set-equal vector of the entries can be registered one stage earlier. The synthesis
+and placement figures rest on the SRAM macros' typical-only timing views and are estimates.
 
 Protocol models
 ===============
