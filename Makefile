@@ -152,3 +152,20 @@ clean-flow:
 .PHONY: ci
 ci:
 	@bash scripts/ci.sh
+
+# small pictures of the placed levels for the documents; they are generated files,
+# committed with this rule and flow/picture.tcl
+width_rfc_top := 600
+width_rfc_bank := 600
+width_rfc_xbar := 100
+.PHONY: doc-pictures
+doc-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/detail.odb)
+	@mkdir -p doc/pictures
+	@for level in $(LEVELS); do \
+	  LEVEL_DIR=$(BUILD)/$$level PICTURE=doc/pictures/$$level.png QT_QPA_PLATFORM=offscreen \
+	    PICTURE_WIDTH=$$(case $$level in rfc_top) echo $(width_rfc_top);; rfc_bank) echo $(width_rfc_bank);; *) echo $(width_rfc_xbar);; esac) \
+	    $(if $(filter rfc_top,$(LEVELS)),BLOCK_LEFS="$(BLOCK_LEFS)") \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$$level/logs/doc-picture.log 2>&1 \
+	    || { tail -5 $(BUILD)/$$level/logs/doc-picture.log; exit 1; }; \
+	  echo "picture: doc/pictures/$$level.png"; \
+	done

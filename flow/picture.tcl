@@ -5,7 +5,9 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 read_def $::env(LEVEL_DIR)/detail.def
 
 # cells, macros and pins; the supply grid and wires are left out
-save_image -width 2000 \
+set width 2000
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+save_image -width $width \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/M1 false} -display_option {Layers/M2 false} -display_option {Layers/M5 false} \
   -display_option {Layers/M6 false} -display_option {Layers/M7 false} -display_option {Layers/M8 false} \
