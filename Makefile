@@ -169,3 +169,8 @@ doc-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/detail.odb)
 	    || { tail -5 $(BUILD)/$$level/logs/doc-picture.log; exit 1; }; \
 	  echo "picture: doc/pictures/$$level.png"; \
 	done
+
+# the protocol models, outside CI
+.PHONY: model
+model:
+	@$(MAKE) -C model model

@@ -24,17 +24,8 @@ step() {
   fi
 }
 
-# sign-off reports its verdict on the last line; PARTIAL is the best that --only can give
-verdict() {
-  local log=$1
-  shift
-  "$@" > "$log" 2>&1
-  local status=$?
-  grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" "$log"
-  [ $status -eq 0 ] && tail -1 "$log" | grep -q "^SIGNOFF PARTIAL"
-}
-
-# a background run's verdict, read from its log once it ends
+# a background run's verdict, read from its log once it ends; --only and --early give
+# SIGNOFF PARTIAL at best
 finished() {
   local pid=$1
   local log=$2
@@ -59,21 +50,28 @@ step "bank-equivalence" make equivalence
 step "bank-floorplan" make check-floorplan
 step "floorplan-check-fails-on-bad-input" make check-floorplan-case
 
-# the function runs' verdicts, once each has ended
+# constraints and taps of every level before routing, on the latest netlist CI builds
+step "rfc_xbar-synthesis" make xbar-synth
+step "rfc_top-synthesis" make top-synth
+early_bank=build/flow/rfc_bank/stitch.def
+early_xbar=build/flow/rfc_xbar/synth.v
+early_top=build/flow/rfc_top/synth.v
+for level in rfc_bank rfc_xbar rfc_top; do
+  eval "database=\$early_${level#rfc_}"
+  signoff run signoff/$level.toml --early "$database" -j "$jobs" \
+    --out build/signoff/ci-$level-early > build/ci/$level-early.log 2>&1 &
+  eval "early_$level=$!"
+done
+
+# the background runs' verdicts, once each has ended
 for level in rfc_bank rfc_xbar rfc_top; do
   eval "pid=\$function_$level"
   step "$level-function" finished "$pid" build/ci/$level-function.log
 done
-
-# constraints and taps of every level before routing, on the latest netlist CI builds
-step "rfc_xbar-synthesis" make xbar-synth
-step "rfc_top-synthesis" make top-synth
-step "rfc_bank-early" verdict build/ci/rfc_bank-early.log \
-  signoff run signoff/rfc_bank.toml --early build/flow/rfc_bank/stitch.def -j "$jobs" --out build/signoff/ci-rfc_bank-early
-step "rfc_xbar-early" verdict build/ci/rfc_xbar-early.log \
-  signoff run signoff/rfc_xbar.toml --early build/flow/rfc_xbar/synth.v -j "$jobs" --out build/signoff/ci-rfc_xbar-early
-step "rfc_top-early" verdict build/ci/rfc_top-early.log \
-  signoff run signoff/rfc_top.toml --early build/flow/rfc_top/synth.v -j "$jobs" --out build/signoff/ci-rfc_top-early
+for level in rfc_bank rfc_xbar rfc_top; do
+  eval "pid=\$early_$level"
+  step "$level-early" finished "$pid" build/ci/$level-early.log
+done
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "$passed passed, $failed failed"
