@@ -28,7 +28,25 @@ input_place := pdn.odb
 input_stitch := place.odb
 input_detail := stitch.odb
 
-# partitions hand their placed abstracts and timing views, a corner each, to the top
+# the partitions go on from detailed placement to the routed database
+ROUTE_STAGES := cts repair groute route antenna fill final
+script_cts := clock_tree.tcl
+script_repair := post_cts_repair.tcl
+script_groute := global_route.tcl
+script_route := detail_route.tcl
+script_antenna := antenna.tcl
+script_fill := fill.tcl
+script_final := final.tcl
+input_cts := detail.odb
+input_repair := cts.odb
+input_groute := repair.odb
+input_route := groute.odb
+input_antenna := route.odb
+input_fill := antenna.odb
+input_final := fill.odb
+route_inputs = flow/corners.tcl constraints/$(1)/shift.sdc
+
+# partitions hand their abstracts and timing views, a corner each, to the top
 PARTITIONS := rfc_bank rfc_xbar
 VIEW_CORNERS := SS TT FF
 BLOCK_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
@@ -40,7 +58,8 @@ block_env_rfc_top := BLOCK_LEFS="$(BLOCK_LEFS)" BLOCK_LIBS="$(BLOCK_LIBS)"
 stage_script = $(firstword $(wildcard flow/$(1)/$(script_$(2))) flow/$(script_$(2)))
 flow_inputs = flow/common.tcl flow/plan.tcl flow/$(1)/settings.tcl constraints/$(1)/func.sdc
 settings = $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) $(LEF_FILES) $(DONT_USE) $(REPAIR_DONT_USE) $(TOOL_VERSIONS)
-stage_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC=constraints/$(1)/func.sdc $(block_env_$(1))
+stage_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC=constraints/$(1)/func.sdc SHIFT_SDC=constraints/$(1)/shift.sdc \
+  $(block_env_$(1))
 
 .PHONY: FORCE all ci-flow equivalence check-floorplan check-floorplan-case clean-flow
 
@@ -69,7 +88,8 @@ $(short_$(1))-synth: $(BUILD)/$(1)/synth.v
 endef
 
 define stage_rules
-$(call inputs_of,$(1),$(2),$(call stage_script,$(1),$(2)) $(call flow_inputs,$(1)) $(BUILD)/$(1)/$(input_$(2)) $(block_inputs_$(1)),$(settings))
+$(call inputs_of,$(1),$(2),$(call stage_script,$(1),$(2)) $(call flow_inputs,$(1)) $(BUILD)/$(1)/$(input_$(2)) $(block_inputs_$(1)) \
+  $(if $(filter $(2),$(ROUTE_STAGES)),$(call route_inputs,$(1))),$(settings))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs
 	@echo "$(1) $(2)"
@@ -93,13 +113,15 @@ $(short_$(1))-detail: $(BUILD)/$(1)/$(1).png
 endef
 
 define views_rules
-$(call inputs_of,$(1),views,flow/views.tcl $(call flow_inputs,$(1)) $(BUILD)/$(1)/detail.odb,$(settings))
+$(call inputs_of,$(1),views,flow/views.tcl $(call flow_inputs,$(1)) $(BUILD)/$(1)/final.odb,$(settings))
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.inputs
 	@echo "$(1) views"
 	@$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) LIB_CORNER="$(LIB_$(corner))" $(stage_env) \
 	  $(call layout,flow/views.tcl,$(BUILD)/$(1)/logs/views_$(corner).log) \
 	  || { grep -E "^(Error|\[ERROR)" $(BUILD)/$(1)/logs/views_$(corner).log; exit 1; };)
+	@cp $(BUILD)/$(1)/final.v $(BUILD)/$(1)/views/$(1).v
+	@cp $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/views/$(1).spef
 
 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
 
@@ -107,10 +129,27 @@ $(short_$(1))-views: $(BUILD)/$(1)/views/$(1).lef
 .PHONY: $(short_$(1))-views
 endef
 
+# the routed layout merged with the cells' own layouts; the SRAMs have none and stay abstract
+define gds_rules
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds_merge.py
+	@echo "$(1) gds"
+	@$(PIN) klayout -zz -r flow/gds_merge.py -rd def_file=$(BUILD)/$(1)/final.def -rd top=$(1) \
+	  -rd lef_files="$(LEF_FILES)" -rd gds_files="$(CELL_GDS)" -rd tech_file=$(KLAYOUT_TECH) \
+	  -rd allow_empty="fakeram_.*" -rd out_file=$$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/logs/gds.log
+
+$(short_$(1))-gds: $(BUILD)/$(1)/final.gds
+$(short_$(1))-handoff: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).lef
+.PHONY: $(short_$(1))-gds $(short_$(1))-handoff
+endef
+
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach level,$(PARTITIONS),$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 $(foreach level,$(PARTITIONS),$(eval $(call views_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call gds_rules,$(level))))
 
 # continuous integration: the bank through global placement and stitching, then its checks
 ci-flow: $(BUILD)/rfc_bank/stitch.odb
@@ -173,4 +212,5 @@ doc-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/detail.odb)
 # the protocol models, outside CI
 .PHONY: model
 model:
+	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	@$(MAKE) -C model model

@@ -55,12 +55,12 @@ name = "hresetn"
 modes = ["func"]
 input_ns = [0.0, 1.25]
 
-# test ports carry no functional data in the functional mode and are timed to the pin
+# test ports carry no functional data in the functional mode and take the core ports' budget
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
 
 [[timing.port]]
 name = "*"

@@ -47,10 +47,13 @@ set_input_delay -min 0 {*}$bus_clock $ahb_in
 set_output_delay -max 1250 {*}$bus_clock $ahb_out
 set_output_delay -min 0 {*}$bus_clock $ahb_out
 
-# test ports carry no functional data; they are timed with nothing outside the pins,
-# which keeps their paths bounded without an exception
-set_input_delay 0 {*}$core_clock [get_ports {scan_in* scan_en test_mode}]
-set_output_delay 0 {*}$core_clock [get_ports scan_out*]
+# test ports carry no functional data in this mode; the chains' pins reach the partitions'
+# port registers, so they take the core ports' outside budget and the paths stay bounded
+set test_in [get_ports {scan_in* scan_en test_mode}]
+set_input_delay -max 375 {*}$core_clock $test_in
+set_input_delay -min 0 {*}$core_clock $test_in
+set_output_delay -max 375 {*}$core_clock [get_ports scan_out*]
+set_output_delay -min 0 {*}$core_clock [get_ports scan_out*]
 
 # rst_n asserts asynchronously: its paths, through the synchronizer's clear to the
 # gated core and AXI handshakes, are bounded from the pin and have no hold check
