@@ -13,6 +13,10 @@ synthesize = $(PIN) $(SYNTH) tools/synth.tcl > $(1) 2>&1
 # the synthesis log's line on the clock it reached
 synthesis_summary = grep -h "FLOW-040" $(1) || true
 
+# a four-state simulation of one top: $(call simulate,top) FILES
+simulate = $(PIN) $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) --top $(1)
+simulate_gates = $(PIN) $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) -nospecify --top $(1)
+
 # tools that every flow step needs, for a check before CI starts
 TOOLS := $(SYNTH) $(PNR) $(EQUIV) $(SIM)
 
