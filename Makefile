@@ -214,3 +214,4 @@ doc-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/detail.odb)
 model:
 	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	@$(MAKE) -C model model
+include scripts/checks.mk
