@@ -62,7 +62,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 8,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=latency",

@@ -1181,10 +1181,302 @@ and placement figures rest on the SRAM macros' typical-only timing views and are
 Protocol models
 ===============
 
-Two Murphi models in model/ check the protocol before the bank RTL relies on it, at the
-smallest size at which requests collide. The message model covers the exchange between the
-crossbar, the bank and the fill engine, and treats any message that a state does not expect as
-an error. The pipeline model covers the bank pipeline cycle by cycle with all its tables, and
-with only the stall, replay rule and bypass given above. Both check ownership, data, order and
-freedom from deadlock, and ``make model`` runs them. Their sizes, results and what they leave
-out are given here when the models are complete.
+Two Murphi models in model/ check the protocol of the bank and the units around it, with the
+fewest tiles, lines, entries and credits at which two requests can meet on one line or one
+resource. They were checked before the bank RTL was written.
+``make model`` checks them again with Rumur, whose generated checker is compiled with
+``-O2 -mcx16`` and runs on four threads, and it fails when a model reports an error or runs
+longer than five minutes. The runs are kept out of CI because of their length.
+
+The message model, rfc_messages.m, follows the messages between the tiles, one bank with its
+miss table, the fill engine, the AXI read channel and the register crossing. Each message is
+handled in one step, and a message that its receiver does not expect in its present state stops
+the check with an error. The pipeline model, rfc_bank_pipe.m, follows one bank edge by edge with
+its lookup queue and its issue and retire pointers, the tag word, the miss table and its
+waiters, the pseudo-LRU bits, the pending counts, the occupancy, the response credits and the
+fill buffer. It has the stall, the replay rule and the tag bypass given under
+`Stall, replay and bypasses`_, and no other stall or forwarding. It writes the pseudo-LRU bits
+at the decision edge, as the plan did. The design writes them one edge later and forwards the
+pending touch, which gives the same bits at every decision (see `Bypasses`_), so the victims of
+the model are those of the design.
+
+Both models read an undefined field as an error, and they leave idle fields undefined, which
+keeps the number of states down. They check the following properties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Property
+     - Check
+   * - Ownership
+     - Every valid line has one owner tile and one copy. The occupancy of a tile equals the
+       lines it owns, and its pending count equals its allocations that will add a line. The
+       two together never exceed its quota. A line that waits for its fill is not cached, and
+       no line has two miss entries.
+   * - Data
+     - A response carries the line that its request named, or a zero line when the read of the
+       miss that it waited on failed. Once a flush has finished, no cached line and no miss
+       entry of a flushed slot holds content fetched before the flush command.
+   * - Order
+     - A bank decides its lookups in the order they entered it. COMMIT and FLUSH reach the core
+       side one at a time in the order written.
+   * - Requests
+     - Every outstanding request is in exactly one place, and a response to a request that is
+       not outstanding is an error. Response credits are conserved.
+   * - Progress
+     - In the message model a liveness property requires that from every state all requests
+       can be answered and the flush can finish. In the pipeline model the environment can
+       settle at any edge. It then sends no lookup or flush, returns every AXI read at once and
+       takes every response at once, and an edge that changes nothing before the bank is idle
+       is a deadlock.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Item
+     - Models
+     - Design
+   * - Tiles
+     - 2, with 2 and 1 outstanding requests
+     - 4
+   * - Banks
+     - 1
+     - 4
+   * - Sets and ways
+     - 1 set of 2 ways
+     - 256 sets of 4 ways
+   * - Lines
+     - 3, two in reference slot 0 and one in slot 1
+     - not limited
+   * - Miss table
+     - 2 entries of 2 waiters
+     - MISS_DEPTH entries (16) of 4 waiters
+   * - Quotas
+     - 1 line for tile 0, 2 lines for tile 1
+     - 0 to 1024 lines
+   * - AXI reads
+     - one for each miss entry, returned in any order, with data or an error
+     - 16 outstanding for the cluster
+   * - Response credits
+     - 1
+     - 6
+   * - Fill buffer
+     - 1 entry
+     - 2 entries
+   * - Lookup queue
+     - 3 entries
+     - 8 entries
+   * - Flush
+     - slot 0, while slot 1 keeps its line
+     - any mask
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 26 18
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - rfc_messages.m
+     - 3,913,160
+     - 14,305,016
+     - 115 to 153 s on four threads, about 68 s of it the search and the rest the liveness
+       check
+     - no error
+   * - rfc_bank_pipe.m
+     - 2,596,420
+     - 12,967,510
+     - 74 to 125 s on four threads
+     - no error
+
+Earlier rules
+-------------
+
+Each model keeps a switch for an earlier rule that the design replaced.
+``make -C model original`` sets one switch at a time to false, checks the model on one thread so
+that the trace is the shortest, and passes only when every variant gives a counterexample. The
+cluster testbench repeats each counterexample at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 10 44
+
+   * - Switch set to false
+     - States
+     - Rules fired
+     - Time
+     - Counterexample
+   * - HOLD_FLUSH in rfc_messages.m
+     - 1,451
+     - 3,038
+     - below 1 s
+     - the error "flush command while the bank is flushing"
+   * - LEVEL_REPLAY in rfc_bank_pipe.m
+     - 139,532
+     - 533,607
+     - 16 s
+     - deadlock
+   * - WALK_AFTER_DECISIONS in rfc_bank_pipe.m
+     - 691
+     - 1,467
+     - below 1 s
+     - the invariant "the miss table is empty while the walker runs" fails
+
+**Second FLUSH during a walk.** The earlier rule held a write to COMMIT or FLUSH only until the
+previous command had been acknowledged, and the core side acknowledged a flush when it took it.
+Software that writes FLUSH twice with two masks then sends the second command while the banks
+are still walking for the first. A bank that ignored it would leave the second slot cached with
+FLUSH_BUSY reading 0, and a core side that held it would let the first done clear FLUSH_BUSY
+before the second walk had started. The model holds a FLUSH write while FLUSH_BUSY reads 1. The
+design holds more. Its core side acknowledges a flush only when every bank has reported done,
+and every COMMIT or FLUSH waits for the previous acknowledge, so a COMMIT written during a flush
+waits as well (see `Flush`_). This only delays software writes, which the model may delay
+anyway, and the model's result therefore covers the design. The flush run of the testbench
+writes FLUSH 1 and FLUSH 2 in back-to-back transfers and checks that the second is held for the
+first walk and that both slots are gone afterwards.
+
+**Squashed hit after the last retire.** The plan reissued a lookup squashed for want of a
+response credit when a miss entry retired. In the shortest trace the last delivery of the only
+entry takes the last credit and retires the entry, and a hit on the delivered line decides two
+cycles later, finds no credit and is squashed. The credit comes back in the next cycle, but no
+entry is left to retire, so the hit never issues again and the bank stops. The design tests the
+reissue condition as a level in every cycle (see `Replay`_). In the credit_flush run core 0
+takes 48 deliveries from the three other banks while all four cores send hits to one bank that
+has no miss, for each bank in turn. Every hit must be answered within 200 cycles of the last
+beat.
+
+**Walk started under a lookup.** The plan started the walk as soon as issue had stopped and the
+miss table was empty. A lookup that issued just before the command then decides a miss after the
+walk has started, and its fill needs the tag port while the walker holds every slot. Had the fill
+waited for the walk, its line would have been written into a set that the walk had passed. The
+design also waits until no issued lookup is waiting for its decision (see `Flush`_). The flush
+run sends one request for an uncached line of the flushed slot to each bank at every offset from
+about 10 cycles before to 30 cycles after the FLUSH write, and checks that a line read before
+the walk is answered before FLUSH_BUSY falls and is no longer cached afterwards.
+
+**Waiter of a failed read.** The first data check of the message model allowed a zero line only
+for requests outstanding when the error returned. It failed for a request that joins the entry
+after the error beat while the beat waits for the bank's fill buffer. Every waiter of a failed
+read gets a zero line, whenever it joined. The model lets a lookup join an entry until its last
+delivery has been decided. The design closes the entry at the fill's tag write-back slot, so a
+later lookup for a line that was not stored allocates a new entry and reads the line again (see
+`Misses and fills`_). The line then has two entries for a while, the first still delivering and
+the second open. The model never reaches this state, and its ownership check would report it.
+The axi_error run sends a request for the failed line at each offset from 2 to 12 cycles after
+the error beat in every bank, while a fill with four waiters holds the fill sequencer. A request that gets a zero
+line must make no read, and one that gets the line must make exactly one.
+
+Decisions
+---------
+
+The plan left the following open. Each was decided in the models, and the design follows them
+except where the last column says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Point
+     - As modelled
+     - In the design
+   * - FLUSH behind a FLUSH
+     - a FLUSH write waits while FLUSH_BUSY reads 1
+     - every COMMIT or FLUSH waits for the previous acknowledge, which a flush gives after
+       every walk
+   * - Old content after a flush
+     - when FLUSH_BUSY reads 0, no cached line and no miss entry of a flushed slot holds
+       content whose read was requested before the command reached the bank. Lookups that
+       arrived during the flush are decided after the walk and may cache new lines of the slot.
+     - the same
+   * - Stop of issue
+     - from the cycle after the command is registered. Fills and deliveries go on while the
+       bank waits for its walk.
+     - the same
+   * - Walker
+     - changes only the tag word. A cleared way keeps its data, which no lookup reads again.
+     - the same
+   * - FLUSH_BUSY
+     - clears when every bank has reported done
+     - the same
+   * - Order of a decision
+     - hit, which needs a response credit, then merge, which needs a free waiter, then
+       allocation, which needs a free entry and a way that is not excluded. A lookup that would
+       not store replays when every way is excluded.
+     - the same
+   * - Squash
+     - the lookup and every younger one in the issue and tag read stages, with the issue
+       pointer returned to the retire pointer
+     - the same, including a lookup that issues at the same edge
+   * - Reissue
+     - tested on registered state in every cycle
+     - the same
+   * - Tag bypass
+     - one entry, since one write at most falls between a read and its decision
+     - one entry
+   * - Issue slots
+     - write-back, walker read, fill sequencer, lookup
+     - the same, with the reset walk ahead of the flush walk
+   * - Fill slots
+     - every fill takes its read and write-back slots, also a failed one or one that does not
+       store
+     - the same
+   * - Counts
+     - occupancy, pending count and tag change at the fill's write-back, the data one edge
+       later
+     - the same
+   * - Joining an entry
+     - until the decision of its last delivery
+     - until the fill's write-back slot
+   * - Delivery without a credit
+     - dropped and issued again, with no squash of lookups
+     - never issued without a certain credit, so never dropped
+   * - Retire
+     - at the decision of the last delivery, and a way stays excluded until then
+     - the same, with the fill buffer entry freed four edges later
+   * - Pending count
+     - raised by an allocation whose victim is not a valid line of the same tile
+     - the same
+   * - Pseudo-LRU
+     - touched by hits and allocations
+     - touched by hits and by allocations that store, one edge after the decision with the
+       touch forwarded
+   * - Beat without a fill credit
+     - held in the fill engine
+     - the same, in one of its two beat slots
+
+Three points were not modelled, and the design settles them. A core reset during a flush
+acknowledges the command without acting on it, so FLUSH_BUSY falls (see `Resets`_). A quota
+lowered below a tile's occupancy evicts nothing, and the tile then replaces only its own lines.
+The fill engine gives each read the lowest free ARID and keeps 16 reads outstanding for the
+cluster, so a bank's misses can wait for an ID.
+
+Omissions
+---------
+
+Both models leave out the resets of either domain, the tag walk after a core reset and the fetch
+of the register set that follows it. They have one bank, so the crossbar's arbiters and the
+lookup credits are missing, and the lookup queue holds every request. A line's data is its
+identity, and content fetched before a flush command is marked instead of carrying REF_BASE
+values. Latency, throughput and the lengths of the credit loops are not modelled. Nor are the
+AXI IDs (one for each miss entry), quota changes while lines are held, clamping and the set
+index, or the AHB registers other than COMMIT, FLUSH and FLUSH_BUSY.
+
+The message model flushes slot 0 only, its COMMIT carries no values, and its walk and the
+crossing of the done are one step. The pipeline model was cut to finish within five minutes. Its
+pseudo-LRU state is one bit for two ways, the walk covers the set that holds the lines and one
+empty set, tile 0 asks only for lines 0 and 1 and tile 1 only for lines 0 and 2. With all three
+lines for both tiles it passed 7 million states and did not finish in five minutes. A livelock of the settled
+environment, a loop of states that never reaches idle, is not reported. Neither model has the
+design's second bypass or its early closing of an entry. The cluster testbench covers these with
+back-to-back requests to one set in adjacent cycles, whose victims the reference model predicts,
+and with requests for a line and its victim at every offset around the line's fill.
