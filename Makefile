@@ -28,7 +28,7 @@ input_place := pdn.odb
 input_stitch := place.odb
 input_detail := stitch.odb
 
-# the partitions go on from detailed placement to the routed database
+# every level goes on from detailed placement to the routed database
 ROUTE_STAGES := cts repair groute route antenna fill final
 script_cts := clock_tree.tcl
 script_repair := post_cts_repair.tcl
@@ -51,8 +51,12 @@ PARTITIONS := rfc_bank rfc_xbar
 VIEW_CORNERS := SS TT FF
 BLOCK_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 BLOCK_LIBS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_SS.lib)
-block_inputs_rfc_top := $(BLOCK_LEFS) $(BLOCK_LIBS)
-block_env_rfc_top := BLOCK_LEFS="$(BLOCK_LEFS)" BLOCK_LIBS="$(BLOCK_LIBS)"
+BLOCK_LIBS_FAST := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_FF.lib)
+block_inputs_rfc_top := $(BLOCK_LEFS) $(BLOCK_LIBS) $(BLOCK_LIBS_FAST) flow/rfc_top/partition_clocks.tcl
+block_env_rfc_top := BLOCK_LEFS="$(BLOCK_LEFS)" BLOCK_LIBS="$(BLOCK_LIBS)" BLOCK_LIBS_FAST="$(BLOCK_LIBS_FAST)"
+
+# the top's layout takes in the partitions' own
+block_gds_rfc_top := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
 
 # a level's own script wins over the shared one
 stage_script = $(firstword $(wildcard flow/$(1)/$(script_$(2))) flow/$(script_$(2)))
@@ -126,30 +130,31 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.inputs
 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef
 
 $(short_$(1))-views: $(BUILD)/$(1)/views/$(1).lef
-.PHONY: $(short_$(1))-views
+$(short_$(1))-handoff: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).lef
+.PHONY: $(short_$(1))-views $(short_$(1))-handoff
 endef
 
 # the routed layout merged with the cells' own layouts; the SRAMs have none and stay abstract
+gds_script = $(firstword $(wildcard flow/$(1)/gds_merge.py) flow/gds_merge.py)
 define gds_rules
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds_merge.py
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(call gds_script,$(1)) $(block_gds_$(1))
 	@echo "$(1) gds"
-	@$(PIN) klayout -zz -r flow/gds_merge.py -rd def_file=$(BUILD)/$(1)/final.def -rd top=$(1) \
-	  -rd lef_files="$(LEF_FILES)" -rd gds_files="$(CELL_GDS)" -rd tech_file=$(KLAYOUT_TECH) \
-	  -rd allow_empty="fakeram_.*" -rd out_file=$$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	@$(PIN) klayout -zz -r $(call gds_script,$(1)) -rd def_file=$(BUILD)/$(1)/final.def -rd top=$(1) \
+	  -rd lef_files="$(LEF_FILES)$(if $(block_gds_$(1)), $(BLOCK_LEFS))" -rd gds_files="$(CELL_GDS)" -rd tech_file=$(KLAYOUT_TECH) \
+	  $(if $(block_gds_$(1)),-rd block_gds_files="$(block_gds_$(1))" )-rd allow_empty="fakeram_.*" -rd out_file=$$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/$(1)/logs/gds.log
 
 $(short_$(1))-gds: $(BUILD)/$(1)/final.gds
-$(short_$(1))-handoff: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).lef
-.PHONY: $(short_$(1))-gds $(short_$(1))-handoff
+.PHONY: $(short_$(1))-gds
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
-$(foreach level,$(PARTITIONS),$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 $(foreach level,$(PARTITIONS),$(eval $(call views_rules,$(level))))
-$(foreach level,$(PARTITIONS),$(eval $(call gds_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 # continuous integration: the bank through global placement and stitching, then its checks
 ci-flow: $(BUILD)/rfc_bank/stitch.odb

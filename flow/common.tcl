@@ -46,8 +46,9 @@ proc edge_slots {low high {m4_step 4} {m6_step 3}} {
     lappend slots [list $y M4]
   }
   set pitch [dict get $strap_m6 pitch]
-  set strap_low [expr {[dict get $strap_m6 offset] - 0.1}]
-  set strap_high [expr {[dict get $strap_m6 offset] + 2 * [dict get $strap_m6 width] + [dict get $strap_m6 spacing] + 0.1}]
+  # the grid centres its first strap on the offset, so a pair spans half a width below it
+  set strap_low [expr {[dict get $strap_m6 offset] - [dict get $strap_m6 width] / 2 - 0.1}]
+  set strap_high [expr {[dict get $strap_m6 offset] + 1.5 * [dict get $strap_m6 width] + [dict get $strap_m6 spacing] + 0.1}]
   set track [expr {int(ceil(($low - 0.016) / 0.064))}]
   for {set y [expr {0.016 + $track * 0.064}]} {$y <= $high} {set y [expr {$y + $m6_step * 0.064}]} {
     set phase [expr {fmod($y, $pitch)}]

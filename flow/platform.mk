@@ -28,6 +28,10 @@ CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt
 LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 RC_FILE := $(PLATFORM_DIR)/setRC.tcl
 
+# layouts of the cells and the technology file for streaming out
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 # fractional drives crowd the pins; flops without a scan twin, scan flops,
 # clock gates and latches come only from the RTL's wrappers or the scan swap
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDF* ICG* DHL* DLL*

@@ -1,0 +1,67 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+load_stage detail
+route_settings
+
+# a port must meet a buffer, not logic: an input that reaches a gate and an output that a gate
+# drives get a buffer of their own, kept from the repairs, while ports wired straight to registers
+# or inverters stay as they are; the scan enable, held by case analysis, is buffered by
+# repair_design -case_ports after the tree
+set block [ord::get_db_block]
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+    if {![regexp {^(SDF|DFF|BUF|INV)} [$master getName]]} { set logic 1 }
+  }
+  if {$logic} { lappend buffered [$net getName] }
+}
+foreach name $buffered {
+  set buffer [insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer -net_name port_net]
+  set_dont_touch $buffer
+}
+puts "port buffers: [llength $buffered]"
+detailed_placement
+estimate_parasitics -placement
+
+# a bounded skew keeps the tree from spending skew on timing
+clock_tree_synthesis -max_skew $clock_skew
+detailed_placement
+check_placement -verbose
+
+# an SRAM's clock must hang on the register tree, from a branch that also feeds registers, so that
+# it is clocked with the flops that launch and capture its pins
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set leaf_net [[$inst findITerm clk] getNet]
+  set leaf ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+  }
+  if {$leaf eq ""} { error "the clock of [$inst getName] has no tree buffer" }
+  set registers 0
+  foreach branch [[[$leaf findITerm A] getNet] getITerms] {
+    if {![$branch isInputSignal]} continue
+    set branch_out [[$branch getInst] findITerm Y]
+    if {$branch_out eq "NULL" || [$branch_out getNet] eq "NULL"} continue
+    foreach sink [[$branch_out getNet] getITerms] {
+      if {[regexp {^(SDF|DFF)} [[[$sink getInst] getMaster] getName]]} { incr registers }
+    }
+  }
+  if {!$registers} { error "[$inst getName] is clocked from a branch of its own" }
+  puts "[$inst getName]: leaf [$leaf getName], its branch also clocks $registers registers"
+}
+
+# the constraints again, against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_clock_skew > $build/reports/cts.skew
+report_stage cts
+report_corners cts
+save_stage cts

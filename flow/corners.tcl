@@ -1,0 +1,47 @@
+# setup at the slow corner, hold at the slow and the fast one; common.tcl has read the slow
+# libraries, and each scene takes its own set, since a cell read twice would otherwise keep the
+# delays of the last library read
+foreach lib $::env(LIB_FAST) { read_liberty $lib }
+define_scene SS -liberty $::env(LIB_SLOW)
+define_scene FF -liberty $::env(LIB_FAST)
+
+# margins that the repairs keep for extraction and for the parent's flat timing
+set setup_margin 15
+set hold_margin 10
+
+# on extracted wires, which sign-off extracts again the same way, less is kept in hand
+set routed_margin 5
+
+# skew limit of the tree, well inside the 30 ps that the port registers may lie from their mean
+set clock_skew 20
+
+# the layers and cells of every stage after the tree
+proc route_settings {} {
+  global top_layer
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_dont_use $::env(REPAIR_DONT_USE)
+
+  # clock wires are estimated on M5, where the tree's trunks run: the platform's clock value of
+  # 51 ohm/um is over twice M5's
+  set_wire_rc -clock -layer M5
+}
+
+# worst setup and hold slack of each scene, in the mode read last, to the log and a report
+proc report_corners {stage {mode func}} {
+  set figures [list stage $stage mode $mode]
+  foreach scene {SS FF} {
+    foreach {name side} {setup max hold min} {
+      set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] 0]
+      lappend figures ${name}_$scene [format %.1f [get_property $path slack]]
+    }
+  }
+  lappend figures setup_tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  lappend figures hold_tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  puts "corners: $figures"
+  set file [open $::build/reports/$stage.$mode.corners w]
+  puts $file $figures
+  close $file
+  foreach scene {SS FF} {
+    report_checks -path_delay min -scenes $scene -group_path_count 10 -format full_clock_expanded > $::build/reports/$stage.$mode.hold_$scene
+  }
+}
