@@ -437,3 +437,58 @@ commit at the time of the run.
      - not run
      - not run
      - not run
+   * - Crossbar mutants, again
+     - 2026-12-20 16:05
+     - rfc_xbar
+     - c384dbd, with the banks' SRAMs named in the crossbar's sign-off
+     - sign-off lock, design, bench, mutants: PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `First CI run on a clean clone <ci-first-run.rst>`__
+     - 2026-12-20 16:21 to 16:42
+     - all
+     - 7620e1d
+     - CI: 11 passed, 1 failed (early check of the top, sdc)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `Bank to GDS <partitions-to-gds.rst>`__
+     - 2026-12-20 16:35 to 17:30
+     - rfc_bank
+     - 6462d41
+     - final database and GDS
+     - +21.4 (laypnr, extracted)
+     - 0
+     - +21.5 SS, +6.5 FF
+     - none (2,257 tracks into the reserve)
+     - 0 router markers
+     - 2,775.6 cells in 26,808.5 core
+   * - `Crossbar to GDS <partitions-to-gds.rst>`__
+     - 2026-12-20 16:35 to 17:40
+     - rfc_xbar
+     - 6462d41, strip 41.418 um
+     - final database and GDS
+     - +4.2 (laypnr), +42.5 (sign-off's timer)
+     - 0
+     - +21.4 SS, +6.8 FF
+     - none (1 track into the reserve)
+     - 0 router markers
+     - 5,217 cells in 15,376 core
+   * - `Bank whole sign-off <partitions-to-gds.rst>`__
+     - 2026-12-20 17:31 to 18:01
+     - rfc_bank
+     - 6462d41
+     - whole sign-off: FAIL on record only (no runs/signoff.csv yet)
+     - +18.2
+     - 0
+     - +9.1 FF
+     - none
+     - 0
+     - 2,775.6 cells in 26,808.5 core
