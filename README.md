@@ -11,7 +11,9 @@ partition `rfc_xbar` and four instances of one bank partition `rfc_bank`, 36 SRA
 <img src="doc/pictures/rfc_top.png" width="300" alt="rfc_top placed: crossbar strip on the west, four banks in one column, the top's own logic in the east strip, notch at the north-east">
 
 The design is **not signed off**. Every level has been placed on its designed floorplan from
-the full-size RTL; clock trees, routing, GDS and the whole sign-off run have not been done yet.
+the full-size RTL. Both partitions have been taken to GDS with their hand-off views, and the bank
+has passed every check of a whole sign-off run but its record; the top's clock tree, routing
+and GDS are in progress.
 
 ## Targets and results
 
@@ -22,31 +24,33 @@ estimates. Each figure names the run that made it; the runs are recorded in `run
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Clock, rfc_bank | 0.938 ns | WNS +55.5 ps, TNS 0 (placed) | bank placement, c384dbd |
-| Clock, rfc_xbar | 0.938 ns | WNS +66.7 ps, TNS 0 (placed) | crossbar placement, c384dbd |
-| Clock, rfc_top (own logic) | 0.938 ns and hclk 2.5 ns | WNS +41.7 ps, TNS 0 (placed) | top placement, c384dbd |
-| Sustained hit bandwidth | at least 136 GB/s | 136.46 GB/s | bench run workload, c384dbd |
-| Hit latency, worst bank | at most 10 cycles | 10 cycles | bench run latency, c384dbd |
-| Bench runs | all pass | 12 of 12 pass | sign-off bench at each level, c384dbd |
-| Mutants, every level | 26 of 30, 14 of 20 control | passed at each level | sign-off mutants, see runs/ |
-| Utilization, rfc_bank | 54% | 53.5% (293.76 x 91.26 um core) | bank placement, c384dbd |
-| Utilization, rfc_xbar | 52% | 50.4% (22.19 x 371.25 um core); does not route at this width | crossbar placement and route trials |
-| Outline | square, 45 x 45 um notch at the north-east | 371.3 um square, notch kept free of cells and of M1 to M7 | top placement, c384dbd |
-| Channels between partitions | at most 12 um | 2.05 um | floorplan check, top |
-| SLVT share | at most 28% of cells | bank 2.7%, crossbar 0.9%, top 0.1% | placements, c384dbd |
-| Cells, rfc_bank | estimate 20,000 | 10,821 synthesized, 14,055 placed | first synthesis, MISS_DEPTH 16 |
-| Cells, rfc_xbar | estimate 20,000 | 17,049 synthesized, 19,367 placed | first synthesis |
-| Cells, rfc_top own | estimate 11,000 | 12,971 placed | top placement |
-| Pins | core ports west, core 0 north; AXI, AHB east | as required | floorplan check |
-| Layers | partitions to M6, top to M7; M8, M9 power | set in the flow; not yet routed | floorplan check |
-| Static IR drop | 1.0% in a partition, 2.0% at the top | not run | |
-| Hold at SS and FF | met | not timed before the clock tree | |
+| Clock, rfc_bank | 0.938 ns | routed: setup +18.2 ps, hold +9.1 ps (FF) | bank whole sign-off, 6462d41 |
+| Clock, rfc_xbar | 0.938 ns | routed: setup +42.5 ps (sign-off's timer), hold +6.6 ps (FF) | crossbar to GDS, 6462d41 |
+| Clock, rfc_top (own logic) | 0.938 ns and hclk 2.5 ns | placed: setup +41.7 ps | top placement, c384dbd |
+| Sustained hit bandwidth | at least 136 GB/s | 136.46 GB/s | bench run workload, e94a77d |
+| Hit latency, worst bank | at most 10 cycles | 10 cycles | bench run latency, e94a77d |
+| Bench runs | all pass | 12 of 12 pass, RTL; 24 of 24 gate-level runs at the bank | CI at 6462d41; bank whole sign-off |
+| Mutants, every level | 26 of 30, 14 of 20 control | passed at every level (bank and top 30 of 30) | CI at 6462d41 |
+| Utilization, rfc_bank | 54% | 53.5% placed (293.76 x 91.26 um core) | bank placement, c384dbd |
+| Utilization, rfc_xbar | 52% | **27.2%** placed: the strip routes only at 41.418 um; at 22.19 um (50.4%) global routing overflowed by 24,437 tracks | crossbar to GDS, 6462d41 |
+| Outline | square, 45 x 45 um notch at the north-east | 371.3 um square on the 22.19 um crossbar, notch free of cells and of M1 to M7; to be redrawn for the wider crossbar | top placement, c384dbd |
+| Channels between partitions | at most 12 um | 2.05 um | channel check on the top's placement |
+| SLVT share | at most 28% of cells | bank 2.8%, crossbar 0.8%, top 0.1% | SLVT check on the placements |
+| Cells, rfc_bank | estimate 20,000 | 10,812 synthesized at MISS_DEPTH 16 | first synthesis; bank whole sign-off |
+| Cells, rfc_xbar | estimate 20,000 | 17,049 synthesized | first synthesis |
+| Cells, rfc_top own | estimate 11,000 | 12,971 placed | top placement, c384dbd |
+| Pins | core ports west, core 0 north; AXI, AHB east | as required at all three levels | pin check on the placements |
+| Layers | partitions to M6, top to M7; M8, M9 power | partitions routed to M6 | layer check waits for the top's routing |
+| Static IR drop | 1.0% in a partition, 2.0% at the top | bank 0.21% | bank whole sign-off, 6462d41 |
+| Power, bank | for the record | 58.5 mW at TT in the workload | bank whole sign-off, 6462d41 |
+| Hold at SS and FF | met | bank +9.1 ps, crossbar +6.6 ps at FF | as above |
 
-Open items stand in `signoff/pending` with their figures. The main ones: the crossbar does not
-route at its 52% utilization (about 1,400 nets cross the middle of the 22 um strip against about
-1,000 vertical tracks; a 40 um strip routes in a trial), the clock trees, routing, GDS and the
-whole sign-off of every level, the flat timing across the hierarchy, and the project's own
-scripts of the second milestone (scan shift simulation, four-state reset check, IR split).
+Open items stand in `signoff/pending` with their figures. The main ones: the crossbar's
+utilization (about 1,400 nets cross the middle of the hub, so the strip routes only at about
+41 um), the top's clock tree, routing, GDS and whole sign-off, the crossbar's whole sign-off,
+and the checks that wait for them (flat timing with extracted wires, skew across levels, layers,
+IR split). The project's own checks run with `make checks`; each fails on its bad case in
+`tests/cases/` (`make checks-cases`).
 
 ## Building and testing
 
