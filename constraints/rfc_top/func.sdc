@@ -48,16 +48,29 @@ set_output_delay -max 1250 {*}$bus_clock $ahb_out
 set_output_delay -min 0 {*}$bus_clock $ahb_out
 
 # test ports carry no functional data in this mode; the chains' pins reach the partitions'
-# port registers, so they take the core ports' outside budget and the paths stay bounded
-set test_in [get_ports {scan_in* scan_en test_mode}]
-set_input_delay -max 375 {*}$core_clock $test_in
-set_input_delay -min 0 {*}$core_clock $test_in
-set_output_delay -max 375 {*}$core_clock [get_ports scan_out*]
-set_output_delay -min 0 {*}$core_clock [get_ports scan_out*]
+# port registers, so they take the core ports' outside budget and the paths stay bounded.
+# chain 3 of the top's own is the hclk chain
+set clk_test_in [get_ports {scan_en test_mode}]
+set clk_test_out {}
+for {set bit 0} {$bit < 28} {incr bit} {
+  if {$bit == 3} { continue }
+  lappend clk_test_in [get_ports "scan_in\[$bit\]"]
+  lappend clk_test_out [get_ports "scan_out\[$bit\]"]
+}
+set_input_delay -max 375 {*}$core_clock $clk_test_in
+set_input_delay -min 0 {*}$core_clock $clk_test_in
+set_output_delay -max 375 {*}$core_clock $clk_test_out
+set_output_delay -min 0 {*}$core_clock $clk_test_out
+set_input_delay -max 375 {*}$bus_clock [get_ports {scan_in[3]}]
+set_input_delay -min 0 {*}$bus_clock [get_ports {scan_in[3]}]
+set_output_delay -max 375 {*}$bus_clock [get_ports {scan_out[3]}]
+set_output_delay -min 0 {*}$bus_clock [get_ports {scan_out[3]}]
 
 # rst_n asserts asynchronously: its paths, through the synchronizer's clear to the
-# gated core and AXI handshakes, are bounded from the pin and have no hold check
-set_input_delay 0 {*}$core_clock [get_ports rst_n]
+# gated core and AXI handshakes, are bounded from the pin and have no hold check. The
+# delay counts from the clock's source, because the bound ignores clock latency and a
+# delay from the mean arrival would add the whole tree to every path
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -30,20 +30,29 @@ puts "crossbar $crossbar_width x $crossbar_height um, bank $bank_width um wide"
 proc on_grid {value} { expr {ceil($value / $::block_grid) * $::block_grid} }
 set bank_x [on_grid [expr {$edge_gap + $crossbar_width + $partition_gap}]]
 set east_x [on_grid [expr {$bank_x + $bank_width + $partition_gap}]]
-set width [expr {$east_x + $east_strip_least}]
+set width [expr {max($east_x + $east_strip_least, $bank_x + $bank_width + $notch_clearance + $notch_size)}]
 set height [expr {2 * $edge_gap + $crossbar_height}]
 set side [on_grid [expr {max($width, $height)}]]
-puts [format "die %.3f um square, east strip %.2f um wide, notch %.0f um" $side [expr {$side - $east_x}] $notch_size]
+puts [format "die %.3f um square, east strip %.2f um wide, notch %.0f um, %.3f um clear of u_bank0" $side \
+  [expr {$side - $east_x}] $notch_size [expr {$side - $notch_size - $bank_x - $bank_width}]]
 if {$side - $east_x < $east_strip_least} { error "the east strip is under $east_strip_least um" }
+
+# the column stands near the middle of the die's height, so that the core window faces the middle
+# of the west edge and neither band beside the column grows past a channel. It starts on a whole
+# number of M6 strap pitches, so that the top's straps run in step with the partitions' own and
+# stay clear of their edge pins.
+set strap_pitch [dict get $strap_m6 pitch]
+set column_y [expr {round(($side - $crossbar_height) / 2 / $strap_pitch) * $strap_pitch}]
+puts [format "column from y %.3f to %.3f um" $column_y [expr {$column_y + $crossbar_height}]]
 
 initialize_floorplan -die_area [list 0 0 $side $side] -core_area [list 0 0 $side $side] -site $site
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # blocks upright, bank 0 northmost, each bank facing its pins on the crossbar
-place_macro -macro_name [$crossbar getName] -location [list $edge_gap $edge_gap] -orientation R0 -exact
+place_macro -macro_name [$crossbar getName] -location [list $edge_gap $column_y] -orientation R0 -exact
 foreach name $banks {
   regexp {([0-9]+)$} $name -> index
-  set y [expr {$edge_gap + (3 - $index) * $bank_pitch}]
+  set y [expr {$column_y + (3 - $index) * $bank_pitch}]
   place_macro -macro_name $name -location [list $bank_x $y] -orientation R0 -exact
 }
 foreach inst [$block getInsts] {
@@ -77,13 +86,22 @@ create_blockage -region [list $notch_x $notch_y $side $side]
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $block_halo -halo_width_y $channel_halo -row_min_width $least_row_width
 
+# the rows in the channels between banks are kept for the repeaters and buffers of the nets that
+# cross to the crossbar: global placement leaves them empty, repair may fill them
+set bank_height [microns [$bank_master getHeight]]
+for {set index 0} {$index < 3} {incr index} {
+  set low [expr {$column_y + $index * $bank_pitch + $bank_height}]
+  set high [expr {$column_y + ($index + 1) * $bank_pitch}]
+  create_blockage -region [list $bank_x $low [expr {$bank_x + $bank_width}] $high] -soft
+}
+
 # core ports face the crossbar's, on the same tracks
 foreach bterm [$crossbar_master getMTerms] {
   set name [$bterm getName]
   if {![string match core* $name]} continue
   set box [[lindex [[lindex [$bterm getMPins] 0] getGeometry] 0] getBox]
   set layer [[[lindex [[lindex [$bterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
-  set y [expr {$edge_gap + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+  set y [expr {$column_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
   place_pin -pin_name $name -layer $layer -location [list 0 $y] -force_to_die_boundary
 }
 
@@ -96,12 +114,12 @@ proc east_group {names} {
   foreach name $names { lappend ports {*}[port_bits $name] }
   return $ports
 }
-set channel_low [expr {$edge_gap + $bank_pitch + [microns [$bank_master getHeight]]}]
-set channel_high [expr {$edge_gap + 2 * $bank_pitch}]
+set channel_low [expr {$column_y + $bank_pitch + [microns [$bank_master getHeight]]}]
+set channel_high [expr {$column_y + 2 * $bank_pitch}]
 place_edge_pins [east_group {ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hwdata*
                              ahb_hreadyout ahb_hrdata* ahb_hresp hclk hresetn
                              axi_rvalid axi_rlast axi_rid* axi_rresp* axi_rdata* axi_rready}] \
-  east [expr {$edge_gap + $pin_margin}] [expr {$channel_low - $pin_margin}]
+  east $pin_margin [expr {$channel_low - $pin_margin}]
 place_edge_pins [east_group {clk rst_n test_mode}] east $channel_low $channel_high
 place_edge_pins [east_group {axi_arready axi_arvalid axi_arid* axi_araddr* axi_arlen* axi_arsize* axi_arburst*
                              axi_arcache* axi_arprot* scan_en scan_in* scan_out*}] \

@@ -38,6 +38,72 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
+# the stacks from the rails to M7 are wanted only in the channels between banks. Elsewhere the rails
+# reach M7 through the M5 and M6 straps, and a stack's M6 pad that lands beside an M6 strap breaks
+# the spacing rule, so those stacks are taken out again: every shape under an M7 strap that is no
+# taller than a rail's via, outside the channels.
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set bank_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rfc_bank"} { lappend bank_boxes [$inst getBBox] }
+}
+set bank_boxes [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} $bank_boxes]
+set channels {}
+foreach lower [lrange $bank_boxes 0 end-1] upper [lrange $bank_boxes 1 end] {
+  lappend channels [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+}
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_spans {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m7} { lappend m7_spans [list [$box xMin] [$box xMax]] }
+    }
+  }
+}
+set stack_height [expr {round(0.06 * $unit)}]
+set stack_width [expr {round(([dict get $strap_m7 width] + 0.06) * $unit)}]
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getDY] > $stack_height || [$box getDX] > $stack_width} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set under 0
+      foreach span $m7_spans {
+        if {$x > [lindex $span 0] && $x < [lindex $span 1]} { set under 1; break }
+      }
+      if {!$under} continue
+      set inside 0
+      foreach channel $channels {
+        lassign $channel x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { set inside 1 }
+      }
+      if {!$inside} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "$removed shapes of rail stacks outside the channels removed"
+
+# the M7 straps had been stretched over the stacks on the rails at the die's edges; they end at the die
+set die [$block getDieArea]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7} continue
+      if {[$box yMin] >= [$die yMin] && [$box yMax] <= [$die yMax]} continue
+      odb::dbSBox_create $swire $m7 [$box xMin] [expr {max([$box yMin], [$die yMin])}] \
+        [$box xMax] [expr {min([$box yMax], [$die yMax])}] [$box getWireShapeType] [$box getDirection]
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

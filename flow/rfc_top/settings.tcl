@@ -4,12 +4,17 @@ set pin_layers {M4 M6}
 # the die follows from the partitions' placed views; the top's own utilization is an outcome
 set utilization {}
 
+# u_bank0's fill group pins face the notch over the bank's upper 38 um (165 pins), and reach the
+# east strip only through the gap between the bank and the notch, which must hold their wires
+set notch_clearance 8.0
+
 # the crossbar abuts the west edge, so that the core ports meet its pins at the die's edge
 set edge_gap 0.0
 set block_halo 1.0
 
-# rows in the channels between banks start a little clear of the banks' own rails
-set channel_halo 0.1
+# rows in the channels between banks keep clear of the banks, so that the stacks from their rails to
+# M7 keep their spacing to the banks' closed M5 and M6
+set channel_halo 0.15
 
 # supply above the partitions, with M7 on their M6 pins and the bumps on M9
 set strap_m7 {width 0.544 pitch 10.368 offset 1.0}
@@ -20,3 +25,17 @@ set bump_pad 16.0
 
 # chains by clock port
 set scan_chains {clk {0 1 2} hclk {3}}
+
+# each scene times the partitions by the view of its own corner: the slow views join the slow
+# libraries, which common.tcl reads, and the fast views the fast ones, which corners.tcl reads
+if {[info exists ::env(BLOCK_LIBS)]} {
+  set ::env(LIB_SLOW) [concat $::env(LIB_SLOW) $::env(BLOCK_LIBS)]
+  unset ::env(BLOCK_LIBS)
+}
+if {[info exists ::env(BLOCK_LIBS_FAST)]} {
+  set ::env(LIB_FAST) [concat $::env(LIB_FAST) $::env(BLOCK_LIBS_FAST)]
+}
+
+# the top's repairs may take super-low threshold cells too, since its own logic is a small share of
+# its cells and far under the cap; the long wires to the crossbar and the address multiplier need them
+set ::env(REPAIR_DONT_USE) [lsearch -all -inline -not -exact $::env(REPAIR_DONT_USE) *_ASAP7_75t_SL]

@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source $flow_dir/corners.tcl
+set ::clock_tree_built 1
+load_stage groute
+route_settings
+
+set routing [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
+detailed_route {*}$routing -output_drc $build/reports/route_drc.rpt -verbose 1
+
+# the partitions' clock branches trimmed again on extracted wires; each round routes the changed
+# nets and extracts anew
+set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+source $flow_dir/$level/partition_clocks.tcl
+extract_parasitics -for_timing {*}$extraction
+align_partition_clocks 0.0 {
+  detailed_placement
+  detailed_route {*}$routing -output_drc $build/reports/route_drc.rpt -verbose 0
+  extract_parasitics -for_timing {*}$extraction
+}
+report_partition_clocks route
+
+# timing on extracted wires, functional mode first, then the scan paths of the shift mode;
+# each round is routed again
+repair_routed_timing -setup_margin $routed_margin -hold_margin $routed_margin \
+  -extract_args $extraction -route_args $routing
+read_sdc $::env(SHIFT_SDC)
+repair_routed_timing -hold_margin $routed_margin -extract_args $extraction -route_args $routing
+read_sdc $::env(SDC)
+
+# the route must end clean
+detailed_route -check_only -output_drc $build/reports/route_check.rpt
+set markers 0
+set report [open $build/reports/route_check.rpt]
+foreach line [split [read $report] \n] {
+  if {[string match "violation type:*" $line]} { incr markers }
+}
+close $report
+puts "router markers: $markers"
+if {$markers} { error "$markers router markers left, see $build/reports/route_check.rpt" }
+if {[check_wiring]} { error "the wiring has opens or dead ends" }
+
+save_stage route
