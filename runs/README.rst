@@ -492,3 +492,14 @@ commit at the time of the run.
      - none
      - 0
      - 2,775.6 cells in 26,808.5 core
+   * - `Bank whole sign-off, recorded <partitions-to-gds.rst>`__
+     - 2026-12-20 18:06 to 18:51
+     - rfc_bank
+     - 6462d41, bench of e94a77d
+     - whole sign-off with --record: SIGNOFF PASS, 27 checks passed
+     - +18.2
+     - 0
+     - +9.1 FF
+     - none
+     - 0
+     - 2,775.6 cells in 26,808.5 core

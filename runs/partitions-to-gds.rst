@@ -50,6 +50,10 @@ The whole sign-off of the bank on this database (30 minutes) failed only ``recor
     slack: setup +18.2 ps (SS, func), hold +9.1 ps (FF)
     ir_drop_pct 0.213 (limit 1.0), power_mw 58.5, clock_skew_ns 0.022, drc_violations 0
 
+A second whole run on the same database with ``--record`` wrote ``runs/signoff.csv`` and
+ended with ``SIGNOFF PASS rfc_bank: 27 passed``; the checks frozen, antenna, rebuilt, levels,
+goals and faults had nothing to judge at this level.
+
 An earlier whole run on a database that was being rebuilt had failed ``electrical`` (slew of
 0.41 ns on 19 SE pins of the scan enable tree, and four ports that met logic unbuffered) and
 ``gatesim`` on the synthesized netlist in the run credit_flush. Both were gone in the run on

@@ -10,10 +10,12 @@ partition `rfc_xbar` and four instances of one bank partition `rfc_bank`, 36 SRA
 
 <img src="doc/pictures/rfc_top.png" width="300" alt="rfc_top placed: crossbar strip on the west, four banks in one column, the top's own logic in the east strip, notch at the north-east">
 
-The design is **not signed off**. Every level has been placed on its designed floorplan from
-the full-size RTL. Both partitions have been taken to GDS with their hand-off views, and the bank
-has passed every check of a whole sign-off run but its record; the top's clock tree, routing
-and GDS are in progress.
+The design is **not signed off**. The bank partition `rfc_bank` gives SIGNOFF PASS on its own
+(whole run with its record, routed database of 6462d41). The crossbar has been taken to GDS with
+its hand-off views, but it routes only at about half its target utilization, and its whole
+sign-off has not finished. The top has been routed to GDS on the wider crossbar; its whole
+sign-off has not been run, and the project's checks of flat timing, skew across levels, layers
+and the IR split do not pass yet.
 
 ## Targets and results
 
@@ -24,7 +26,7 @@ estimates. Each figure names the run that made it; the runs are recorded in `run
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Clock, rfc_bank | 0.938 ns | routed: setup +18.2 ps, hold +9.1 ps (FF) | bank whole sign-off, 6462d41 |
+| Clock, rfc_bank | 0.938 ns | routed: setup +18.2 ps, hold +9.1 ps (FF); SIGNOFF PASS | bank whole sign-off with record, 6462d41 |
 | Clock, rfc_xbar | 0.938 ns | routed: setup +42.5 ps (sign-off's timer), hold +6.6 ps (FF) | crossbar to GDS, 6462d41 |
 | Clock, rfc_top (own logic) | 0.938 ns and hclk 2.5 ns | placed: setup +41.7 ps | top placement, c384dbd |
 | Sustained hit bandwidth | at least 136 GB/s | 136.46 GB/s | bench run workload, e94a77d |
