@@ -27,7 +27,7 @@ estimates. Each figure names the run that made it; the runs are recorded in `run
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Clock, rfc_bank | 0.938 ns | routed: setup +18.2 ps, hold +9.1 ps (FF); SIGNOFF PASS | bank whole sign-off with record, 6462d41 |
-| Clock, rfc_xbar | 0.938 ns | routed: setup +42.5 ps (sign-off's timer), hold +6.6 ps (FF) | crossbar to GDS, 6462d41 |
+| Clock, rfc_xbar | 0.938 ns | routed: setup +41.1 ps, hold +6.8 ps (FF); whole sign-off failed only its record | crossbar whole sign-off, 6462d41 |
 | Clock, rfc_top (own logic) | 0.938 ns and hclk 2.5 ns | placed: setup +41.7 ps | top placement, c384dbd |
 | Sustained hit bandwidth | at least 136 GB/s | 136.46 GB/s | bench run workload, e94a77d |
 | Hit latency, worst bank | at most 10 cycles | 10 cycles | bench run latency, e94a77d |
@@ -43,9 +43,9 @@ estimates. Each figure names the run that made it; the runs are recorded in `run
 | Cells, rfc_top own | estimate 11,000 | 12,971 placed | top placement, c384dbd |
 | Pins | core ports west, core 0 north; AXI, AHB east | as required at all three levels | pin check on the placements |
 | Layers | partitions to M6, top to M7; M8, M9 power | partitions routed to M6 | layer check waits for the top's routing |
-| Static IR drop | 1.0% in a partition, 2.0% at the top | bank 0.21% | bank whole sign-off, 6462d41 |
-| Power, bank | for the record | 58.5 mW at TT in the workload | bank whole sign-off, 6462d41 |
-| Hold at SS and FF | met | bank +9.1 ps, crossbar +6.6 ps at FF | as above |
+| Static IR drop | 1.0% in a partition, 2.0% at the top | bank 0.21%, crossbar 0.20% | whole sign-off of each, 6462d41 |
+| Power | for the record | bank 58.5 mW, crossbar 12.7 mW at TT in the workload | whole sign-off of each, 6462d41 |
+| Hold at SS and FF | met | bank +9.1 ps, crossbar +6.8 ps at FF | whole sign-off of each, 6462d41 |
 
 Open items stand in `signoff/pending` with their figures. The main ones: the crossbar's
 utilization (about 1,400 nets cross the middle of the hub, so the strip routes only at about
