@@ -8,7 +8,7 @@ geometry, reference bases and per-tile quotas, and flushes reference slots, thro
 slave. The design is built in ASAP7 at 1,066 MHz as the top level `rfc_top` with a crossbar
 partition `rfc_xbar` and four instances of one bank partition `rfc_bank`, 36 SRAM macros in all.
 
-<img src="doc/pictures/rfc_top.png" width="300" alt="rfc_top placed: crossbar strip on the west, four banks in one column, the top's own logic in the east strip, notch at the north-east">
+<img src="doc/pictures/rfc_top.png" width="300" alt="rfc_top placed at c384dbd, on the first crossbar strip: crossbar on the west, four banks in one column, the top's own logic in the east strip, notch at the north-east">
 
 The design is **not signed off**. The bank partition `rfc_bank` gives SIGNOFF PASS on its own
 (whole run with its record, routed database of 6462d41). The crossbar has been taken to GDS with
@@ -35,8 +35,8 @@ estimates. Each figure names the run that made it; the runs are recorded in `run
 | Mutants, every level | 26 of 30, 14 of 20 control | passed at every level (bank and top 30 of 30) | CI at 6462d41 |
 | Utilization, rfc_bank | 54% | 53.5% placed (293.76 x 91.26 um core) | bank placement, c384dbd |
 | Utilization, rfc_xbar | 52% | **27.2%** placed: the strip routes only at 41.418 um; at 22.19 um (50.4%) global routing overflowed by 24,437 tracks | crossbar to GDS, 6462d41 |
-| Outline | square, 45 x 45 um notch at the north-east | 371.3 um square on the 22.19 um crossbar, notch free of cells and of M1 to M7; to be redrawn for the wider crossbar | top placement, c384dbd |
-| Channels between partitions | at most 12 um | 2.05 um | channel check on the top's placement |
+| Outline | square, 45 x 45 um notch at the north-east | 390.5 um square on the 41.418 um crossbar (371.3 um on the first, narrower one), notch free of cells and of M1 to M7 | top to GDS, 0c68e68 |
+| Channels between partitions | at most 12 um | 2.17 um at most | channel check on the routed top, 0c68e68 |
 | SLVT share | at most 28% of cells | bank 2.8%, crossbar 0.8%, top 0.1% | SLVT check on the placements |
 | Cells, rfc_bank | estimate 20,000 | 10,812 synthesized at MISS_DEPTH 16 | first synthesis; bank whole sign-off |
 | Cells, rfc_xbar | estimate 20,000 | 17,049 synthesized | first synthesis |
