@@ -503,3 +503,14 @@ commit at the time of the run.
      - none
      - 0
      - 2,775.6 cells in 26,808.5 core
+   * - Top to GDS and a partial sign-off
+     - 2026-12-20 17:10 to 18:54
+     - rfc_top
+     - 0c68e68 (flow of that commit, still being changed)
+     - final database and GDS; sign-off of layout and timing: FAIL on hold and port buffers
+     - setup met (sign-off's timer)
+     - 0
+     - -4.0 FF, 36 endpoints at the crossbar's core inputs
+     - 1 track
+     - 0 router markers
+     - die 152,512 (390.528 um square)
