@@ -514,3 +514,14 @@ commit at the time of the run.
      - 1 track
      - 0 router markers
      - die 152,512 (390.528 um square)
+   * - `Crossbar whole sign-off, recorded <partitions-to-gds.rst>`__
+     - 2026-12-20 18:54 to 19:41
+     - rfc_xbar
+     - 6462d41, bench of e94a77d
+     - whole sign-off with --record: SIGNOFF PASS, 26 checks passed
+     - +41.1
+     - 0
+     - +6.8 FF
+     - none
+     - 0
+     - 5,116.5 cells in 15,376 core

@@ -10,10 +10,9 @@ partition `rfc_xbar` and four instances of one bank partition `rfc_bank`, 36 SRA
 
 <img src="doc/pictures/rfc_top.png" width="300" alt="rfc_top placed at c384dbd, on the first crossbar strip: crossbar on the west, four banks in one column, the top's own logic in the east strip, notch at the north-east">
 
-The design is **not signed off**. The bank partition `rfc_bank` gives SIGNOFF PASS on its own
-(whole run with its record, routed database of 6462d41). The crossbar has been taken to GDS with
-its hand-off views, but it routes only at about half its target utilization, and its whole
-sign-off has not finished. The top has been routed to GDS on the wider crossbar; its whole
+The design is **not signed off**. Both partitions give SIGNOFF PASS on their own (whole runs
+with their records, routed databases of 6462d41), but the crossbar routes only at about half
+its target utilization. The top has been routed to GDS on the wider crossbar; its whole
 sign-off has not been run, and the project's checks of flat timing, skew across levels, layers
 and the IR split do not pass yet.
 
@@ -27,7 +26,7 @@ estimates. Each figure names the run that made it; the runs are recorded in `run
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Clock, rfc_bank | 0.938 ns | routed: setup +18.2 ps, hold +9.1 ps (FF); SIGNOFF PASS | bank whole sign-off with record, 6462d41 |
-| Clock, rfc_xbar | 0.938 ns | routed: setup +41.1 ps, hold +6.8 ps (FF); whole sign-off failed only its record | crossbar whole sign-off, 6462d41 |
+| Clock, rfc_xbar | 0.938 ns | routed: setup +41.1 ps, hold +6.8 ps (FF); SIGNOFF PASS | crossbar whole sign-off with record, 6462d41 |
 | Clock, rfc_top (own logic) | 0.938 ns and hclk 2.5 ns | placed: setup +41.7 ps | top placement, c384dbd |
 | Sustained hit bandwidth | at least 136 GB/s | 136.46 GB/s | bench run workload, e94a77d |
 | Hit latency, worst bank | at most 10 cycles | 10 cycles | bench run latency, e94a77d |
@@ -49,7 +48,7 @@ estimates. Each figure names the run that made it; the runs are recorded in `run
 
 Open items stand in `signoff/pending` with their figures. The main ones: the crossbar's
 utilization (about 1,400 nets cross the middle of the hub, so the strip routes only at about
-41 um), the top's clock tree, routing, GDS and whole sign-off, the crossbar's whole sign-off,
+41 um), the top's hold at the crossbar's core inputs, its port buffers and its whole sign-off,
 and the checks that wait for them (flat timing with extracted wires, skew across levels, layers,
 IR split). The project's own checks run with `make checks`; each fails on its bad case in
 `tests/cases/` (`make checks-cases`).
