@@ -52,7 +52,7 @@ VIEW_CORNERS := SS TT FF
 BLOCK_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 BLOCK_LIBS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_SS.lib)
 BLOCK_LIBS_FAST := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_FF.lib)
-block_inputs_rfc_top := $(BLOCK_LEFS) $(BLOCK_LIBS) $(BLOCK_LIBS_FAST) flow/rfc_top/partition_clocks.tcl
+block_inputs_rfc_top := $(BLOCK_LEFS) $(BLOCK_LIBS) $(BLOCK_LIBS_FAST) flow/rfc_top/partition_clocks.tcl flow/rfc_top/modes.tcl
 block_env_rfc_top := BLOCK_LEFS="$(BLOCK_LEFS)" BLOCK_LIBS="$(BLOCK_LIBS)" BLOCK_LIBS_FAST="$(BLOCK_LIBS_FAST)"
 
 # the top's layout takes in the partitions' own

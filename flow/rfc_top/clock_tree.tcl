@@ -4,6 +4,31 @@ load_stage detail
 route_settings
 
 source $flow_dir/$level/partition_clocks.tcl
+
+# a port must meet a buffer, not logic: an input that reaches a gate and an output that a gate
+# drives get a buffer of their own, kept from the repairs. Ports wired straight to registers,
+# inverters or a partition's pins stay as they are, since the partitions buffer their own ports
+# and the core ports have no row beside them; the scan enable, held by case analysis, is buffered
+# by repair_design -case_ports after the tree.
+set block [ord::get_db_block]
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk scan_en}} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+    if {![$master isBlock] && ![regexp {^(SDF|DFF|BUF|INV)} [$master getName]]} { set logic 1 }
+  }
+  if {$logic} { lappend buffered [$net getName] }
+}
+foreach name $buffered {
+  set buffer [insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer -net_name port_net]
+  set_dont_touch $buffer
+}
+puts "port buffers: [llength $buffered]"
+detailed_placement
 estimate_parasitics -placement
 
 # the partitions' clock pins are sinks whose own trees are in their views (max and min clock tree

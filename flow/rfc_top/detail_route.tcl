@@ -1,31 +1,31 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source $flow_dir/corners.tcl
+source $flow_dir/$level/modes.tcl
 set ::clock_tree_built 1
 load_stage groute
 route_settings
+read_both_modes
 
 set routing [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
 detailed_route {*}$routing -output_drc $build/reports/route_drc.rpt -verbose 1
 
 # the partitions' clock branches trimmed again on extracted wires; each round routes the changed
-# nets and extracts anew
+# nets and extracts anew. The crossbar is left a little early: the top times its core inputs from
+# the early arrival of its reference register against the crossbar's late one, and the core port
+# nets are straight wires that take no hold buffer.
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 source $flow_dir/$level/partition_clocks.tcl
 extract_parasitics -for_timing {*}$extraction
-align_partition_clocks 0.0 {
+align_partition_clocks {default 0.0 u_xbar 17.0} {
   detailed_placement
   detailed_route {*}$routing -output_drc $build/reports/route_drc.rpt -verbose 0
   extract_parasitics -for_timing {*}$extraction
 }
 report_partition_clocks route
 
-# timing on extracted wires, functional mode first, then the scan paths of the shift mode;
-# each round is routed again
+# timing on extracted wires in both modes; each round is routed again
 repair_routed_timing -setup_margin $routed_margin -hold_margin $routed_margin \
   -extract_args $extraction -route_args $routing
-read_sdc $::env(SHIFT_SDC)
-repair_routed_timing -hold_margin $routed_margin -extract_args $extraction -route_args $routing
-read_sdc $::env(SDC)
 
 # the route must end clean
 detailed_route -check_only -output_drc $build/reports/route_check.rpt

@@ -93,18 +93,27 @@ proc add_clock_trim_reserve {} {
   }
 }
 
+# the offset that the trim aims with, midway between the slow and the fast corner, since the top's
+# tree and the partitions' own scale apart between them by up to 15 ps
+proc trim_offsets {} {
+  set slow [partition_clock_offsets SS]
+  set fast [partition_clock_offsets FF]
+  dict map {name offset} $slow { expr {($offset + [dict get $fast $name]) / 2} }
+}
+
 # the top's mean less a partition's is brought to the aim within the tolerance: a partition that is
 # early gets one more buffer before its clock pin, one that is late loses the last such buffer, or,
 # without one, moves one level up the tree. refresh re-times after each round (estimates, or routing
 # and extraction).
-proc align_partition_clocks {aim refresh} {
+proc align_partition_clocks {aims refresh} {
   global clock_trim_buffer clock_trim_tolerance clock_trim_rounds
   set block [ord::get_db_block]
   set last {}
   for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
     set changed 0
-    dict for {name offset} [partition_clock_offsets SS] {
+    dict for {name offset} [trim_offsets] {
       set iterm [[$block findInst $name] findITerm clk]
+      set aim [expr {[dict exists $aims $name] ? [dict get $aims $name] : [dict get $aims default]}]
       set error [expr {$offset - $aim}]
 
       # a partition that turns back is within one buffer of its aim
@@ -141,4 +150,34 @@ proc align_partition_clocks {aim refresh} {
     if {!$changed} break
     uplevel #0 $refresh
   }
+
+  # the trim buffers of each partition, from its pin up, take in turn the size that comes nearest
+  # its aim
+  set resized 0
+  foreach name [dict keys [trim_offsets]] {
+    set aim [expr {[dict exists $aims $name] ? [dict get $aims $name] : [dict get $aims default]}]
+    set net [[[$block findInst $name] findITerm clk] getNet]
+    while {1} {
+      set driver ""
+      foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+      if {$driver eq "" || ![string match clock_trim* [$driver getName]]} break
+      $driver setDoNotTouch 0
+      set best [[$driver getMaster] getName]
+      set best_error [expr {abs([dict get [trim_offsets] $name] - $aim)}]
+      foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12} {
+        replace_cell [$driver getName] ${size}_ASAP7_75t_L
+        set error [expr {abs([dict get [trim_offsets] $name] - $aim)}]
+        if {$error < $best_error} {
+          set best ${size}_ASAP7_75t_L
+          set best_error $error
+        }
+      }
+      replace_cell [$driver getName] $best
+      $driver setDoNotTouch 1
+      puts [format "%s: trim buffer %s %s, %.1f ps from its aim" $name [$driver getName] $best $best_error]
+      incr resized
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  if {$resized} { uplevel #0 $refresh }
 }

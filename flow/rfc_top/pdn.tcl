@@ -24,8 +24,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the rails in the channels between banks reach no low strap, so stacked vias tie them to M7
-add_pdn_connect -grid core -layers {M2 M7}
+# the rails in the channels between banks reach no low strap, so stacked vias tie them to M7; their
+# V6 cuts need the same wide pitch as the straps' own
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 
 # the default via arrays between M6 and M7, and between M8 and M9, break the cut spacing
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}

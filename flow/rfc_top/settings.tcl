@@ -8,8 +8,9 @@ set utilization {}
 # east strip only through the gap between the bank and the notch, which must hold their wires
 set notch_clearance 8.0
 
-# the crossbar abuts the west edge, so that the core ports meet its pins at the die's edge
-set edge_gap 0.0
+# the crossbar stands two grid steps off the west edge, so that each core port reaches its pin on
+# the crossbar by a wire of its own, which extraction then sees
+set edge_gap 0.384
 set block_halo 1.0
 
 # rows in the channels between banks keep clear of the banks, so that the stacks from their rails to

@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source $flow_dir/corners.tcl
+source $flow_dir/$level/modes.tcl
+set ::clock_tree_built 1
+load_stage fill
+route_settings
+
+# the database and the DEF come before extraction, which drops the router's patches
+set fillers {}
+foreach flavour {R L SL} { lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
+save_stage final
+write_def $build/final.def
+write_verilog -remove_cells [concat [list $tap_cell] $fillers] $build/final.v
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/final.spef
+read_both_modes
+read_spef $build/final.spef
+
+report_stage final
+report_clock_skew > $build/reports/final.skew
+source $flow_dir/$level/partition_clocks.tcl
+report_partition_clocks final
+report_modes final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final.limits

@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source $flow_dir/corners.tcl
+source $flow_dir/$level/modes.tcl
+set ::clock_tree_built 1
+load_stage repair
+route_settings
+read_both_modes
+
+# a share of every layer is kept for the detailed router's vias and pin access
+set_global_routing_layer_adjustment M2-$top_layer 0.15
+global_route -congestion_report_file $build/reports/groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_modes groute_first
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $build/reports/groute_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_stage groute
+report_modes groute
+save_stage groute
