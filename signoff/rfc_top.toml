@@ -38,6 +38,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after the floorplan and the top's own chains are stitched after the first placement"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]"]
+reason = "every read fetches one 32-byte line, so the read address is line-aligned and its five low bits are 0"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_arcache", "axi_arprot"]
+reason = "every read is one INCR beat of 32 bytes with ARCACHE 0011 and ARPROT 000, so these fields are fixed by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "only word transfers are supported, so the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer is taken when HTRANS[1] is 1, NONSEQ and SEQ alike, and IDLE and BUSY both get the zero-wait OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "every read has ARLEN 0, so each beat is the last of its burst"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]"]
+reason = "OKAY and EXOKAY are taken alike as good data, and SLVERR and DECERR alike as an error, so only RRESP[1] is decoded"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -46,8 +76,26 @@ reason = "core reset input, asserted asynchronously and released through the res
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["hresetn"]
-reason = "the hclk side samples its own reset through two flops before it releases a new register set"
+from = ["u_cfg_cdc.request_toggle", "u_cfg_cdc.status_request"]
+reason = "request toggles of the register-set and status handshakes, each sampled on clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.ack_toggle", "u_cfg_cdc.status_ack", "u_cfg_cdc.set_valid", "rst_cdc_n"]
+reason = "acknowledge toggles, the flag that the core side holds a set and the core side's reset, each sampled on hclk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_pic_width", "u_cfg_cdc.held_pic_height", "u_cfg_cdc.held_pitch", "u_cfg_cdc.held_ref_base", "u_cfg_cdc.held_quota", "u_cfg_cdc.held_mask", "u_cfg_cdc.held_flush"]
+reason = "held copy of the set and the flush command, which change only while no request is in flight and are taken on clk when the synchronized request toggle differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.snapshot_occupancy", "u_cfg_cdc.snapshot_error"]
+reason = "status snapshot, written on clk only when a status request arrives and taken on hclk after the synchronized acknowledge returns"
+
+# hresetn is the AHB logic's synchronous reset and is timed against hclk, so it gets no entry
+# and the two flops of u_cfg_cdc.u_hresetn_sync form a timed hclk path
 
 # hresetn is released on an hclk edge, so it has the AHB budget
 [[timing.port]]
