@@ -107,8 +107,8 @@ endef
 
 define picture_rules
 $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/detail.odb flow/picture.tcl
-	@LEVEL_DIR=$(BUILD)/$(1) PICTURE=$$@ QT_QPA_PLATFORM=offscreen $(block_env_$(1)) \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+	@DEF=$(BUILD)/$(1)/detail.def PICTURE=$$@ QT_QPA_PLATFORM=offscreen $(block_env_$(1)) \
+	  $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
 	@echo "picture: $$@"
 
 $(short_$(1))-picture: $(BUILD)/$(1)/$(1).png
@@ -197,26 +197,74 @@ clean-flow:
 ci:
 	@bash scripts/ci.sh
 
-# small pictures of the placed levels for the documents; they are generated files,
+# small pictures of the routed levels for the documents; they are generated files,
 # committed with this rule and flow/picture.tcl
 width_rfc_top := 600
 width_rfc_bank := 600
 width_rfc_xbar := 100
+layers_rfc_top := M4 M7
+layers_rfc_bank := M3
+layers_rfc_xbar := M4
 .PHONY: doc-pictures
-doc-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/detail.odb)
+doc-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	@mkdir -p doc/pictures
-	@for level in $(LEVELS); do \
-	  LEVEL_DIR=$(BUILD)/$$level PICTURE=doc/pictures/$$level.png QT_QPA_PLATFORM=offscreen \
-	    PICTURE_WIDTH=$$(case $$level in rfc_top) echo $(width_rfc_top);; rfc_bank) echo $(width_rfc_bank);; *) echo $(width_rfc_xbar);; esac) \
-	    $(if $(filter rfc_top,$(LEVELS)),BLOCK_LEFS="$(BLOCK_LEFS)") \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$$level/logs/doc-picture.log 2>&1 \
-	    || { tail -5 $(BUILD)/$$level/logs/doc-picture.log; exit 1; }; \
-	  echo "picture: doc/pictures/$$level.png"; \
-	done
+	@$(foreach level,$(LEVELS),DEF=$(BUILD)/$(level)/final.def PICTURE=doc/pictures/$(level).png \
+	  PICTURE_WIDTH=$(width_$(level)) PICTURE_LAYERS="$(layers_$(level))" QT_QPA_PLATFORM=offscreen $(block_env_$(level)) \
+	  $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/$(level)/logs/doc-picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(level)/logs/doc-picture.log; exit 1; }; \
+	  echo "picture: doc/pictures/$(level).png";)
 
 # the protocol models, outside CI
 .PHONY: model
 model:
 	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	@$(MAKE) -C model model
+
+# whole sign-off of every level, the partitions first, because the top's levels check looks under
+# build/signoff for each partition's own run; a level whose build fails is not signed off, and the
+# others go on
+SIGNOFF_JOBS ?= 4
+signoff_run_rfc_bank ?= build/signoff/rfc_bank
+signoff_run_rfc_xbar ?= build/signoff/rfc_xbar
+signoff_run_rfc_top ?= build/signoff/rfc_top
+signoff_build_rfc_bank := bank-handoff
+signoff_build_rfc_xbar := xbar-handoff
+signoff_build_rfc_top := top-gds
+signoff_status := build/signoff/status
+
+# a level's passed run is taken again while its inputs and configuration are unchanged
+signoff_config = signoff/$(1).toml signoff/$(1).limits.toml design.json $(wildcard designs/$(1).json)
+
+define signoff_level
+	-@rm -f $(signoff_status)/$(1).*; $(MAKE) --no-print-directory $(signoff_build_$(1)); echo $$? > $(signoff_status)/$(1).build
+	-@if [ "$$(cat $(signoff_status)/$(1).build)" != 0 ]; then echo "$(1): build failed, not signed off"; \
+	elif python3 scripts/signoff_current.py $(signoff_run_$(1)) $(signoff_config); then \
+	  echo "SIGNOFF PASS $(1) (run in $(signoff_run_$(1)) taken again)" > $(signoff_status)/$(1).log; \
+	else \
+	  $(PIN) signoff run signoff/$(1).toml --record -j $(SIGNOFF_JOBS) --out $(signoff_run_$(1)) > $(signoff_status)/$(1).log 2>&1; \
+	  python3 scripts/signoff_current.py --stamp $(signoff_run_$(1)) $(signoff_config); \
+	  echo "$(1): $$(tail -1 $(signoff_status)/$(1).log)"; fi
+endef
+
+define signoff_checks
+	-@$(MAKE) --no-print-directory -k checks > $(signoff_status)/checks.log 2>&1; echo $$? > $(signoff_status)/checks
+endef
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(signoff_status)
+	$(call signoff_level,rfc_bank)
+	$(call signoff_level,rfc_xbar)
+	$(call signoff_level,rfc_top)
+	$(signoff_checks)
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  verdict=$$(tail -1 $(signoff_status)/$$level.log 2>/dev/null); \
+	  echo "$$level: $${verdict:-not signed off} ($(signoff_status)/$$level.log)"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1;; esac; \
+	done; \
+	if [ "$$(cat $(signoff_status)/checks)" = 0 ]; then echo "checks: pass"; else \
+	  echo "checks: fail ($(signoff_status)/checks.log)"; grep -E "^FAULT|^make: \*\*\*" $(signoff_status)/checks.log; failed=1; fi; \
+	exit $$failed
+
 include scripts/checks.mk

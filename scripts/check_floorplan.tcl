@@ -42,12 +42,13 @@ set chain_count 0
 dict for {clock chains} $scan_chains { incr chain_count [llength $chains] }
 if {$chain_count != [dict get $target chains]} { fault "the flow stitches $chain_count chains, not [dict get $target chains]" }
 
-# utilization: cells, taps and macros over the core
+# utilization: cells, taps and macros over the core; the fillers of a routed layout are not counted
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set measured [expr {100 * $used / $core_area}]

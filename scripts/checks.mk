@@ -8,19 +8,16 @@ KIT_MODELS := $(PLATFORM_DIR)/verilog
 
 checks: check-flat-timing
 
-# flat timing: every level's netlist linked at the top, with each level's parasitics, one corner
-# and mode a session
-placed_parasitics = DATABASE=$(BUILD)/$(1)/detail.odb SPEF=$(CHECKS)/parasitics/$(1).spef $(block_env_$(1)) \
-  $(call layout,scripts/placed_parasitics.tcl,$(CHECKS)/parasitics/$(1).log) \
-  || { tail -5 $(CHECKS)/parasitics/$(1).log; exit 1; }
+# flat timing: every level's routed netlist linked at the top, with each level's extracted
+# parasitics, one corner and mode a session
+signoff_runs = $(foreach level,$(LEVELS),$(level) $(signoff_run_$(level)))
 flat_session = CORNER=$(1) CORNER_LIBS="$(LIB_$(1))" MODE=$(2) SDC=constraints/rfc_top/$(2).sdc OUT=$(3) \
-  FLOW_BUILD=$(BUILD) ESTIMATES=$(CHECKS)/parasitics EXTRA_SDC=$(4) $(call layout,scripts/flat_timing.tcl,$(3).log)
-flat_summary = sed -n -e '/^netlist \|^parasitics \|^clock/p' -e '/^worst setup paths/,/^every bit/{/^$$/!p}' \
+  FLOW_BUILD=$(BUILD) SIGNOFF_RUNS="$(signoff_runs)" EXTRA_SDC=$(4) $(call layout,scripts/flat_timing.tcl,$(3).log)
+flat_summary = sed -n -e '/^netlist \|^parasitics\|^clock/p' -e '/^worst setup paths/,/^every bit/{/^$$/!p}' \
   -e '/^flat \|^FAULT\|^Error/p' $(1).log
 
 check-flat-timing:
-	@mkdir -p $(CHECKS)/parasitics $(CHECKS)/flat_timing
-	@$(foreach level,$(LEVELS),$(call placed_parasitics,$(level));)
+	@mkdir -p $(CHECKS)/flat_timing
 	@failed=0; \
 	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),\
 	  $(call flat_session,$(corner),$(mode),$(CHECKS)/flat_timing/$(corner)_$(mode)) || failed=1; \
@@ -29,8 +26,7 @@ check-flat-timing:
 
 # the same check must fail where the margins leave no path across the banks' ports
 check-flat-timing-case:
-	@mkdir -p $(CHECKS)/parasitics $(CHECKS)/cases
-	@$(foreach level,$(LEVELS),$(call placed_parasitics,$(level));)
+	@mkdir -p $(CHECKS)/cases
 	@if $(call flat_session,SS,func,$(CHECKS)/cases/flat_timing_tight,tests/cases/flat_timing_tight.sdc); then \
 	  echo "flat timing passed tests/cases/flat_timing_tight.sdc"; exit 1; fi
 	@grep -E "^FAULT" $(CHECKS)/cases/flat_timing_tight.log
@@ -43,14 +39,13 @@ check-flat-timing-case:
 checks: check-clock-skew
 
 clock_session = CORNER=$(1) CORNER_LIBS="$(LIB_$(1))" SDC=constraints/rfc_top/func.sdc \
-  FLOW_BUILD=$(BUILD) ESTIMATES=$(CHECKS)/parasitics $(call layout,scripts/clock_skew.tcl,$(2).log)
-clock_summary = sed -n -e '/^netlist \|^parasitics \|^clock tree\|^clocks:/p' \
+  FLOW_BUILD=$(BUILD) SIGNOFF_RUNS="$(signoff_runs)" $(call layout,scripts/clock_skew.tcl,$(2).log)
+clock_summary = sed -n -e '/^netlist \|^parasitics\|^clock tree\|^clocks:/p' \
   -e '/^clock arrival at/,/^FAULT\|^Error\|^clock arrival across/{/^FAULT\|^Error\|^clock arrival across/!p}' \
   -e '/^FAULT\|^Error\|^clock arrival across/p' $(1).log
 
 check-clock-skew:
-	@mkdir -p $(CHECKS)/parasitics $(CHECKS)/clock_skew
-	@$(foreach level,$(LEVELS),$(call placed_parasitics,$(level));)
+	@mkdir -p $(CHECKS)/clock_skew
 	@failed=0; \
 	$(foreach corner,$(CHECK_CORNERS),\
 	  $(call clock_session,$(corner),$(CHECKS)/clock_skew/$(corner)) || failed=1; \
@@ -73,7 +68,8 @@ CELL_MODELS := $(CHECKS)/cells/asap7sc7p5t.v
 $(CELL_MODELS): scripts/cell_models.py
 	@python3 scripts/cell_models.py --kit $(KIT_MODELS)/stdcell $@ > /dev/null
 
-newest_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/detail.v)
+# netlist and layout of every level as routed; a level without them fails its checks
+final_netlist = $(BUILD)/$(1)/final.v
 
 # scan shift through every chain: each partition alone, then the top with its partitions
 .PHONY: check-scan-shift check-scan-shift-case
@@ -101,7 +97,7 @@ check-scan-shift: $(CELL_MODELS)
 	@failed=0; \
 	$(foreach level,$(LEVELS),\
 	  $(call scan_shift,$(level),$(scan_chains_$(level)),$(CHECKS)/scan_shift/$(level),\
-	    $(foreach netlist,$(scan_netlists_$(level)),$(call newest_netlist,$(netlist))),\
+	    $(foreach netlist,$(scan_netlists_$(level)),$(call final_netlist,$(netlist))),\
 	    $(scan_hold_$(level)),$(scan_clocks_$(level))) || failed=1; \
 	  cat $(CHECKS)/scan_shift/$(level).log;) \
 	exit $$failed
@@ -130,8 +126,8 @@ check-reset: $(CELL_MODELS)
 	$(call simulate,reset_check_tb) scripts/reset_check.sv $(RTL_ALL) $(CELL_MODELS) $(SRAM_MODELS) \
 	  > $(CHECKS)/reset/rtl.log 2>&1 || failed=1; \
 	$(call reset_summary,$(CHECKS)/reset/rtl.log); \
-	echo "netlists: $(foreach level,$(LEVELS),$(call newest_netlist,$(level)))"; \
-	$(call simulate_gates,reset_check_tb) scripts/reset_check.sv $(foreach level,$(LEVELS),$(call newest_netlist,$(level))) \
+	echo "netlists: $(foreach level,$(LEVELS),$(call final_netlist,$(level)))"; \
+	$(call simulate_gates,reset_check_tb) scripts/reset_check.sv $(foreach level,$(LEVELS),$(call final_netlist,$(level))) \
 	  $(CELL_MODELS) $(SRAM_MODELS) > $(CHECKS)/reset/netlist.log 2>&1 || failed=1; \
 	$(call reset_summary,$(CHECKS)/reset/netlist.log); \
 	exit $$failed
@@ -146,14 +142,14 @@ check-reset-case:
 	  grep -q "^FAULT $$output is unknown" $(CHECKS)/cases/reset_unknown_top.log || { echo "missed: $$output"; exit 1; }; done
 	@echo "the reset check fails on tests/cases/reset_unknown_top.sv, as it must"
 
-newest_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/detail.def)
+final_def = $(BUILD)/$(1)/final.def
 
 # utilization of each partition: cells, taps and macros over the core, as the floorplan check measures it
 .PHONY: check-utilization check-utilization-case
 checks: check-utilization
 
 check-utilization:
-	@CHECKS=$(CHECKS) scripts/utilization.sh $(foreach level,$(PARTITIONS),$(level)=$(call newest_def,$(level)))
+	@CHECKS=$(CHECKS) $(PIN) scripts/utilization.sh $(foreach level,$(PARTITIONS),$(level)=$(call final_def,$(level)))
 
 check-utilization-case:
 	@if CHECKS=$(CHECKS)/cases SETTINGS=tests/cases/bank_bad_settings.tcl \
@@ -168,7 +164,7 @@ check-utilization-case:
 checks: check-slvt
 
 check-slvt:
-	@python3 scripts/slvt_share.py $(foreach level,$(LEVELS),$(level)=$(call newest_netlist,$(level)))
+	@python3 scripts/slvt_share.py $(foreach level,$(LEVELS),$(level)=$(call final_netlist,$(level)))
 
 check-slvt-case:
 	@mkdir -p $(CHECKS)/cases
@@ -178,7 +174,7 @@ check-slvt-case:
 	@grep -q "^FAULT slvt_case: SLVT is 75.0%" $(CHECKS)/cases/slvt_heavy.log || { echo "missed: the share of 75%"; exit 1; }
 	@echo "the SLVT check fails on tests/cases/slvt_heavy.v, as it must"
 
-# pin sides and order, channels between partitions and layers, read from each level's newest layout
+# pin sides and order, channels between partitions and layers, read from each level's routed layout
 .PHONY: check-pins check-channels check-layers check-layout-case
 checks: check-pins check-channels check-layers
 
@@ -188,21 +184,21 @@ check-pins:
 	@mkdir -p $(CHECKS)/layout
 	@failed=0; \
 	$(foreach level,$(LEVELS),\
-	  LEVEL=$(level) DEF=$(call newest_def,$(level)) $(block_env_$(level)) \
+	  LEVEL=$(level) DEF=$(call final_def,$(level)) $(block_env_$(level)) \
 	    $(call layout,scripts/pin_sides.tcl,$(CHECKS)/layout/pins_$(level).log) || failed=1; \
 	  $(call layout_summary,$(CHECKS)/layout/pins_$(level).log);) \
 	exit $$failed
 
 check-channels:
 	@mkdir -p $(CHECKS)/layout
-	@DEF=$(call newest_def,rfc_top) PARTITIONS="$(PARTITIONS)" $(block_env_rfc_top) \
+	@DEF=$(call final_def,rfc_top) PARTITIONS="$(PARTITIONS)" $(block_env_rfc_top) \
 	  $(call layout,scripts/channels.tcl,$(CHECKS)/layout/channels.log); \
 	status=$$?; $(call layout_summary,$(CHECKS)/layout/channels.log); exit $$status
 
 check-layers:
 	@failed=0; \
-	$(foreach level,$(PARTITIONS),python3 scripts/layers.py --level $(level) --def $(call newest_def,$(level)) --settings || failed=1;) \
-	python3 scripts/layers.py --level rfc_top --def $(call newest_def,rfc_top) --settings \
+	$(foreach level,$(PARTITIONS),python3 scripts/layers.py --level $(level) --def $(call final_def,$(level)) --settings || failed=1;) \
+	python3 scripts/layers.py --level rfc_top --def $(call final_def,rfc_top) --settings \
 	  $(foreach lef,$(BLOCK_LEFS),--view $(lef)) || failed=1; \
 	exit $$failed
 
@@ -231,18 +227,50 @@ check-layout-case:
 checks: check-ir-split
 
 check-ir-split:
-	@python3 scripts/ir_split.py --reports build/signoff
+	@python3 scripts/ir_split.py $(foreach level,$(LEVELS),--run $(level)=$(signoff_run_$(level)))
 
 check-ir-split-case:
 	@mkdir -p $(CHECKS)/cases
-	@if python3 scripts/ir_split.py --reports tests/cases/ir_split > $(CHECKS)/cases/ir_split.log; then \
-	  echo "the IR split passed tests/cases/ir_split"; exit 1; fi
+	@if python3 scripts/ir_split.py $(foreach level,$(LEVELS),--run $(level)=tests/cases/ir_split/$(level)) \
+	  > $(CHECKS)/cases/ir_split.log; then echo "the IR split passed tests/cases/ir_split"; exit 1; fi
 	@cat $(CHECKS)/cases/ir_split.log
-	@for fault in "rfc_bank: static drop 1.30%" "drop 3.20% together"; do \
+	@for fault in "rfc_bank: static drop 1.30%" "drop 3.20% together" "rfc_top: the run is on an older"; do \
 	  grep -q "$$fault" $(CHECKS)/cases/ir_split.log || { echo "missed: $$fault"; exit 1; }; done
 	@echo "the IR split fails on tests/cases/ir_split, as it must"
+
+# buffers inside the partitions for the top's ports that are wired straight to partition pins,
+# which sign-off's electrical check at the top cannot see through the partitions' Liberty views
+.PHONY: check-port-buffers check-port-buffers-case
+checks: check-port-buffers
+
+port_buffers = python3 scripts/port_buffers.py --top $(1) $(foreach netlist,$(2),--netlist $(netlist)) \
+  $(foreach lef,$(LEF_FILES),--lef $(lef))
+
+check-port-buffers:
+	@$(call port_buffers,rfc_top,$(foreach level,$(LEVELS),$(call final_netlist,$(level))))
+
+check-port-buffers-case:
+	@mkdir -p $(CHECKS)/cases
+	@if $(call port_buffers,port_case,tests/cases/port_buffers_nand.v) > $(CHECKS)/cases/port_buffers_nand.log 2>&1; then \
+	  echo "the port buffer check passed tests/cases/port_buffers_nand.v"; exit 1; fi
+	@cat $(CHECKS)/cases/port_buffers_nand.log
+	@for fault in "request\[1\] at u_part/request\[1\]: meets NAND2" "response\[1\] at u_part/response\[1\]: driven by NAND2" \
+	  "2 of 4 ports meet no buffer"; do \
+	  grep -q "$$fault" $(CHECKS)/cases/port_buffers_nand.log || { echo "missed: $$fault"; exit 1; }; done
+	@echo "the port buffer check fails on tests/cases/port_buffers_nand.v, as it must"
+
+# make signoff must not take again a passed run whose inputs have changed since
+.PHONY: signoff-current-case
+signoff-current-case:
+	@mkdir -p $(CHECKS)/cases
+	@if python3 scripts/signoff_current.py tests/cases/signoff_current signoff/rfc_bank.toml \
+	  > $(CHECKS)/cases/signoff_current.log; then echo "a changed run was taken again"; exit 1; fi
+	@grep -q "inputs changed since the run, first rtl/bank/rfc_walker.sv" $(CHECKS)/cases/signoff_current.log \
+	  || { cat $(CHECKS)/cases/signoff_current.log; exit 1; }
+	@echo "a run whose inputs changed is not taken again, as it must be"
 
 # every check on a bad input of its own
 .PHONY: checks-cases
 checks-cases: check-flat-timing-case check-clock-skew-case check-scan-shift-case check-reset-case \
-  check-utilization-case check-slvt-case check-layout-case check-ir-split-case
+  check-utilization-case check-slvt-case check-layout-case check-ir-split-case check-port-buffers-case \
+  signoff-current-case

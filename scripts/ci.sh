@@ -37,9 +37,9 @@ finished() {
 
 mkdir -p build/ci
 
-# function: lock, design, bench and mutants of each level, side by side with the flow
+# function: lock, design, bench, coverage and mutants of each level, side by side with the flow
 for level in rfc_bank rfc_xbar rfc_top; do
-  signoff run signoff/$level.toml --only lock,design,bench,mutants -j "$jobs" \
+  signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j "$jobs" \
     --out build/signoff/ci-$level-function > build/ci/$level-function.log 2>&1 &
   eval "function_$level=$!"
 done

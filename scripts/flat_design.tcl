@@ -12,42 +12,59 @@ if {[info exists ::env(CASE_NETLIST)]} {
   lappend flat_faults "the case has no parasitics"
 } else {
   set flow_build $::env(FLOW_BUILD)
-  set estimates $::env(ESTIMATES)
+  set signoff_runs $::env(SIGNOFF_RUNS)
   set flat_top rfc_top
   set contexts {rfc_top {{}} rfc_xbar {u_xbar} rfc_bank {u_bank0 u_bank1 u_bank2 u_bank3}}
 
-  # netlists: the routed one of a level where it exists, else the placed one
+  # netlists: the routed one of every level
   foreach {level instances} $contexts {
     set netlist $flow_build/$level/final.v
-    set stage routed
-    if {![file exists $netlist]} {
-      set netlist $flow_build/$level/detail.v
-      set stage placed
-    }
-    if {![file exists $netlist]} { error "no netlist of $level in $flow_build/$level" }
-    puts "netlist $level: $netlist ($stage)"
+    if {![file exists $netlist]} { error "no routed netlist of $level: $netlist is missing" }
+    puts "netlist $level: $netlist"
     read_verilog $netlist
   }
   link_design -hier $flat_top
 
-  # parasitics: extracted at this corner from the routed level, else estimated from its placement
+  # parasitics: sign-off's own extraction where its run is on this very layout, since it adds the
+  # via resistance that the flow's extraction leaves out; else the flow's, which is said
   foreach {level instances} $contexts {
-    set spef ""
-    foreach candidate [list $flow_build/$level/final_$corner.spef $flow_build/$level/final.spef] {
-      if {$spef eq "" && [file exists $candidate]} { set spef $candidate }
-    }
-    if {$spef ne ""} {
-      puts "parasitics $level: $spef (extracted)"
+    set layout $flow_build/$level/final.def
+    set run [dict get $signoff_runs $level]
+    set spef $run/parasitics/$corner.spef
+    if {[file exists $spef] && [file exists $layout] && ![catch {exec cmp -s $layout $run/layout/final.def}]} {
+      puts "parasitics $level: $spef (sign-off extraction of $layout)"
     } else {
-      set spef $estimates/$level.spef
+      set spef $flow_build/$level/final.spef
       if {![file exists $spef]} { error "no parasitics of $level: $spef is missing" }
-      puts "parasitics $level: $spef (estimated from placement, not extracted)"
-      lappend flat_faults "parasitics of $level are estimated from its placement, not extracted from routing"
+      set reason [expr {[file exists $run/layout/final.def] ? "its run $run is on another layout" : "no run in $run"}]
+      puts "parasitics $level: $spef (flow extraction, without via resistance; sign-off: $reason)"
     }
     foreach instance $instances {
       if {$instance eq ""} { read_spef $spef } else { read_spef -path $instance $spef }
     }
   }
+
+  # every driver with a load must have its wire; outputs left open have none
+  with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+  set open 0
+  set bare {}
+  foreach line [split $report \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+      incr open
+    } else {
+      lappend bare $name
+    }
+  }
+  if {![regexp {Found (\d+) partially unannotated} $report -> partial]} {
+    error "no annotation report of the parasitics"
+  }
+  puts "parasitics: [llength $bare] loaded drivers without wires, $partial partly annotated, $open unannotated outputs without a load"
+  if {[llength $bare]} { lappend flat_faults "[llength $bare] loaded drivers have no parasitics, first [lindex $bare 0]" }
+  if {$partial > 0} { lappend flat_faults "$partial drivers are partly annotated" }
 }
 
 # a tree is taken as built when no register hangs on the clock port's own net
