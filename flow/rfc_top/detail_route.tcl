@@ -10,13 +10,11 @@ set routing [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
 detailed_route {*}$routing -output_drc $build/reports/route_drc.rpt -verbose 1
 
 # the partitions' clock branches trimmed again on extracted wires; each round routes the changed
-# nets and extracts anew. The crossbar is left a little early: the top times its core inputs from
-# the early arrival of its reference register against the crossbar's late one, and the core port
-# nets are straight wires that take no hold buffer.
+# nets and extracts anew
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 source $flow_dir/$level/partition_clocks.tcl
 extract_parasitics -for_timing {*}$extraction
-align_partition_clocks {default 0.0 u_xbar 17.0} {
+align_partition_clocks {default 0.0} {
   detailed_placement
   detailed_route {*}$routing -output_drc $build/reports/route_drc.rpt -verbose 0
   extract_parasitics -for_timing {*}$extraction

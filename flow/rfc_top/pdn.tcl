@@ -15,7 +15,26 @@ add_pdn_stripe -grid core -layer M5 -width [dict get $strap_m5 width] -spacing [
   -pitch [dict get $strap_m5 pitch] -offset [dict get $strap_m5 offset]
 add_pdn_stripe -grid core -layer M6 -width [dict get $strap_m6 width] -spacing [dict get $strap_m6 spacing] \
   -pitch [dict get $strap_m6 pitch] -offset [dict get $strap_m6 offset]
-foreach layer {M7 M8 M9} {
+
+# the drop analysis feeds each bank's current in at the middle of its M6 supply pins, so M7 straps
+# of both nets crowd over that line, with a power strap on it, and the regular M7 straps keep step
+set centre_x {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "rfc_bank"} { set centre_x [microns [[$inst getBBox] xCenter]] }
+}
+set m7_width [dict get $strap_m7 width]
+set m7_pitch [dict get $strap_m7 pitch]
+set core_x [microns [[[ord::get_db_block] getCoreArea] xMin]]
+set m7_offset [expr {fmod($centre_x - $core_x, $m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset -starts_with POWER \
+  -extend_to_boundary
+set cluster_pitch [dict get $strap_m7 centre_pitch]
+set cluster_pairs [dict get $strap_m7 centre_pairs]
+set cluster_offset [expr {$centre_x - $core_x - $cluster_pairs * $cluster_pitch / 2}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$cluster_pitch / 2 - $m7_width}] \
+  -pitch $cluster_pitch -offset $cluster_offset -number_of_straps $cluster_pairs -starts_with GROUND -extend_to_boundary
+
+foreach layer {M8 M9} {
   set strap [set strap_[string tolower $layer]]
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -pitch [dict get $strap pitch] \
     -offset [dict get $strap offset] -extend_to_boundary
@@ -29,20 +48,20 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 
 # the default via arrays between M6 and M7, and between M8 and M9, break the cut spacing
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # each partition's M6 supply pins take the M7 straps that cross them
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {rfc_bank rfc_xbar} -grid_over_pg_pins
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
 # the stacks from the rails to M7 are wanted only in the channels between banks. Elsewhere the rails
 # reach M7 through the M5 and M6 straps, and a stack's M6 pad that lands beside an M6 strap breaks
-# the spacing rule, so those stacks are taken out again: every shape under an M7 strap that is no
-# taller than a rail's via, outside the channels.
+# the spacing rule, so those stacks are taken out again: every shape centred on a rail-high M6 to M7
+# via, outside the channels.
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set bank_boxes {}
@@ -54,29 +73,26 @@ set channels {}
 foreach lower [lrange $bank_boxes 0 end-1] upper [lrange $bank_boxes 1 end] {
   lappend channels [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
 }
-set m7 [[ord::get_db_tech] findLayer M7]
-set m7_spans {}
+set stack_height [expr {round(0.06 * $unit)}]
+set stack_width [expr {round(([dict get $strap_m7 width] + 0.06) * $unit)}]
+set stacks {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $m7} { lappend m7_spans [list [$box xMin] [$box xMax]] }
+      if {![$box isVia] || [$box getDY] > $stack_height || [$box getBlockVia] eq "NULL"} continue
+      if {[[[$box getBlockVia] getTopLayer] getName] ne "M7"} continue
+      dict set stacks "[expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]" 1
     }
   }
 }
-set stack_height [expr {round(0.06 * $unit)}]
-set stack_width [expr {round(([dict get $strap_m7 width] + 0.06) * $unit)}]
 set removed 0
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {[$box getDY] > $stack_height || [$box getDX] > $stack_width} continue
+      if {![dict exists $stacks "[expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]"]} continue
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set under 0
-      foreach span $m7_spans {
-        if {$x > [lindex $span 0] && $x < [lindex $span 1]} { set under 1; break }
-      }
-      if {!$under} continue
       set inside 0
       foreach channel $channels {
         lassign $channel x1 y1 x2 y2
@@ -92,6 +108,7 @@ foreach net {VDD VSS} {
 puts "$removed shapes of rail stacks outside the channels removed"
 
 # the M7 straps had been stretched over the stacks on the rails at the die's edges; they end at the die
+set m7 [[ord::get_db_tech] findLayer M7]
 set die [$block getDieArea]
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {

@@ -18,9 +18,9 @@ set block_halo 1.0
 set channel_halo 0.15
 
 # supply above the partitions, with M7 on their M6 pins and the bumps on M9
-set strap_m7 {width 0.544 pitch 10.368 offset 1.0}
-set strap_m8 {width 1.6 pitch 21.6 offset 2.0}
-set strap_m9 {width 1.6 pitch 21.6 offset 2.0}
+set strap_m7 {width 0.544 pitch 10.368 centre_pitch 1.6 centre_pairs 5}
+set strap_m8 {width 2.0 pitch 6.0 offset 1.0}
+set strap_m9 {width 2.0 pitch 21.6 offset 2.0}
 set bump_pitch 43.2
 set bump_pad 16.0
 
