@@ -32,7 +32,10 @@ set_input_delay -max $core_budget {*}$outside $core_in
 # at these pins than this level does
 set_input_delay -min -20 {*}$outside $core_in
 set_output_delay -max $core_budget {*}$outside $core_out
-set_output_delay -min 0 {*}$outside $core_out
+
+# the core outputs launch from gated registers up to 25 ps before this level's mean arrival, and
+# flat timing takes their hold against a register of another level, so they keep 15 ps more
+set_output_delay -min 15 {*}$outside $core_out
 
 # bank groups
 set bank_in [get_ports {bank*_lookup_credit bank*_rsp_valid bank*_rsp_core* bank*_rsp_data*}]
