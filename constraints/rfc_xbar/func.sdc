@@ -35,7 +35,7 @@ set_output_delay -max $core_budget {*}$outside $core_out
 
 # the core outputs launch from gated registers up to 25 ps before this level's mean arrival, and
 # flat timing takes their hold against a register of another level, so they keep 15 ps more
-set_output_delay -min 15 {*}$outside $core_out
+set_output_delay -min -15 {*}$outside $core_out
 
 # bank groups
 set bank_in [get_ports {bank*_lookup_credit bank*_rsp_valid bank*_rsp_core* bank*_rsp_data*}]
