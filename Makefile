@@ -232,17 +232,19 @@ signoff_build_rfc_xbar := xbar-handoff
 signoff_build_rfc_top := top-gds
 signoff_status := build/signoff/status
 
-# a level's passed run is taken again while its inputs and configuration are unchanged
-signoff_config = signoff/$(1).toml signoff/$(1).limits.toml design.json $(wildcard designs/$(1).json)
+# a level's last whole run is taken again while its inputs, its configuration and its rows of the
+# pending list are unchanged
+signoff_config = --level $(1) signoff/$(1).toml signoff/$(1).limits.toml signoff/pending design.json \
+  $(wildcard designs/$(1).json)
 
 define signoff_level
 	-@rm -f $(signoff_status)/$(1).*; $(MAKE) --no-print-directory $(signoff_build_$(1)); echo $$? > $(signoff_status)/$(1).build
 	-@if [ "$$(cat $(signoff_status)/$(1).build)" != 0 ]; then echo "$(1): build failed, not signed off"; \
-	elif python3 scripts/signoff_current.py $(signoff_run_$(1)) $(signoff_config); then \
-	  echo "SIGNOFF PASS $(1) (run in $(signoff_run_$(1)) taken again)" > $(signoff_status)/$(1).log; \
+	elif python3 scripts/signoff_current.py $(signoff_run_$(1)) $(call signoff_config,$(1)) > $(signoff_status)/$(1).log; then \
+	  echo "$(1): $$(tail -1 $(signoff_status)/$(1).log)"; \
 	else \
 	  $(PIN) signoff run signoff/$(1).toml --record -j $(SIGNOFF_JOBS) --out $(signoff_run_$(1)) > $(signoff_status)/$(1).log 2>&1; \
-	  python3 scripts/signoff_current.py --stamp $(signoff_run_$(1)) $(signoff_config); \
+	  python3 scripts/signoff_current.py --stamp $(signoff_run_$(1)) $(call signoff_config,$(1)); \
 	  echo "$(1): $$(tail -1 $(signoff_status)/$(1).log)"; fi
 endef
 

@@ -263,7 +263,7 @@ check-port-buffers-case:
 .PHONY: signoff-current-case
 signoff-current-case:
 	@mkdir -p $(CHECKS)/cases
-	@if python3 scripts/signoff_current.py tests/cases/signoff_current signoff/rfc_bank.toml \
+	@if python3 scripts/signoff_current.py --level rfc_bank tests/cases/signoff_current signoff/rfc_bank.toml \
 	  > $(CHECKS)/cases/signoff_current.log; then echo "a changed run was taken again"; exit 1; fi
 	@grep -q "inputs changed since the run, first rtl/bank/rfc_walker.sv" $(CHECKS)/cases/signoff_current.log \
 	  || { cat $(CHECKS)/cases/signoff_current.log; exit 1; }
