@@ -88,12 +88,15 @@ def main():
             loads = [(cell, name) for cell, name, role in cell_pins(child, inside) if role == "input"]
             drivers = [(cell, name) for cell, name, role in cell_pins(child, inside) if role == "output"]
             if direction == "input":
-                if len(loads) != 1:
-                    faults.append(f"{where}: {len(loads)} loads inside {instance.cell}, not one buffer")
-                elif not BUFFER.match(loads[0][0].cell):
-                    faults.append(f"{where}: meets {loads[0][0].cell} {loads[0][0].name}/{loads[0][1]}, no buffer")
+                # hold repair may hang a second buffer on the port net; the port is buffered while
+                # every load is one
+                logic = [(cell, name) for cell, name in loads if not BUFFER.match(cell.cell)]
+                if not loads:
+                    faults.append(f"{where}: no load inside {instance.cell}")
+                elif logic:
+                    faults.append(f"{where}: meets {logic[0][0].cell} {logic[0][0].name}/{logic[0][1]}, no buffer")
                 else:
-                    meets[f"input, {kind(loads[0][0].cell)}"] += 1
+                    meets[f"input, {len(loads)} x {kind(loads[0][0].cell)}"] += 1
             else:
                 if len(drivers) != 1:
                     faults.append(f"{where}: {len(drivers)} drivers inside {instance.cell}")
