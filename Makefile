@@ -269,4 +269,11 @@ signoff:
 	  echo "checks: fail ($(signoff_status)/checks.log)"; grep -E "^FAULT|^make: \*\*\*" $(signoff_status)/checks.log; failed=1; fi; \
 	exit $$failed
 
+# short excerpts of the last whole sign-off reports, committed under runs/signoff/ as generated files
+.PHONY: signoff-excerpts
+signoff-excerpts:
+	@mkdir -p runs/signoff
+	@$(foreach level,$(LEVELS),python3 scripts/signoff_excerpt.py $(signoff_run_$(level))/report.json \
+	  $(signoff_run_$(level)) > runs/signoff/$(level).txt && echo "runs/signoff/$(level).txt";)
+
 include scripts/checks.mk

@@ -239,6 +239,16 @@ Later changes
        AXI gates. Every unit gets three register stages.
      - core_reset (pulses of 5.3 cycles and over a single ``clk`` edge, with the port checks of
        row 7).
+   * - 25
+     - moderate
+     - Flat timing of the routed levels failed hold at FF by 2.8 ps on 15 core response
+       outputs. The crossbar's core inputs are straight wires from the ports, so the top had
+       clocked the crossbar 17 ps early to meet their hold, and its outputs then changed too
+       soon for a register of another level.
+     - The crossbar keeps the margin itself: a minimum input delay of -20 ps on the core inputs
+       and a minimum output delay of -15 ps on the core outputs. The top aims every partition at
+       its mean arrival (specification, Budget revision after flat timing).
+     - Flat timing (``make check-flat-timing``) and the top's sign-off slack check.
 
 Open faults
 ===========
@@ -275,3 +285,14 @@ Open faults
      - None yet. Software polls FLUSH_BUSY before it writes COMMIT or FLUSH after a FLUSH, as
        the interface document states.
      - regs (a held COMMIT or FLUSH takes two or more wait states).
+   * - 26
+     - minor, open
+     - ``hresetn`` asserted between two ``hclk`` edges reaches the enables of 291 clock gates
+       of the AHB registers and the held copy without a synchronizer. A gate whose enable
+       changes close to the rising edge of ``hclk`` can pass a shortened pulse. The registers
+       behind it are reset again at the next edge while ``hresetn`` stays low.
+     - None. The AHB logic takes ``hresetn`` as a synchronous reset, timed with the AHB input
+       budget, as AMBA releases it on an ``hclk`` edge. Its assertion is not judged by any
+       check.
+     - ahb_reset drops ``hresetn`` at several points around a COMMIT in RTL simulation, which
+       shows no pulse width.

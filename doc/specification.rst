@@ -487,8 +487,10 @@ AHB side takes the snapshot and at once requests the next, so a loop takes 3 to 
 cycles. The error flag is cleared when a snapshot takes it, so no error is lost between
 snapshots.
 
-Five synchronizers lead into ``hclk`` (``hresetn``, the core reset, the two acknowledges and the
-flag that the core side holds a set) and two into ``clk`` (the two requests). Every data path of
+Four synchronizers lead into ``hclk`` (the core reset, the two acknowledges and the flag that
+the core side holds a set) and two into ``clk`` (the two requests). The two-flop copy of
+``hresetn`` is an ordinary ``hclk`` path, because ``hresetn`` is timed as a synchronous input of
+the AHB logic. Every data path of
 a crossing is stable for at least two destination cycles before it is sampled. The paths are
 bounded with a maximum delay of 0.9 ns, below one ``clk`` period, and hold is not checked on
 them.
@@ -672,20 +674,30 @@ bump array on M9.
      - straps
      - 0.544
      - 10.368
-     - whole die but the notch
+     - whole die but the notch, in step with the banks' centre line
+   * - M7
+     - group of five pairs
+     - 0.544
+     - 0.8 between straps
+     - centred on the banks' centre line, a VDD strap on the line itself
    * - M8
      - straps
-     - 1.6
-     - 21.6
+     - 2.0
+     - 6.0
      - whole die
    * - M9
      - straps, the top's supply pins
-     - 1.6
+     - 2.0
      - 21.6
      - whole die
 
-The rails in the channels between banks have no low straps within reach, so they are tied by
-stacked vias to the M7 straps that cross them. The bumps form a checkerboard on M9, each
+Sign-off draws each partition's power from its M6 supply pins on the instance's centre line, and
+the four banks share that line (x = 190.848 um), which carries about 0.92 mA per um. The group of
+M7 straps over the line takes that current up from the pins without a long run along M6, and M8
+is as dense as the deck's width and spacing rules allow (2.0 um at 1.0 um spacing), so that each
+net has a third of the layer to spread it to the bumps. The rails in the channels between banks
+have no low straps within reach, so they are tied by stacked vias to the M7 straps that cross
+them. The bumps form a checkerboard on M9, each
 centred on an M9 strap of its own net. Along a strap the bumps of one net are 43.2 um apart,
 and so are the columns of one net, with the VSS rows half a pitch from the VDD rows. A pad is
 16 um square and feeds its strap at three points, at its centre and 7 um to either side. These
@@ -700,12 +712,12 @@ points are given to sign-off as the feed points of the top.
      - Columns, x (um)
      - Rows, y (um)
    * - VDD
-     - 64
-     - 34.4 + 43.2 i, i = 0 to 7
-     - 21.6 + 43.2 j, j = 0 to 7
+     - 81
+     - 34.4 + 43.2 i, i = 0 to 8
+     - 21.6 + 43.2 j, j = 0 to 8
    * - VSS
-     - 64
-     - 23.6 + 43.2 i, i = 0 to 7
+     - 72
+     - 23.6 + 43.2 i, i = 0 to 8
      - 43.2 + 43.2 j, j = 0 to 7
 
 Static IR drop is limited to 3% of the supply on each rail. The drops inside a partition and in
@@ -746,25 +758,25 @@ abstract of its placed database.
      - Placed cells
      - Macros
      - Core or die
-     - Utilization, aimed and placed
+     - Utilization, target and placed
    * - rfc_bank
      - 20,000
-     - 14,055
+     - 13,775
      - 8 x 256x128, 1 x 256x64, 11,938 um2
      - 293.76 x 91.26 um
-     - 54%, 53.5%
+     - 54%, 53.4%
    * - rfc_xbar
      - 20,000
-     - 19,367
+     - 19,425
      - none
-     - 22.19 x 371.25 um
-     - 52%, 50.4%
+     - 41.418 x 371.25 um
+     - 52%, 27.2%
    * - rfc_top
      - 11,000 of its own
-     - 12,339 of its own
+     - 12,060 of its own
      - the five partitions
-     - 371.33 um square
-     - derived, 12.8% of its own rows
+     - 390.912 um square
+     - derived, 9.6% of its own rows
 
 Utilization is cell, tap and macro area over core area. The plan sized the levels as follows.
 A 256x128 macro is 16.72 x 84.0 um and the 256x64 macro 16.72 x 42.0 um, so a bank holds
@@ -775,54 +787,147 @@ The crossbar, with a mean cell of 0.21 um2 because of its many flops, needs 4,20
 4,200 / 0.52 = 8,080 um2 fits a 22-um strip 370 um long. The column sets the die at about
 370 um square.
 
+Partition outlines
+------------------
+
 The floorplan scripts derive every outline from the netlist and the placed views, so the
-outlines follow the RTL. The bank is 338 rows of 0.27 um (91.26 um). Its width comes from the
-synthesized cell area, with each flop at the size of its scan twin and 19% added for the
-buffers and sizing of placement, the taps and the macros at 54%. The present RTL gives
-293.76 um, and the placed bank holds 2,416.9 um2 of cells at 53.5%. The crossbar is as tall
-as the bank column, rounded up to whole rows: 3 x 93.312 + 91.26 = 371.196 um, which is 1,375
-rows or 371.25 um. Its width is (4,202.6 um2 of scan netlist with 7% added for placement +
-80.2 um2 of taps) / (0.52 x 371.25 um) = 22.18 um, rounded up to 411 sites (22.194 um), and it
-places at 50.4%.
+outlines follow the RTL. The area to place is the synthesized cell area with each flop at the
+size of its scan twin, plus an allowance for the buffers and sizing of placement (19% in the
+bank, 7% in the crossbar). Tap cells are 0.108 x 0.27 um, one at each row end and one every
+25 um. Widths are rounded up to whole sites of 0.054 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - bank height
+     - 338 rows x 0.27 um
+     - 91.26 um
+   * - bank area to place
+     - 2,409.4 cells + 11,938.1 macros + 128.1 taps (13 in each row)
+     - 14,475.6 um2
+   * - bank width at 54%
+     - 14,475.6 / (0.54 x 91.26) = 293.74, rounded to 5,440 sites
+     - 293.76 um
+   * - crossbar height
+     - 3 x 93.312 + 91.26 = 371.196, rounded to 1,375 rows
+     - 371.25 um
+   * - crossbar width at 52%
+     - (4,202.6 cells + 80.2 taps) / (0.52 x 371.25) = 22.18, rounded to 411 sites
+     - 22.194 um
+   * - crossbar width for the middle cut
+     - 1,400 nets / (47 tracks per um x 0.72) = 41.37, rounded to 767 sites
+     - 41.418 um
+   * - crossbar width used
+     - max(22.194, 41.418)
+     - 41.418 um
+
+The crossbar is as tall as the bank column. At its 52% target width it does not route, because
+about 1,400 nets cross the middle of the hub on the vertical layers M3 and M5 (see
+`Crossbar routing`_). Its width is therefore the larger of the two, and the cut sets it. Of the
+47 vertical tracks per um, 72% are left to the crossing nets after the router's reserve, the
+straps and the hub's own wiring. The placed bank holds 2,381.7 um2 of cells and taps at 53.4%,
+and the placed crossbar 4,180.7 um2 at 27.2%.
+
+Die outline
+-----------
 
 Blocks stand on a 0.192-um grid, which is common to the M4 (0.048 um) and M6 (0.064 um) tracks.
 Banks repeat every 93.312 um, which is 486 grid steps and 18 pitches of the partitions' M6
 straps, so every bank's west pins and supply straps fall on the same tracks as the crossbar
-pins that face them. This leaves 2.052 um between banks. With grid() rounding up to the block
-grid, the die follows:
+pins that face them. This leaves 2.052 um between banks. The die's side is the largest of three
+needs:
+
+* The east strip is at least as wide as the notch (45 um).
+* u_bank0 keeps 8.0 um clear of the notch. Its fill group pins face the notch over the bank's
+  upper 38 um (165 pins), and their wires reach the east strip only through this gap.
+* The column fits in the height with 0.384 um (two grid steps) to spare at each end. The
+  crossbar stands the same 0.384 um off the west edge, which gives each core port a wire of its
+  own to the crossbar's pin, so that extraction sees it.
+
+The top's own logic sets none of them. After detailed placement its cells and taps take
+2,478 um2, which at 50% would fill a strip of 2,478 / (0.50 x 371.25) = 13.4 um beside the
+column, well under the 45 um that the notch asks.
+
+The table derives the die for the crossbar width in use and, for comparison, for the 52% target
+width. The function grid() rounds up to the block grid, and w is the crossbar's width.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 24 40 18 18
 
    * - Quantity
      - Arithmetic
-     - um
+     - w = 41.418 um
+     - w = 22.194 um
+   * - crossbar x
+     - two grid steps
+     - 0.384
+     - 0.384
    * - bank x
-     - grid(22.194 + 2.052)
-     - 24.384
+     - grid(0.384 + w + 2.052)
+     - 43.968
+     - 24.768
+   * - crossbar to banks
+     - bank x - 0.384 - w
+     - 2.166
+     - 2.190
+   * - u_bank0 east edge
+     - bank x + 293.760
+     - 337.728
+     - 318.528
    * - east strip x
-     - grid(24.384 + 293.760 + 2.052)
-     - 320.256
-   * - width needed
-     - 320.256 + 45 (east strip at least the notch)
-     - 365.256
-   * - height needed
-     - the crossbar's height, above the bank column's 371.196
-     - 371.250
+     - grid(east edge + 2.052)
+     - 339.840
+     - 320.640
+   * - width for the east strip
+     - east strip x + 45
+     - 384.840
+     - 365.640
+   * - width for the notch clearance
+     - east edge + 8.0 + 45
+     - 390.728
+     - 371.528
+   * - height
+     - 2 x 0.384 + 371.250
+     - 372.018
+     - 372.018
    * - side
-     - grid(max(365.256, 371.250))
-     - 371.328
+     - grid of the largest of the three
+     - 390.912
+     - 372.096
    * - east strip
-     - 371.328 - 320.256
+     - side - east strip x
      - 51.072
+     - 51.456
+   * - u_bank0 clear of the notch
+     - side - 45 - east edge
+     - 8.184
+     - 8.568
+   * - column y
+     - 5.184 x round((side - 371.250) / 10.368)
+     - 10.368
+     - 0
+   * - band north of the column
+     - side - column y - 371.250
+     - 9.294
+     - 0.846
+   * - die area (um2)
+     - side x side
+     - 152,812
+     - 138,455
 
-The die is 371.328 um square (137,884 um2). The column's height sets it, and the width follows
-from the square. The east strip is 6.1 um wider than the notch, so u_bank0's east edge
-(318.144 um) stays 8.2 um clear of the notch, which starts at x = 326.328 um. The top's rows, in
-the east strip and in the channels between banks, cover 18,435 um2, of which its own cells take
-2,355.5 um2 after placement (12.8%). At a usual 50% the top's logic would need a strip of about
-10 um, so the strip's width is set by the notch and the square die, not by the logic.
+All values are in um except the area. The die is 390.912 um square, and the notch clearance sets
+it. With the crossbar at its target width, the height would set the die at 372.096 um square,
+so the wider strip costs 18.816 um on each side and 14,357 um2, 10.4% more die. The column
+starts on a whole number of pitches of the M6 straps (5.184 um), so that the top's M6 straps run
+in step with the partitions' own and keep clear of their edge pins, and it stands near the
+middle of the height, so that the core window faces the middle of the west edge. The top's
+rows, in the east strip, the channels between banks and the bands south and north of the
+column, cover 25,866 um2, of which its own cells and taps take 9.6% after detailed placement.
 
 Channels
 --------
@@ -837,16 +942,22 @@ boundary tracks to the top.
    * - Channel
      - Width (um)
      - Use
+   * - west edge to crossbar
+     - 0.384
+     - no rows. Each core port is joined to the crossbar's pin by a short wire.
    * - crossbar to banks
-     - 2.19
+     - 2.166
      - no rows. Facing pins are joined by straight wires on M4 and M6.
    * - between banks (three)
      - 2.052
-     - six rows, 0.1 um clear of the banks, for the repeaters of the nets from the east strip
-       to the crossbar (clock, resets, register set, scan)
+     - five or six rows, 0.15 um clear of the banks, for the repeaters of the nets from the
+       east strip to the crossbar (clock, resets, register set, scan)
    * - banks to the east strip
      - 1.0 without rows
      - the fill group pins face the east strip's rows
+   * - south and north of the column
+     - 10.368 and 9.294
+     - rows of the top across the die, short of the notch in the north
 
 The nets from the east strip to the crossbar are about 300 um long. Without rows in the
 channels they had no repeater, and the first placement of the top lost 430 ps on
@@ -935,15 +1046,22 @@ counted two banks' queue heads, 532 wires, and left out this redistribution in t
    * - 30.3 (trial)
      - 38.3%
      - overflow of 3,628 tracks
-   * - 40.18 (trial)
-     - 29%
-     - routes, 115% at the tightest place
+   * - 37.26
+     - 30.2%
+     - overflow of 150 tracks, at the middle cut
+   * - 39.20
+     - 28.8%
+     - overflow of 8 tracks
+   * - 41.418
+     - 27.2%
+     - no overflow, and 0 markers after detailed routing
 
-A strip of about 40 um breaks the 52% target and, with the present bank, makes the die about
-383 um square. A hub that widens only where banks 1 and 2 are set east, or a hub split over two
-levels, would keep the strip narrow elsewhere. Until one of these is chosen, the crossbar, its
-views and the die follow the specified 52%. The runs are recorded in the run record Crossbar
-routing at the middle cut.
+The strip is therefore 41.418 um wide, set by the middle cut as `Partition outlines`_ derives,
+and it is placed at 27.2% against the 52% target, which stays an open item. The wider strip
+makes the die 390.912 um square instead of 372.096 um (see `Die outline`_). A hub that widens
+only where banks 1 and 2 are set east, or a hub split over two levels, would keep the strip
+narrow elsewhere. The runs are recorded in the run records Crossbar routing at the middle cut
+and Partitions to GDS.
 
 Timing budgets
 ==============
@@ -1013,7 +1131,7 @@ clock and interface, in one file for each mode.
      - hclk
      - 1.25 ns
      - 2,500 - 1,250 - 28 = 1,222 ps
-   * - scan ports, shift
+   * - every port, shift
      - clk, hclk
      - 2 ns
      - 10,000 - 2,000 - 28 = 7,972 ps
@@ -1033,56 +1151,190 @@ has no register after it. It crosses the die from the east strip along the middl
 releases on ``clk``, so the crossbar times it as a clocked input with 0.35 T = 328 ps outside.
 Through the hub's gate to a core output it then has 938 - 328 - 400 - 28 = 182 ps. Its
 assertion is asynchronous by design, and the ``rst_n`` pin is bounded by the maximum delay
-above. The scan and test pins carry no functional data and are timed in func mode with nothing
-outside them.
+above. The scan and test pins carry no functional data. In func mode they take the core ports'
+375 ps outside, so that their paths stay bounded, against ``hclk`` for the top's own ``hclk``
+chain (``scan_in[3]``, ``scan_out[3]``) and against ``clk`` for the others.
 
-The partitions are constrained as follows. Every budget counts from the mean clock arrival at
-the partition's port registers, and the minimum delays are 0.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 34 25 25
-
-   * - Level
-     - Ports
-     - func (T = 938 ps)
-     - shift (T = 10 ns)
-   * - rfc_bank
-     - every input, ``rst_n`` and ``scan_in`` included
-     - 0.70 T = 656.6 ps
-     - 7.0 ns
-   * - rfc_bank
-     - every output
-     - 0.75 T = 703.5 ps
-     - 7.5 ns
-   * - rfc_xbar
-     - core ports, in and out
-     - 400 ps
-     - 2,025 ps
-   * - rfc_xbar
-     - ``rst_sync_n``
-     - 0.35 T = 328.3 ps
-     - 3.5 ns
-   * - rfc_xbar
-     - every other input
-     - 0.70 T = 656.6 ps
-     - 7.0 ns
-   * - rfc_xbar
-     - every other output
-     - 0.75 T = 703.5 ps
-     - 7.5 ns
-
-Uncertainty is 28 ps for setup and 8 ps for hold, with 5% on-chip variation. Setup is signed
-off at SS (0.63 V, 100 C) and hold at SS and FF. SLVT cells are at most 28% of the cells of each
-level, and LVT cells are not limited. The SRAM macros have typical timing views only, so they
-take twice the on-chip variation (10%), and every figure on a path through a macro is an
-estimate.
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. SLVT cells are at most 28% of
+the cells of each level, and LVT cells are not limited. Every level takes the clock uncertainty,
+the derates and the port drive and load given below for the partitions. The SRAM macros have
+typical timing views only, so they take twice the derate of the other cells, and every figure
+on a path through a macro is an estimate.
 
 The outer instances, u_bank0 and u_bank3, are farthest from the crossbar's hub and from the
 fill engine, and they must meet the same budget set, because no instance has constraints of its
 own. After the first flat timing with extracted parasitics at both levels, the set is revised
 once. The old and new budgets are recorded with the flat slack at each bank port in all four
 placed contexts.
+
+Partition budgets at RTL freeze
+-------------------------------
+
+The budgets below are the contract between the top and each partition from the `RTL freeze`_
+until the single revision. A partition must meet them on its own, and the top must deliver
+every signal to a partition's pin, and take it from there, within the delay outside it. Each
+value is a maximum delay outside the partition, counted from the mean clock arrival at the
+partition's port registers. Every minimum delay is 0. Bus ports are named without their index,
+and ``{b}`` and ``{c}`` stand for the bank and core numbers 0 to 3.
+
+.. list-table:: rfc_bank
+   :header-rows: 1
+   :widths: 18 46 12 12 12
+
+   * - Group
+     - Ports
+     - Direction
+     - func (ps)
+     - shift (ps)
+   * - crossbar group
+     - ``lookup_valid``, ``lookup_core``, ``lookup_tag``, ``lookup_ref``, ``lookup_x``,
+       ``lookup_y``, ``rsp_credit``
+     - input
+     - 656.6
+     - 7,000
+   * - crossbar group
+     - ``lookup_credit``, ``rsp_valid``, ``rsp_core``, ``rsp_data``
+     - output
+     - 703.5
+     - 7,500
+   * - fill group
+     - ``fill_valid``, ``fill_entry``, ``fill_error``, ``fill_data``, ``flush_valid``,
+       ``flush_mask``, ``quota``
+     - input
+     - 656.6
+     - 7,000
+   * - fill group
+     - ``miss_valid``, ``miss_entry``, ``miss_ref``, ``miss_x``, ``miss_y``, ``fill_credit``,
+       ``flush_done``, ``occupancy``
+     - output
+     - 703.5
+     - 7,500
+   * - reset and scan
+     - ``rst_n``, ``scan_in``
+     - input
+     - 656.6
+     - 7,000
+   * - scan
+     - ``scan_out``
+     - output
+     - 703.5
+     - 7,500
+
+.. list-table:: rfc_xbar
+   :header-rows: 1
+   :widths: 18 46 12 12 12
+
+   * - Group
+     - Ports
+     - Direction
+     - func (ps)
+     - shift (ps)
+   * - core ports
+     - ``core{c}_req_valid``, ``core{c}_req_data``
+     - input
+     - 400
+     - 2,025
+   * - core ports
+     - ``core{c}_req_ready``, ``core{c}_rsp_valid``, ``core{c}_rsp_data``
+     - output
+     - 400
+     - 2,025
+   * - bank groups
+     - ``bank{b}_lookup_credit``, ``bank{b}_rsp_valid``, ``bank{b}_rsp_core``,
+       ``bank{b}_rsp_data``
+     - input
+     - 656.6
+     - 7,000
+   * - bank groups
+     - ``bank{b}_lookup_valid``, ``bank{b}_lookup_core``, ``bank{b}_lookup_tag``,
+       ``bank{b}_lookup_ref``, ``bank{b}_lookup_x``, ``bank{b}_lookup_y``, ``bank{b}_rsp_credit``
+     - output
+     - 703.5
+     - 7,500
+   * - register set
+     - ``ports_open``, ``pic_width``, ``pic_height``
+     - input
+     - 656.6
+     - 7,000
+   * - synchronized reset
+     - ``rst_sync_n``
+     - input
+     - 328.3
+     - 3,500
+   * - reset and scan
+     - ``rst_n``, ``scan_in``
+     - input
+     - 656.6
+     - 7,000
+   * - scan
+     - ``scan_out``
+     - output
+     - 703.5
+     - 7,500
+
+The func values are 0.70 T for inputs, 0.75 T for outputs and 0.35 T for ``rst_sync_n``, with
+T = 938 ps, and the shift values are the same shares of 10 ns. The crossbar's core ports are
+the exception, at the cluster's budget with 25 ps of top wire added (2 ns and 25 ps in shift).
+Both partitions make the following assumptions in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Value
+   * - clock
+     - ``clk``, 938 ps in func and 10 ns in shift
+   * - clock uncertainty
+     - 28 ps for setup, 8 ps for hold
+   * - derate of cells and nets
+     - 0.95 early, 1.05 late
+   * - derate of the SRAM macros (rfc_bank)
+     - 0.90 early, 1.10 late
+   * - drive of every input
+     - output Y of BUFx4_ASAP7_75t_R
+   * - load on every output
+     - 5 fF
+   * - ``scan_en``
+     - held at 0 in func and at 1 in shift, with no delay
+
+Budget revision after flat timing
+---------------------------------
+
+The first flat timing of the routed levels, each with its extracted parasitics, met setup in
+both modes at both corners and failed hold at FF only, by 2.8 ps on 15 core response outputs
+(``core2_rsp_data[103]`` the worst), and by 5.7 ps once the crossbar's inputs alone had been
+padded. The top had met hold at the crossbar's core inputs only by
+clocking the crossbar 17 ps early, because those inputs are straight wires from the ports, and
+the early crossbar then changed its outputs too soon for a register of another level. Flat
+timing counts the derates of both clock trees in full where they share only the root, which
+the crossbar's own timing does not. The revision moves that margin into the crossbar and
+changes no maximum delay:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Budget of rfc_xbar
+     - At the freeze (ps)
+     - Revised (ps)
+   * - minimum input delay of the core inputs
+     - 0
+     - -20
+   * - minimum output delay of the core outputs
+     - 0
+     - -15
+   * - every other minimum delay
+     - 0
+     - 0
+   * - every maximum delay
+     - as above
+     - unchanged
+
+The top now aims every partition's clock at its own mean arrival. No bank port fails in any
+of the four contexts, in either mode or corner, before or after the revision. The slack of every
+bank port in each context is recorded with the run that measured it (run records, Budget
+revision and the top's sign-off).
 
 Size
 ====
@@ -1177,6 +1429,15 @@ at SS with ideal clocks, on its ``rsp_data`` ports. Its worst internal path, fro
 set compare to a tile's sum, has +73.2 ps. Should the clock tree and routing take more than
 that, the set-equal vector of the entries can be registered one stage earlier. The synthesis
 and placement figures rest on the SRAM macros' typical-only timing views and are estimates.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit c384dbd, and has not changed since. From then on the RTL is changed
+only for a reason given by a report, a review or a failing test, and each change is recorded with
+its reason in the run records (runs/). CI measures the testbench's coverage of the RTL from the
+freeze on. The partition budgets that hold at the freeze are given under
+`Partition budgets at RTL freeze`_.
 
 Protocol models
 ===============
