@@ -3,14 +3,13 @@ Run table
 =========
 
 The runs that brought the three levels to their present state are listed below, and each run
-that decided something links to its record. Timing is at SS (0.63 V, 100 C) with ideal clocks,
-5% derates, 28 ps of setup uncertainty and wires estimated after detailed placement. No run has
-reached the clock tree, so hold is not timed and no DRC has run. The SRAM Liberty models are
-typical-only and the top sees its partitions through placement-stage views, so every slack of
-the bank and of the top is an estimate. A synthesis slack is the synthesis estimate of the
-layout. Area is the standard cell area and the core area in um2, and the bank's core also holds
-its macros (11,938 um2). The bank's changes 1 to 4 are described in its placement record. Where
-no time is given, the run was not logged with one.
+that decided something links to its record. Timing is at SS (0.63 V, 100 C) for setup and at
+FF for hold, with 5% derates and 28 ps (setup) and 8 ps (hold) of uncertainty. Up to detailed
+placement the clocks are ideal and the wires estimated; from the clock tree on the clocks are
+propagated, and the final and sign-off figures use extracted wires. A figure marked laypnr is the
+layout tool's own timer, the others are sign-off's. Area is the standard cell area and the core
+area in um2, and the bank's core also holds its macros (11,938 um2). Where no time is given, the
+run was not logged with one.
 
 Commit hashes name the repository's commits. A working copy is RTL or scripts not yet in a
 commit at the time of the run.
@@ -525,3 +524,58 @@ commit at the time of the run.
      - none
      - 0
      - 5,116.5 cells in 15,376 core
+   * - `Top to GDS, first whole sign-off <top-first-signoff.rst>`__
+     - 2026-12-20 19:44 to 21:40
+     - rfc_top
+     - flow of e9cf9bc (then a working copy), partitions of 6462d41
+     - whole sign-off: FAIL on structure, crossings, ir, drc, electrical and record
+     - +31.3
+     - 0
+     - +0.18 FF, crossbar clocked 17 ps early
+     - 1 track
+     - 465 markers of V6.S.1-2-3
+     - die 152,812 (390.912 um square)
+   * - `Crossbar, core inputs padded <budget-revision.rst>`__
+     - 2026-12-20 23:14 to 23:20
+     - rfc_xbar
+     - 8e74510
+     - final database, GDS and views
+     - +2.4 (laypnr)
+     - 0
+     - +9.6 FF (laypnr)
+     - none
+     - 0 router markers
+     - 32,534 cells placed
+   * - `Crossbar, core outputs at +15 ps <budget-revision.rst>`__
+     - 2026-12-20 23:57 to 2026-12-21 00:51
+     - rfc_xbar
+     - 9b6dfbf
+     - final database, GDS and views; whole sign-off: FAIL on sdc (the sign of the output delay)
+     - +1.9 (laypnr)
+     - 0
+     - +8.7 FF (laypnr)
+     - none
+     - 0
+     - 32,350 cells placed
+   * - `Crossbar whole sign-off, recorded <budget-revision.rst>`__
+     - 2026-12-21 00:52 to 01:53
+     - rfc_xbar
+     - 1bdfb1d
+     - final database, GDS and views; whole sign-off with --record: SIGNOFF PASS, 26 checks passed
+     - +32.3
+     - 0
+     - +8.8 FF
+     - 3 tracks, no edge short
+     - 0
+     - 5,221.9 cells in 15,376 core
+   * - `Top whole sign-off, recorded <budget-revision.rst>`__
+     - 2026-12-21 00:56 to 03:20
+     - rfc_top
+     - grid of 763aab9, crossbar of 1bdfb1d, bank of 6462d41
+     - final database and GDS; whole sign-off with --record: SIGNOFF OPEN, 28 checks passed, electrical open (port_buffers, a tool: row); a first run, started before the crossbar's run had ended, failed levels
+     - +32.3
+     - 0
+     - +10.2 FF
+     - 1 track, no edge short
+     - 0
+     - die 152,812 (390.912 um square)

@@ -16,20 +16,38 @@ rfc_bank,setup_slack_ns,0.018198
 rfc_bank,synth_cells,10812
 rfc_bank,timed_endpoints,16880
 rfc_bank,wire_length_um,424680
+rfc_top,bench_cycles,4546
+rfc_top,bench_hit_gbps,136.46
+rfc_top,bench_hit_latency_cycles,10
+rfc_top,bench_hit_window_end_ns,3668.6
+rfc_top,bench_hit_window_start_ns,1492.5
+rfc_top,cell_area_um2,3355.37
+rfc_top,core_area_um2,152723
+rfc_top,die_area_um2,152812
+rfc_top,excepted_endpoints,1682
+rfc_top,exceptions,14
+rfc_top,hold_slack_ns,0.010202
+rfc_top,max_delays_ns,0.9
+rfc_top,period_ns,0.938
+rfc_top,power_mw,248.816
+rfc_top,setup_slack_ns,0.032322
+rfc_top,synth_cells,8423
+rfc_top,timed_endpoints,23841
+rfc_top,wire_length_um,276873
 rfc_xbar,bench_cycles,4546
 rfc_xbar,bench_hit_gbps,136.46
 rfc_xbar,bench_hit_latency_cycles,10
 rfc_xbar,bench_hit_window_end_ns,3668.6
 rfc_xbar,bench_hit_window_start_ns,1492.5
-rfc_xbar,cell_area_um2,5116.46
+rfc_xbar,cell_area_um2,5221.86
 rfc_xbar,core_area_um2,15376.4
 rfc_xbar,die_area_um2,15376.4
 rfc_xbar,excepted_endpoints,0
 rfc_xbar,exceptions,2
-rfc_xbar,hold_slack_ns,0.006787
+rfc_xbar,hold_slack_ns,0.008806
 rfc_xbar,period_ns,0.938
-rfc_xbar,power_mw,12.6803
-rfc_xbar,setup_slack_ns,0.041082
+rfc_xbar,power_mw,12.8404
+rfc_xbar,setup_slack_ns,0.032259
 rfc_xbar,synth_cells,17049
 rfc_xbar,timed_endpoints,34668
-rfc_xbar,wire_length_um,320044
+rfc_xbar,wire_length_um,321285
