@@ -88,8 +88,9 @@ Other targets: `make bank-detail`, `make xbar-detail` and `make top-detail` take
 detailed placement, and `make bank-gds`, `make xbar-gds` and `make top-gds` to GDS (each stage
 saves its database under `build/flow/LEVEL/` and is redone only when the content of its inputs
 changes); `make bank-handoff xbar-handoff` write the partitions' GDS, abstracts, timing views,
-netlists and parasitics for the top; `make doc-pictures` redraws the pictures; `make model` runs
-the two protocol models (outside CI).
+netlists and parasitics for the top; `make signoff-excerpts` writes the excerpts of the last
+whole sign-off reports under `runs/signoff/`; `make doc-pictures` redraws the pictures; `make
+model` runs the two protocol models (outside CI).
 
 The project needs:
 
