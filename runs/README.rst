@@ -6,8 +6,8 @@ The runs that brought the three levels to their present state are listed below, 
 that decided something links to its record. Timing is at SS (0.63 V, 100 C) for setup and at
 FF for hold, with 5% derates and 28 ps (setup) and 8 ps (hold) of uncertainty. Up to detailed
 placement the clocks are ideal and the wires estimated; from the clock tree on the clocks are
-propagated, and the final and sign-off figures use extracted wires. A figure marked laypnr is the
-layout tool's own timer, the others are sign-off's. Area is the standard cell area and the core
+propagated, and the final and sign-off figures use extracted wires. A figure marked flow is the
+layout flow's own timer, the others are sign-off's. Area is the standard cell area and the core
 area in um2, and the bank's core also holds its macros (11,938 um2). Where no time is given, the
 run was not logged with one.
 
@@ -463,7 +463,7 @@ commit at the time of the run.
      - rfc_bank
      - 6462d41
      - final database and GDS
-     - +21.4 (laypnr, extracted)
+     - +21.4 (flow, extracted)
      - 0
      - +21.5 SS, +6.5 FF
      - none (2,257 tracks into the reserve)
@@ -474,7 +474,7 @@ commit at the time of the run.
      - rfc_xbar
      - 6462d41, strip 41.418 um
      - final database and GDS
-     - +4.2 (laypnr), +42.5 (sign-off's timer)
+     - +4.2 (flow), +42.5 (sign-off's timer)
      - 0
      - +21.4 SS, +6.8 FF
      - none (1 track into the reserve)
@@ -540,9 +540,9 @@ commit at the time of the run.
      - rfc_xbar
      - 8e74510
      - final database, GDS and views
-     - +2.4 (laypnr)
+     - +2.4 (flow)
      - 0
-     - +9.6 FF (laypnr)
+     - +9.6 FF (flow)
      - none
      - 0 router markers
      - 32,534 cells placed
@@ -551,9 +551,9 @@ commit at the time of the run.
      - rfc_xbar
      - 9b6dfbf
      - final database, GDS and views; whole sign-off: FAIL on sdc (the sign of the output delay)
-     - +1.9 (laypnr)
+     - +1.9 (flow)
      - 0
-     - +8.7 FF (laypnr)
+     - +8.7 FF (flow)
      - none
      - 0
      - 32,350 cells placed
