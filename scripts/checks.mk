@@ -269,6 +269,22 @@ signoff-current-case:
 	  || { cat $(CHECKS)/cases/signoff_current.log; exit 1; }
 	@echo "a run whose inputs changed is not taken again, as it must be"
 
+# hold buffers of every routed level by the ends that they pad; a census without a limit, which
+# still fails where a database, its constraints or its parasitics cannot be read
+.PHONY: report-hold-buffers
+
+report-hold-buffers:
+	@mkdir -p $(CHECKS)/hold_buffers
+	@failed=0; \
+	$(foreach level,$(LEVELS),\
+	  rm -f $(CHECKS)/hold_buffers/$(level).txt; \
+	  $(call stage_env,$(level)) OUT=$(CHECKS)/hold_buffers/$(level).txt \
+	    $(call layout,scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers/$(level).log) \
+	    && cat $(CHECKS)/hold_buffers/$(level).txt \
+	    || { failed=1; grep -E "^(Error|\[ERROR)" $(CHECKS)/hold_buffers/$(level).log || echo "no census of $(level)"; }; \
+	  echo;) \
+	exit $$failed
+
 # every check on a bad input of its own
 .PHONY: checks-cases
 checks-cases: check-flat-timing-case check-clock-skew-case check-scan-shift-case check-reset-case \
