@@ -277,3 +277,4 @@ signoff-excerpts:
 	  $(signoff_run_$(level)) > runs/signoff/$(level).txt && echo "runs/signoff/$(level).txt";)
 
 include scripts/checks.mk
+include flow/handoff.mk

@@ -1,0 +1,637 @@
+============================
+Namchi-RFC integration notes
+============================
+
+Namchi-RFC (rfc_top) is the reference pixel cache of one encoder cluster, and the SoC places it
+once for each of its two clusters. It is delivered as a hard block in ASAP7, built from one
+crossbar partition (u_xbar, rfc_xbar) and four instances of one bank partition (u_bank0 to
+u_bank3, rfc_bank), with the fill engine, the AHB-Lite registers and the clock, reset and test
+logic in the top's own cells. What the block does at its ports is specified in Namchi-RFC
+interfaces, and how it is built in Namchi-RFC specification. This document gives what the SoC
+needs to place, connect, time and power it.
+
+The design is not signed off. Every figure below is that of the present layout, and each
+result names the run that measured it. Items still open are listed at the end.
+
+Outline
+=======
+
+The block is square with a notch at the north-east corner, which is reserved for the SoC's
+process monitor and thermal sensor. The notch holds no cell of the block and no shape below
+M8, so the SoC may place and route there on M1 to M7. The block's M8 and M9 supply straps cross
+the notch. The block routes its signals up to M7, and M8 and M9 carry its supply grid.
+
+Coordinates are in um from the south-west corner of the block, with the block placed R0. The
+floorplan will change. A column of buffers for the core ports is planned along the west edge,
+and the crossbar may become shorter. The table below holds every outline figure of the present
+layout, so that it can be updated in one place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Lower left (x, y)
+     - Upper right (x, y)
+     - Size
+   * - block
+     - 0, 0
+     - 390.912, 390.912
+     - 390.912 x 390.912
+   * - notch
+     - 345.912, 345.912
+     - 390.912, 390.912
+     - 45 x 45
+   * - u_xbar
+     - 0.384, 10.368
+     - 41.802, 381.618
+     - 41.418 x 371.25
+   * - u_bank0 (north)
+     - 43.968, 290.304
+     - 337.728, 381.564
+     - 293.76 x 91.26
+   * - u_bank1
+     - 43.968, 196.992
+     - 337.728, 288.252
+     - 293.76 x 91.26
+   * - u_bank2
+     - 43.968, 103.68
+     - 337.728, 194.94
+     - 293.76 x 91.26
+   * - u_bank3 (south)
+     - 43.968, 10.368
+     - 337.728, 101.628
+     - 293.76 x 91.26
+   * - east strip of the top's own logic
+     - 339.84, 0
+     - 390.912, 390.912
+     - 51.072 wide, short of the notch in the north
+   * - core port window, west edge
+     - 0, 146.028
+     - 0, 245.964
+     - 99.936 long
+
+The derivation of these figures is given in Namchi-RFC specification, sections Partition
+outlines and Die outline.
+
+Pins
+====
+
+Every signal pin lies on the block's boundary on an M4 or M6 track, whose pitches are 0.048 um
+and 0.064 um, and every group uses both layers. No pin lies on the north or south edge. Buses
+run from their highest bit in the north to bit 0 in the south. The table lists the groups from
+north to south, with the span of their pin centres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 8 18 18
+
+   * - Edge
+     - Ports, north to south
+     - Pins
+     - From y
+     - To y
+   * - west
+     - ``core0_rsp_data``, ``core0_rsp_valid``, ``core0_req_data``, ``core0_req_ready``,
+       ``core0_req_valid``
+     - 307
+     - 245.964
+     - 221.004
+   * - west
+     - the same ports of core 1
+     - 307
+     - 220.880
+     - 195.920
+   * - west
+     - the same ports of core 2
+     - 307
+     - 195.792
+     - 170.832
+   * - west
+     - the same ports of core 3
+     - 307
+     - 170.704
+     - 146.028
+   * - east
+     - ``scan_out``, ``scan_in``, ``scan_en``
+     - 57
+     - 344.400
+     - 277.020
+   * - east
+     - ``axi_arprot``, ``axi_arcache``, ``axi_arburst``, ``axi_arsize``, ``axi_arlen``,
+       ``axi_araddr``, ``axi_arid``, ``axi_arvalid``, ``axi_arready``
+     - 66
+     - 275.868
+     - 197.532
+   * - east
+     - ``test_mode``, ``rst_n``, ``clk``
+     - 3
+     - 196.284
+     - 194.940
+   * - east
+     - ``axi_rready``, ``axi_rdata``, ``axi_rresp``, ``axi_rid``, ``axi_rlast``, ``axi_rvalid``
+     - 265
+     - 193.872
+     - 48.924
+   * - east
+     - ``hresetn``, ``hclk``
+     - 2
+     - 48.528
+     - 47.964
+   * - east
+     - ``ahb_hresp``, ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hwdata``, ``ahb_hsize``,
+       ``ahb_htrans``, ``ahb_haddr``, ``ahb_hready``, ``ahb_hwrite``, ``ahb_hsel``
+     - 86
+     - 47.004
+     - 0.540
+
+Each core port pin faces the crossbar's own pin of the same name, 0.384 um inside the edge, on
+the same layer and track, and is joined to it by a straight wire with no cell between them. The
+clock and the core reset enter at the channel between u_bank1 and u_bank2. The reset
+synchronizer and the root of the core clock tree sit in the east strip at that channel's east
+end.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Use
+   * - ``clk``
+     - 0.938 ns
+     - 10 ns
+     - core ports, AXI4 read master, every partition and the fill engine
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - AHB-Lite slave and the registers
+
+The two clocks are asynchronous to each other, and the SoC need not relate their phases, in
+shift either. They meet only in the block's register crossing, whose paths are bounded inside
+the block (Namchi-RFC specification, section Clocking). The AXI4 read master runs on ``clk``,
+so the memory side needs no crossing of the block's own. A port budget counts from the mean
+clock arrival at the block's port registers, which the clock tree of the top aligns with those
+of every partition to within 30 ps.
+
+The delivered constraints carry these arrivals as numbers. The table gives, for each level, the
+clock arrival at the register nearest the mean clock arrival of the level's registers, early
+and late, from the clock pin with its driving cell, on extracted wires. The project's
+constraints take that register as the reference of the level's port budgets. The arrivals were
+measured by ``make handoff`` on the present databases and are the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - Level
+     - Corner
+     - ``clk``, early and late (ps)
+     - ``hclk``, early and late (ps)
+   * - rfc_top
+     - SS
+     - 458.7, 527.5
+     - 232.3, 269.0
+   * - rfc_top
+     - TT
+     - 337.6, 388.7
+     - 171.7, 199.7
+   * - rfc_top
+     - FF
+     - 270.2, 308.2
+     - 138.9, 159.1
+   * - rfc_xbar
+     - SS
+     - 222.2, 261.7
+     -
+   * - rfc_xbar
+     - TT
+     - 163.0, 191.1
+     -
+   * - rfc_xbar
+     - FF
+     - 129.8, 152.5
+     -
+   * - rfc_bank
+     - SS
+     - 323.1, 372.5
+     -
+   * - rfc_bank
+     - TT
+     - 243.0, 278.6
+     -
+   * - rfc_bank
+     - FF
+     - 196.9, 225.5
+     -
+
+Resets
+======
+
+Each clock domain has its own reset, and either may be asserted alone at any time. ``rst_n``
+resets the core side. It is asserted asynchronously and released inside the block through a
+synchronizer on ``clk``, so the SoC may release it at any time. ``hresetn`` resets the AHB side
+and must be released on an ``hclk`` edge, as AMBA requires, because the block takes it as a
+synchronous input with the AHB-Lite budget.
+
+A core reset alone closes the core ports and both AXI4 channels at once and clears the whole
+core side. Requests and AXI reads in flight are abandoned, and every bank then clears its tags,
+which takes 256 cycles. The AHB registers keep their values, and the core side fetches the last
+committed register set by itself. ``core{c}_req_ready`` rises about 22 ``clk`` cycles after the
+release of ``rst_n``. An AHB reset alone returns the AHB registers to their reset values and
+accepts the first transfer after its release, while the core side keeps its set and its
+traffic. The exact rules, including a reset during a COMMIT, are given in Namchi-RFC
+interfaces, section Resets.
+
+No reset order is required for correct operation. The following order brings the block up with
+the first set that software writes already in place when the core ports open:
+
+1. Assert ``rst_n`` and ``hresetn``.
+2. Release ``hresetn`` on an ``hclk`` edge. Software writes the registers and a COMMIT, which
+   completes while ``rst_n`` is still low.
+3. Release ``rst_n``. The core side fetches the committed set, and the core ports open once it
+   has arrived.
+
+The core side fetches its set only while ``hresetn`` is 1, so a core reset that ends while
+``hresetn`` is low keeps the core ports closed until ``hresetn`` rises. In ``test_mode`` the
+core reset synchronizer is bypassed, and ``rst_n`` acts directly from its pin.
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` 1,066 MHz, ``hclk`` 400 MHz
+   * - shift
+     - 1
+     - 1
+     - both 100 MHz
+
+The block brings out 28 chains, which are not joined inside it. ``scan_in[n]`` feeds chain n
+and ``scan_out[n]`` ends it. Each chain holds flops of one clock only and at most 1,500 of
+them. The lengths are those of the present layout, with the bank at its default miss-table
+depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 14 20 26
+
+   * - Bits
+     - Level
+     - Clock
+     - Chains
+     - Flops in each chain
+   * - 2:0
+     - rfc_top, own flops
+     - ``clk``
+     - 3
+     - 1,100
+   * - 3
+     - rfc_top, own flops
+     - ``hclk``
+     - 1
+     - 695
+   * - 11:4
+     - u_xbar
+     - ``clk``
+     - 8
+     - 1,003 to 1,006
+   * - 15:12, 19:16, 23:20, 27:24
+     - u_bank0 to u_bank3
+     - ``clk``
+     - 4 in each bank
+     - 854 to 856
+
+The scan flops of ASAP7 have an inverted output only, so a chain passes its data inverted or
+not by the parity of its flops and inverters. The scan shift check (``make check-scan-shift``)
+reports for each chain whether it inverts, on the final netlists. Clock gates pass the clock
+while ``scan_en`` is 1. The budgets of the scan ports are given under `Port budgets`_.
+
+Power
+=====
+
+The block has one supply, VDD, and its ground, VSS. Its supply pins are its M9 straps, which the
+SoC feeds from a bump array. The corners are SS at 0.63 V and 100 C, TT at 0.7 V and 25 C and
+FF at 0.77 V and 0 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 12 32
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+     - Extent
+   * - M9
+     - straps, the block's supply pins
+     - 2.0
+     - 21.6
+     - whole block, the notch included
+   * - M8
+     - straps
+     - 2.0
+     - 6.0
+     - whole block, the notch included
+   * - M7
+     - straps, and a group of five pairs over the banks' centre line
+     - 0.544
+     - 10.368
+     - whole block but the notch
+   * - M6, M5
+     - straps of the partitions and of the top's own rows
+     - 0.288, 0.12
+     - 5.184, 5.4
+     - inside the partitions and the top's rows
+
+The bumps form a checkerboard on M9, each a 16 um square pad centred on an M9 strap of its own
+net. Sign-off feeds each pad at its centre and 7 um to either side along its strap, and the SoC's
+bumps must sit at the same places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Net
+     - Bumps
+     - Columns, x (um)
+     - Rows, y (um)
+   * - VDD
+     - 81
+     - 34.4 + 43.2 i, i = 0 to 8
+     - 21.6 + 43.2 j, j = 0 to 8
+   * - VSS
+     - 72
+     - 23.6 + 43.2 i, i = 0 to 8
+     - 43.2 + 43.2 j, j = 0 to 7
+
+The static IR drop of 3% of the supply is shared out between the levels, because their drops
+add. A partition may drop 1.0% inside itself and the top's grid 2.0% from the bumps to the
+partitions' pins. Each 256x128 SRAM macro is taken at 3 mW and each 256x64 macro at 1.5 mW at
+full activity, which is 25.5 mW in each bank and 102 mW in the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Result
+     - Limit
+     - Measured
+     - Run
+   * - IR drop inside rfc_bank
+     - 1.0%
+     - 0.21%
+     - whole sign-off of rfc_bank
+   * - IR drop inside rfc_xbar
+     - 1.0%
+     - 0.22%
+     - whole sign-off of rfc_xbar
+   * - IR drop of the top's grid
+     - 2.0%
+     - 1.90% VDD, 1.48% VSS
+     - whole sign-off of rfc_top
+   * - IR drop, partition and top added
+     - 3.0%
+     - 2.12%
+     - ``make check-ir-split``
+   * - power at TT in the sustained hit workload
+     - none given
+     - 248.8 mW, of which 58.5 mW in each bank and 12.8 mW in the crossbar
+     - whole sign-off of each level
+
+Port budgets
+============
+
+The SoC must deliver every input to the block's pin, and take every output from it, within
+the delay outside the block given below. Each budget counts from the mean clock arrival at the
+block's port registers, and every minimum delay is 0. The derivation is given in Namchi-RFC
+specification, section Timing budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 20 26
+
+   * - Ports
+     - Clock
+     - Outside, func
+     - Outside, shift
+   * - core ports
+     - ``clk``
+     - 375 ps
+     - 2 ns
+   * - AXI4 read master
+     - ``clk``
+     - 515 ps
+     - 2 ns
+   * - AHB-Lite slave and ``hresetn``
+     - ``hclk``
+     - 1.25 ns
+     - 2 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` but bit 3
+     - ``clk``
+     - 375 ps
+     - 2 ns
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - ``hclk``
+     - 375 ps
+     - 2 ns
+   * - ``rst_n``
+     - ``clk``
+     - at most 0.9 ns from the pin, no hold check
+     - 2 ns
+
+Inside the block each path between levels starts and ends on a register, and the partitions
+have budgets of their own. They are set once for all four bank instances and were revised once
+after the first flat timing (Namchi-RFC specification, sections Partition budgets at RTL freeze
+and Budget revision after flat timing). ``make handoff`` writes them as one table,
+``build/handoff/budgets.csv``, read from the partitions' constraints themselves, with a row for
+each level, mode, port group and direction.
+
+Views
+=====
+
+``make handoff`` builds the views of rfc_top and of both partitions from a clean checkout and
+the installed tools. It takes each level's final database from the layout flow, building it
+first where it is missing or out of date, and writes the views into ``build/handoff/LEVEL/``.
+Nothing that it writes is kept in the repository. With the databases in place it took 11
+minutes on one core and wrote 477 MB, most of it layout and parasitics. It has been run on the
+present databases only, and its path from a clean checkout through the whole flow has not
+been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - View
+     - Files
+     - Contents
+   * - layout
+     - ``LEVEL.gds``
+     - The routed layout merged with the cells' layouts. rfc_top holds both partitions' own
+       layouts. The SRAM macros have no layout in the kit and stay empty cells, which the SoC
+       must fill from its memory compiler's layouts.
+   * - abstract
+     - ``LEVEL.lef``
+     - Pins on the level's own M4 and M6 tracks, and its supply pins (M6 straps in a
+       partition, M9 straps at rfc_top). A partition is closed on M1 to M6 over its whole
+       outline. rfc_top is closed on M1 to M7 everywhere but the notch, and on M8 and M9 over
+       the whole square, since its supply grid lies there.
+   * - timing
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - One Liberty cell for each corner, each written in a session with that corner alone and
+       from the func constraints without the ports' driving cells, which the parent gives
+       again. rfc_top's views time the partitions by their views of the same corner.
+   * - netlist
+     - ``LEVEL.v``
+     - The final netlist, without tap and filler cells. rfc_top instantiates rfc_bank and
+       rfc_xbar, whose netlists are their own views.
+   * - parasitics
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - The extraction of the routed level. ASAP7 has one set of extraction rules, so the three
+       corners share one file. rfc_top's parasitics hold the top's own nets only, and each
+       partition's are read for its instance.
+   * - constraints
+     - ``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
+     - Each mode's constraints, which stand alone and source no other file. A delay counted
+       from the mean clock arrival is written as a number for each corner (see below).
+   * - budgets
+     - ``budgets.csv``
+     - The partitions' port budgets by level, mode, port group and direction.
+
+The project's constraints count a port delay from the clock arrival at the register nearest the
+mean clock arrival of the level's registers, which sign-off takes as a reference pin. In the
+delivered constraints that arrival is added to each delay as a number, from the clock edge at
+the clock pin, with the clocks propagated. An input takes the late arrival for setup and the
+early one for hold, and an output the early arrival for setup and the late one for hold. A
+reference pin also earns the common part of its clock path and that of the launching register
+back, which a number cannot, so the delivered output delays are stricter than the project's own
+by up to that part of the tree.
+
+Each level was timed in func mode on its present database with its own constraints and with the
+delivered ones. The table gives how much the worst slack of each port group moved, from the
+least to the most over the groups, where a negative value means that the delivered constraints
+are stricter. Every port path kept a positive slack with the delivered constraints, the least
+being 5.1 ps of hold at ``core3_rsp_data[39]`` of rfc_top at FF. The shift mode and the TT
+corner were not compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 19 19 19 19
+
+   * - Level
+     - Corner
+     - Input setup (ps)
+     - Input hold (ps)
+     - Output setup (ps)
+     - Output hold (ps)
+   * - rfc_bank
+     - SS
+     - -5.8
+     - +3.0
+     - -23.2 to -12.3
+     - -32.0 to -21.1
+   * - rfc_bank
+     - FF
+     - +0.8
+     - -0.9
+     - -14.4 to -9.9
+     - -12.8 to -8.3
+   * - rfc_xbar
+     - SS
+     - -1.8
+     - +1.5
+     - -4.6 to -0.3
+     - -8.8 to -0.3
+   * - rfc_xbar
+     - FF
+     - -2.6
+     - -0.2
+     - -10.0 to -2.8
+     - -7.1 to -2.8
+   * - rfc_top
+     - SS
+     - -2.3 to -1.5
+     - +0.6 to +1.3
+     - -23.9 to -7.4
+     - -37.2 to -11.1
+   * - rfc_top
+     - FF
+     - -4.1 to +0.2
+     - +0.4 to +3.7
+     - -26.3 to -5.9
+     - -18.8 to -7.7
+
+Inputs differ by a few picoseconds in either direction, because the project's constraints, as
+the layout flow reads them, pick their reference register before the parasitics are read, and
+the delivered ones after.
+
+Estimates
+=========
+
+The SRAM macros have typical timing views only, which every corner derates by 10% instead of
+5%. The following figures rest on them and are estimates:
+
+* every slack of a path that starts or ends at an SRAM macro, inside the banks, at each corner,
+  and the bank's worst setup and hold slack wherever such a path sets them,
+* the SRAM macros' power, taken at the fixed figures under `Power`_, and therefore the block's
+  power and every IR drop in the tables above.
+
+The timing views of the partitions and of rfc_top do not rest on the SRAM models, because the
+banks register every port, so no arc of a view passes through a macro.
+
+Open items
+==========
+
+The following items are open against the specification's targets, and each stands in the
+pending list of the sign-off configuration with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - State
+   * - crossbar utilization
+     - The crossbar routes only at 41.418 um wide, 27.2% placed and 34.6% routed against the
+       specification's 52%, because about 1,400 nets cross the middle of its hub.
+   * - block area
+     - The block is 390.912 um square (152,812 um2) against 372.096 um (138,456 um2), because
+       the wider crossbar sets the width.
+   * - port buffers of rfc_top
+     - Sign-off cannot see the buffers behind the 1,228 core ports inside the crossbar, and the
+       project's port buffer check stands in for it.
+
+Two faults of Namchi-RFC design review, section Open faults, are open and reach the SoC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - No.
+     - Case
+     - What the SoC must do
+   * - 23
+     - A fill for an entry that is not allocated, or a read beat whose RID names no outstanding
+       read, answers the stale waiters of that entry.
+     - The memory system must keep to the AXI4 ID rules and return only outstanding IDs.
+   * - 24
+     - A COMMIT or FLUSH written during a flush holds ``ahb_hreadyout`` at 0 for the whole
+       flush, at least 515 ``clk`` cycles.
+     - Software polls FLUSH_BUSY before it writes COMMIT or FLUSH after a FLUSH.
+
+The figures of this document come from the present layouts, whose runs are listed in the run
+table. The buffer column for the core ports and a shorter crossbar would move the pins and the
+outline, and the tables under `Outline`_, `Pins`_ and `Clocks`_ will then be measured again.

@@ -88,7 +88,11 @@ Other targets: `make bank-detail`, `make xbar-detail` and `make top-detail` take
 detailed placement, and `make bank-gds`, `make xbar-gds` and `make top-gds` to GDS (each stage
 saves its database under `build/flow/LEVEL/` and is redone only when the content of its inputs
 changes); `make bank-handoff xbar-handoff` write the partitions' GDS, abstracts, timing views,
-netlists and parasitics for the top; `make signoff-excerpts` writes the excerpts of the last
+netlists and parasitics for the top; `make handoff` writes the views that chip integration
+receives under `build/handoff/` (for each partition and the assembled top: GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF and the SDC of each mode with the mean clock arrivals resolved into
+numbers, and `budgets.csv`, the partitions' port budgets read from their constraints; see the
+integration notes, `doc/integration.rst`); `make signoff-excerpts` writes the excerpts of the last
 whole sign-off reports under `runs/signoff/`; `make doc-pictures` redraws the pictures; `make
 model` runs the two protocol models (outside CI).
 
