@@ -178,9 +178,10 @@ faults.
      - ``hresetn`` asserts asynchronously. Falling near the edge that copies the set into the
        held copy, it could leave the copy partly reset, and the request toggle then sent the
        corrupted set to the core side.
-     - After the copy the AHB side waits three ``hclk`` cycles and flips the toggle only if a
-       two-flop synchronized copy of ``hresetn`` is still 1. That control is not reset by
-       ``hresetn``.
+     - First fixed by a check of a synchronized ``hresetn`` three ``hclk`` cycles after the
+       copy, which dropped the send. That check is gone since the fix of row 22: the register
+       set takes ``hresetn`` from one register, so the copy is whole, and a complete COMMIT is
+       always sent.
      - ahb_reset (``hresetn`` falls 0 to 3 ``hclk`` cycles after a COMMIT that changes two
        bases and PITCH).
    * - 18
@@ -239,6 +240,23 @@ Later changes
        AXI gates. Every unit gets three register stages.
      - core_reset (pulses of 5.3 cycles and over a single ``clk`` edge, with the port checks of
        row 7).
+   * - 22
+     - serious
+     - ``hresetn`` fell near the edge that copies a COMMIT into the held copy. The 223 flops of
+       the register set and their 15 clock gates each sampled the assertion on their own, so at
+       the wait-state edge some could be reset while the COMMIT still completed and copied them.
+       The send was dropped as row 17 required, but the copy held a mix of the old and the new
+       set, and a later FLUSH or the fetch after a core reset sent it.
+     - The register set and the AHB side of the crossing take ``hresetn`` through one register,
+       so they are all reset at one edge, one edge after the transfer logic. A COMMIT whose
+       address phase and wait states see ``hresetn`` at 1 copies a set that no reset has
+       touched, and it is always sent. One cut short has no effect, so the last committed set
+       stays in use. The check of row 17 and its two-flop copy of ``hresetn`` are removed. A
+       cold reset loads the held copy one edge after the registers are reset. No flop is added.
+     - commit_reset drops ``hresetn`` between edges, before each edge from the address phase
+       of a COMMIT that changes several values to a few edges after its data phase, and then
+       checks that a FLUSH and a core reset each send exactly the last complete set. ahb_reset
+       as for row 17.
    * - 25
      - moderate
      - Flat timing of the routed levels failed hold at FF by 2.8 ps on 15 core response
@@ -249,6 +267,18 @@ Later changes
        and a minimum output delay of -15 ps on the core outputs. The top aims every partition at
        its mean arrival (specification, Budget revision after flat timing).
      - Flat timing (``make check-flat-timing``) and the top's sign-off slack check.
+   * - 26
+     - minor
+     - ``hresetn`` asserted between two ``hclk`` edges reached the enables of the 16 clock gates
+       of the AHB registers and the held copy, and 276 flops, without a register. A gate whose
+       enable changes close to the rising edge of ``hclk`` can pass a shortened pulse.
+     - The gates and 237 of the flops take the register of row 22. The transfer logic keeps
+       ``hresetn`` as its synchronous reset, as row 6 requires. None of the 39 flops that it
+       resets is behind a clock gate, and it accepts no transfer at an edge where ``hresetn`` is
+       0, so the register's lag is not seen at the port.
+     - ahb_reset (a write in the first cycle after release, reset values read back). A timing
+       query of the synthesized top finds no path from ``hresetn`` to a clock gate enable, where
+       it found 16 before the change.
 
 Open faults
 ===========
@@ -262,14 +292,6 @@ Open faults
      - Failing case
      - Fix
      - Test or run
-   * - 22
-     - serious, open
-     - ``hresetn`` falls near the edge that copies a COMMIT into the held copy. The send is
-       dropped as row 17 requires, but the copy can hold a mix of the old and the new set, and
-       a later FLUSH or the fetch after a core reset sends it.
-     - None yet. Software writes the registers and COMMIT after an AHB reset before any FLUSH.
-       The fetch after a core reset has no such guard.
-     - None. RTL simulation loads the held copy whole, so no run can show the mix.
    * - 23
      - minor, open
      - A fill whose entry is not allocated, or a beat whose RID names no outstanding read, is
@@ -285,14 +307,3 @@ Open faults
      - None yet. Software polls FLUSH_BUSY before it writes COMMIT or FLUSH after a FLUSH, as
        the interface document states.
      - regs (a held COMMIT or FLUSH takes two or more wait states).
-   * - 26
-     - minor, open
-     - ``hresetn`` asserted between two ``hclk`` edges reaches the enables of 291 clock gates
-       of the AHB registers and the held copy without a synchronizer. A gate whose enable
-       changes close to the rising edge of ``hclk`` can pass a shortened pulse. The registers
-       behind it are reset again at the next edge while ``hresetn`` stays low.
-     - None. The AHB logic takes ``hresetn`` as a synchronous reset, timed with the AHB input
-       budget, as AMBA releases it on an ``hclk`` edge. Its assertion is not judged by any
-       check.
-     - ahb_reset drops ``hresetn`` at several points around a COMMIT in RTL simulation, which
-       shows no pulse width.

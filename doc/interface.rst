@@ -487,7 +487,8 @@ The writable registers (PIC_WIDTH, PIC_HEIGHT, PITCH, REF_BASE and QUOTA) form t
 set. A write to one of them changes only the AHB side. The core side works with the last
 committed set, which a write to COMMIT sends across. The edge that completes the COMMIT write
 copies the set into a held copy, and the core side loads the whole held copy at one ``clk`` edge
-about 4 ``hclk`` cycles later. COMMIT_BUSY falls 6 to 7 ``hclk`` edges after the write.
+about 4 ``hclk`` cycles later. COMMIT_BUSY falls 6 to 7 ``hclk`` edges after the write. A COMMIT
+or FLUSH that ``hresetn`` cuts short has no effect (see `Resets`_).
 
 A write to FLUSH sends a flush command for the slots in its mask. The command carries the held
 copy again, not the values written since, so software commits before it flushes. The core side
@@ -597,18 +598,34 @@ its reset at its port.
      - While ``hresetn`` is 0 no AHB transfer is accepted, and ``ahb_hreadyout`` is 1. The AHB
        registers and AXI_ERROR return to their reset values, and OCC reads 0 until the next
        snapshot, about 4 ``hclk`` cycles after release. The core side keeps its set and its
-       traffic and gets no new set until the next COMMIT. The first transfer after release is
-       accepted.
+       traffic. It gets no new set until the next COMMIT, except the set of a COMMIT that was
+       complete before ``hresetn`` fell. The first transfer after release is accepted.
    * - both
      - When ``hresetn`` is 0 for at least 3 ``hclk`` cycles while the core side is in reset,
-       the held copy is loaded with the reset values of the register set, and the core side
+       the reset values of the register set become the last committed set, and the core side
        gets them at its fetch.
 
-A COMMIT is sent only if ``hresetn`` is still 1 three ``hclk`` cycles after the set was copied.
-Otherwise it is dropped, but its set stays in the held copy, and a later FLUSH or core reset
-sends that set. After an AHB reset, software therefore writes the registers and COMMIT before
-any FLUSH. The fetch after a core reset also waits until ``hresetn`` is 1. In ``test_mode`` the
-core reset synchronizer is bypassed and ``rst_n`` acts directly.
+A write to COMMIT is complete when ``hresetn`` is 1 at the ``hclk`` edge of its address phase
+and at every edge of its data phase at which ``ahb_hreadyout`` is 0. Since a COMMIT has at least
+one wait state, these are at least two edges. The value of ``hresetn`` at the edge that ends the
+data phase, and after it, does not matter.
+
+* A complete COMMIT is always carried out. Its whole set, as written by the transfers before
+  it, becomes the last committed set and reaches the core side at one ``clk`` edge, with the
+  timing given under `Register set and commands`_, also when ``hresetn`` falls after it.
+  While the core side is in reset, the set arrives with the fetch after release.
+* A COMMIT that is not complete has no effect. Nothing is sent, the core side keeps its set,
+  and the last committed set stays that of the last complete COMMIT.
+* A FLUSH and the fetch after a core reset send the last committed set. After an ``hresetn``
+  that cut a COMMIT short, this is the set of the complete COMMIT before it, not the interrupted
+  one and not the reset values that the registers read after the AHB reset, also when no
+  COMMIT is written after the reset.
+* A write to FLUSH is complete, or has no effect, by the same rule.
+
+When ``hresetn`` falls within the setup and hold window of one of these edges, the write may be
+taken as complete or not. Either way the core side and every later send use one whole set, the
+old or the new one. The fetch after a core reset starts only when ``hresetn`` is 1. In
+``test_mode`` the core reset synchronizer is bypassed and ``rst_n`` acts directly.
 
 Where requests meet
 ===================
@@ -681,9 +698,9 @@ testbench must accept either.
      - The write completes. A COMMIT takes effect through the fetch after release. A FLUSH
        has no effect, since the reset clears the cache.
    * - AHB reset during a COMMIT
-     - The COMMIT is sent if ``hresetn`` is still 1 three ``hclk`` cycles after the copy, and
-       dropped otherwise (see `Resets`_). The core side keeps the old set or gets the whole new
-       one, never a mix.
+     - The COMMIT takes effect if it is complete, and has no effect otherwise (see `Resets`_).
+       The core side, a later FLUSH and the fetch after a core reset use the old set or the
+       whole new one, never a mix.
    * - Core reset while ``hresetn`` is 0
      - The fetch waits until ``hresetn`` is 1, and the core ports stay closed until then.
    * - Access in the first cycle after a reset

@@ -471,15 +471,15 @@ two handshakes, each a request toggle and an acknowledge toggle through two-flop
 
 The first carries the register set (223 bits) and the commands from ``hclk`` to ``clk``. Its
 data is a held copy of the set on the AHB side, with a flush flag and the 4-bit mask, which
-changes only while no send is in flight. The edge that completes a COMMIT write loads the held
-copy, and a FLUSH write sets the flush flag and the mask. Three ``hclk`` edges later the request
-toggle flips, but only if a two-flop synchronized copy of ``hresetn`` is then 1. An ``hresetn``
-that falls near the copy can leave the copy partly loaded, and the send is then dropped. The
-core side sees the request after its synchronizer, and at the next edge it loads the whole set,
-raises ``ports_open`` and flips the acknowledge. For a flush it also sends ``flush_valid`` and
-the mask to the four banks for one cycle and flips the acknowledge only at the second edge
-after the last bank's ``flush_done``. The held copy, the toggles, their synchronizers and the
-send control are not cleared by ``hresetn``, so an AHB reset can never look like a new request.
+changes only while no send is in flight. The edge that completes a COMMIT write loads the whole
+held copy at once, and a FLUSH write sets the flush flag and the mask. Three ``hclk`` edges
+later the request toggle flips. A COMMIT or FLUSH that has completed is always sent, also when
+``hresetn`` falls after it (see `Resets`_). The core side sees the request after its
+synchronizer, and at the next edge it loads the whole set, raises ``ports_open`` and flips the
+acknowledge. For a flush it also sends ``flush_valid`` and the mask to the four banks for one
+cycle and flips the acknowledge only at the second edge after the last bank's ``flush_done``.
+The held copy, the toggles, their synchronizers and the send control are not cleared by
+``hresetn``, so an AHB reset can never look like a new request.
 
 The second handshake brings status back. The AHB side requests a snapshot, and the core side
 samples the occupancy of all four banks and its error flag at one edge and acknowledges. The
@@ -488,12 +488,11 @@ cycles. The error flag is cleared when a snapshot takes it, so no error is lost 
 snapshots.
 
 Four synchronizers lead into ``hclk`` (the core reset, the two acknowledges and the flag that
-the core side holds a set) and two into ``clk`` (the two requests). The two-flop copy of
-``hresetn`` is an ordinary ``hclk`` path, because ``hresetn`` is timed as a synchronous input of
-the AHB logic. Every data path of
-a crossing is stable for at least two destination cycles before it is sampled. The paths are
-bounded with a maximum delay of 0.9 ns, below one ``clk`` period, and hold is not checked on
-them.
+the core side holds a set) and two into ``clk`` (the two requests). The register that samples
+``hresetn`` for the register set and the crossing is an ordinary ``hclk`` path, because
+``hresetn`` is timed as a synchronous input of the AHB logic. Every data path of a crossing is
+stable for at least two destination cycles before it is sampled. The paths are bounded with a
+maximum delay of 0.9 ns, below one ``clk`` period, and hold is not checked on them.
 
 Wide registers written rarely are clocked through rfc_clock_gate, whose SE pin takes
 ``scan_en``. The crossbar has 40 gates (port slots, lookup registers, queue entries, core
@@ -549,27 +548,48 @@ After release the AHB side sees the core side out of reset and without a set, an
 held copy unchanged, by the same sequence as a COMMIT. ``ports_open`` then rises, and the
 crossbar, which captures it in a flop, raises ``core{c}_req_ready`` at the second edge after.
 This takes about 22 cycles, well inside the 256-cycle walk, and a lookup that arrives before its
-bank's walk has finished waits in the lookup queue. The fetch starts only while the
-synchronized ``hresetn`` is 1.
+bank's walk has finished waits in the lookup queue. The fetch starts only while the register
+that samples ``hresetn`` (below) is 1.
 
-AMBA releases ``hresetn`` on an ``hclk`` edge, so the AHB logic takes it directly as its
-synchronous reset, and the first transfer after release is accepted. An AHB reset alone returns
-the AHB registers to their reset values. The core side keeps its set, because only a write to
-COMMIT sends a new one and a core reset fetches the held copy. A COMMIT whose three-cycle wait
-ends while the synchronized ``hresetn`` is 0 is dropped, and its set stays in the held copy.
-When ``hresetn`` fell near the copy, that set can be partly loaded, and a later FLUSH or the
-fetch after a core reset sends it as it is. Software avoids the first by writing the registers
-and COMMIT after an AHB reset before any FLUSH. Nothing guards the fetch, which is an open item
-of the design review. When
-``hresetn`` is 0 while the AHB side also sees the core reset through its synchronizer, which
-needs about 3 ``hclk`` cycles of overlap, the AHB side clears the request toggle, the send
-control and the status loop, and loads the held copy with the registers' reset values. The
-core side needs no such step, because its acknowledge follows the request while it is in reset.
-What each reset alone does at the ports is tabulated in the interface document.
+AMBA releases ``hresetn`` on an ``hclk`` edge, so the AHB transfer logic takes it directly as its
+synchronous reset, and the first transfer after release is accepted. This logic holds the
+address and data phase of a transfer, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata`` and the
+status flags, and none of its flops is behind a clock gate. The register set (223 flops
+behind 15 clock gates) and the AHB side of rfc_cfg_cdc take ``hresetn`` through one register
+instead, which samples it at every ``hclk`` edge. The assertion of ``hresetn`` can come at any
+time, and flops that each sample it could disagree at the edge near which it falls. The
+register set could then be partly reset while a COMMIT still copied it into the held copy, and
+a clock gate enable could change just before an edge and pass a short pulse. Behind the one
+register, the register set and the crossing are reset at the same edge or not at all, and every
+clock gate enable comes from a flop. Should that register go metastable, it has the rest of the
+2.5 ns cycle to settle.
+
+The register set is therefore reset one edge after the transfer logic, which is not visible at
+the port. After a release, the first write lands one edge after its address phase, when the
+registers have left reset. A read takes its data at the end of its wait state, when the
+registers have been reset.
+
+A COMMIT whose address phase and wait states all see ``hresetn`` at 1 loads the whole register
+set into the held copy at the edge that ends its data phase, and its send goes ahead whatever
+``hresetn`` does after that edge. A COMMIT that ``hresetn`` cuts short has no effect, so the held
+copy keeps the last committed set, which a later FLUSH or the fetch after a core reset sends. A
+FLUSH is decided in the same way. The load is also qualified with the send control being idle,
+so a COMMIT that ``hresetn`` cuts at its address phase can never change the held copy during a
+send. The rule as seen at the ports is given in the interface document. An AHB reset alone
+returns the AHB registers to their reset values. The core side keeps its set, because only a
+write to COMMIT sends a new one and a core reset fetches the held copy.
+
+When the register that samples ``hresetn`` is 0 while the AHB side also sees the core reset
+through its synchronizer, which needs about 3 ``hclk`` cycles of overlap, the AHB side clears the
+request toggle, the send control and the status loop. The registers take their reset values at
+that edge, and the held copy loads them one edge later. The core side needs no such step,
+because its acknowledge follows the request while it is in reset. What each reset alone does at
+the ports is tabulated in the interface document.
 
 In ``test_mode`` the core reset synchronizer is bypassed, so ``rst_n`` acts directly from its
 pin, and the port gate is ``rst_n`` ANDed with the hold flops. ``hresetn`` has no synchronizer.
-The hold flops have no reset and are on the top's ``clk`` chains.
+The hold flops have no reset and are on the top's ``clk`` chains, and the register that samples
+``hresetn`` is on an ``hclk`` chain.
 
 Modes
 =====
@@ -1433,11 +1453,27 @@ and placement figures rest on the SRAM macros' typical-only timing views and are
 RTL freeze
 ==========
 
-The RTL is frozen at commit c384dbd, and has not changed since. From then on the RTL is changed
-only for a reason given by a report, a review or a failing test, and each change is recorded with
-its reason in the run records (runs/). CI measures the testbench's coverage of the RTL from the
-freeze on. The partition budgets that hold at the freeze are given under
-`Partition budgets at RTL freeze`_.
+The RTL is frozen at commit c384dbd. From then on the RTL is changed only for a reason given by
+a report, a review or a failing test, and each change is recorded with its reason in the run
+records (runs/). The changes since the freeze are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Units
+     - Change
+     - Reason
+   * - rfc_ahb_regs, rfc_cfg_cdc, rfc_top
+     - The register set and the AHB side of the crossing take ``hresetn`` through one register.
+       At a cold reset the held copy loads the registers one edge after they are reset. A
+       COMMIT or FLUSH that has completed is sent without a check of ``hresetn``, and the
+       two-flop copy of ``hresetn`` is removed. The copy into the held copy is qualified with
+       the send control being idle. The flop count is unchanged.
+     - Design review, rows 22 and 26
+
+CI measures the testbench's coverage of the RTL from the freeze on. The partition budgets that
+hold at the freeze are given under `Partition budgets at RTL freeze`_.
 
 Protocol models
 ===============

@@ -94,8 +94,8 @@ scheme = "qualified"
 from = ["u_cfg_cdc.snapshot_occupancy", "u_cfg_cdc.snapshot_error"]
 reason = "status snapshot, written on clk only when a status request arrives and taken on hclk after the synchronized acknowledge returns"
 
-# hresetn is the AHB logic's synchronous reset and is timed against hclk, so it gets no entry
-# and the two flops of u_cfg_cdc.u_hresetn_sync form a timed hclk path
+# hresetn is the AHB logic's synchronous reset and is timed against hclk, so it gets no entry;
+# the register set and the crossing take it one hclk edge later from u_ahb_regs.register_reset_n
 
 # hresetn is released on an hclk edge, so it has the AHB budget
 [[timing.port]]

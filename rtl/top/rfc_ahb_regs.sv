@@ -2,6 +2,7 @@ module rfc_ahb_regs (
   input  logic                hclk,
   input  logic                hresetn,
   input  logic                scan_en,
+  output logic                register_reset_n,
 
   input  logic                ahb_hsel,
   // verilator lint_off UNUSEDSIGNAL
@@ -40,6 +41,12 @@ module rfc_ahb_regs (
   localparam logic [9:0] WORD_PIC_WIDTH  = 10'h004;
   localparam logic [9:0] WORD_PIC_HEIGHT = 10'h005;
   localparam logic [9:0] WORD_PITCH      = 10'h006;
+
+  // the register set and the crossing take hresetn from this flop, so all of them are reset at
+  // one edge and no clock gate enable sees an assertion between edges
+  always_ff @(posedge hclk) begin
+    register_reset_n <= hresetn;
+  end
 
   // address phase
   logic address_valid;
@@ -86,7 +93,9 @@ module rfc_ahb_regs (
   end
 
   assign write_done = data_write && hreadyout_q;
-  assign command_done = data_command && hreadyout_q;
+  // idle is implied except when hresetn falls at the address phase, and then keeps the held copy
+  // from changing during a send
+  assign command_done = data_command && hreadyout_q && command_idle;
   assign commit_start = command_done && data_address == WORD_COMMIT;
   assign flush_start = command_done && data_address == WORD_FLUSH;
   assign flush_mask_start = ahb_hwdata[3:0];
@@ -99,13 +108,13 @@ module rfc_ahb_regs (
 
   rfc_clock_gate u_pic_width_gate (
     .clk       (hclk),
-    .enable    (!hresetn || (write_done && data_address == WORD_PIC_WIDTH)),
+    .enable    (!register_reset_n || (write_done && data_address == WORD_PIC_WIDTH)),
     .scan_en   (scan_en),
     .gated_clk (pic_width_clk)
   );
 
   always_ff @(posedge pic_width_clk) begin
-    if (!hresetn) begin
+    if (!register_reset_n) begin
       reg_pic_width <= 11'd1024;
     end else begin
       reg_pic_width <= ahb_hwdata[10:0];
@@ -114,13 +123,13 @@ module rfc_ahb_regs (
 
   rfc_clock_gate u_pic_height_gate (
     .clk       (hclk),
-    .enable    (!hresetn || (write_done && data_address == WORD_PIC_HEIGHT)),
+    .enable    (!register_reset_n || (write_done && data_address == WORD_PIC_HEIGHT)),
     .scan_en   (scan_en),
     .gated_clk (pic_height_clk)
   );
 
   always_ff @(posedge pic_height_clk) begin
-    if (!hresetn) begin
+    if (!register_reset_n) begin
       reg_pic_height <= 12'd2048;
     end else begin
       reg_pic_height <= ahb_hwdata[11:0];
@@ -129,13 +138,13 @@ module rfc_ahb_regs (
 
   rfc_clock_gate u_pitch_gate (
     .clk       (hclk),
-    .enable    (!hresetn || (write_done && data_address == WORD_PITCH)),
+    .enable    (!register_reset_n || (write_done && data_address == WORD_PITCH)),
     .scan_en   (scan_en),
     .gated_clk (pitch_clk)
   );
 
   always_ff @(posedge pitch_clk) begin
-    if (!hresetn) begin
+    if (!register_reset_n) begin
       reg_pitch <= 16'd1024;
     end else begin
       reg_pitch <= ahb_hwdata[15:0];
@@ -149,7 +158,7 @@ module rfc_ahb_regs (
 
     rfc_clock_gate u_base_low_gate (
       .clk       (hclk),
-      .enable    (!hresetn || (write_done && data_address == 10'(8 + 2 * r))),
+      .enable    (!register_reset_n || (write_done && data_address == 10'(8 + 2 * r))),
       .scan_en   (scan_en),
       .gated_clk (base_low_clk)
     );
@@ -158,7 +167,7 @@ module rfc_ahb_regs (
     logic [7:0]  base_high;
 
     always_ff @(posedge base_low_clk) begin
-      if (!hresetn) begin
+      if (!register_reset_n) begin
         base_low <= '0;
       end else begin
         base_low <= ahb_hwdata[31:5];
@@ -167,13 +176,13 @@ module rfc_ahb_regs (
 
     rfc_clock_gate u_base_high_gate (
       .clk       (hclk),
-      .enable    (!hresetn || (write_done && data_address == 10'(9 + 2 * r))),
+      .enable    (!register_reset_n || (write_done && data_address == 10'(9 + 2 * r))),
       .scan_en   (scan_en),
       .gated_clk (base_high_clk)
     );
 
     always_ff @(posedge base_high_clk) begin
-      if (!hresetn) begin
+      if (!register_reset_n) begin
         base_high <= '0;
       end else begin
         base_high <= ahb_hwdata[7:0];
@@ -188,7 +197,7 @@ module rfc_ahb_regs (
 
     rfc_clock_gate u_quota_gate (
       .clk       (hclk),
-      .enable    (!hresetn || (write_done && data_address == 10'(16 + t))),
+      .enable    (!register_reset_n || (write_done && data_address == 10'(16 + t))),
       .scan_en   (scan_en),
       .gated_clk (quota_clk)
     );
@@ -196,7 +205,7 @@ module rfc_ahb_regs (
     logic [10:0] quota_q;
 
     always_ff @(posedge quota_clk) begin
-      if (!hresetn) begin
+      if (!register_reset_n) begin
         quota_q <= 11'd1024;
       end else begin
         quota_q <= ahb_hwdata[10:0];

@@ -1,6 +1,6 @@
 module rfc_cfg_cdc (
   input  logic                hclk,
-  input  logic                hresetn,
+  input  logic                register_reset_n,
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
@@ -36,7 +36,6 @@ module rfc_cfg_cdc (
 );
 
   // hclk side synchronizers, none cleared by hresetn
-  logic hresetn_sync;
   logic core_rst_n_sync;
   logic request_toggle;
   logic ack_toggle;
@@ -46,13 +45,6 @@ module rfc_cfg_cdc (
   logic status_request;
   logic status_ack;
   logic status_ack_sync;
-
-  rfc_sync u_hresetn_sync (
-    .clk   (hclk),
-    .rst_n (1'b1),
-    .d     (hresetn),
-    .q     (hresetn_sync)
-  );
 
   rfc_sync u_core_reset_sync (
     .clk   (hclk),
@@ -84,8 +76,15 @@ module rfc_cfg_cdc (
 
   // the handshake state is cleared only when both domains are in reset together
   logic cold_reset;
+  logic cold_load;
 
-  assign cold_reset = !hresetn && !core_rst_n_sync;
+  assign cold_reset = !register_reset_n && !core_rst_n_sync;
+
+  // the registers take their reset values at the first edge of a cold reset, so the held copy
+  // loads one edge later
+  always_ff @(posedge hclk) begin
+    cold_load <= cold_reset;
+  end
 
   // held copy of the committed set
   logic [10:0]      held_pic_width;
@@ -99,7 +98,7 @@ module rfc_cfg_cdc (
 
   rfc_clock_gate u_held_gate (
     .clk       (hclk),
-    .enable    (commit_start || cold_reset),
+    .enable    (commit_start || cold_load),
     .scan_en   (scan_en),
     .gated_clk (held_clk)
   );
@@ -113,7 +112,7 @@ module rfc_cfg_cdc (
     held_quota <= reg_quota;
   end
 
-  // send: copy, wait three cycles, flip the request only if hresetn stayed high
+  // send: copy, wait three cycles, flip the request
   logic       fetch_start;
   logic       waiting;
   logic [1:0] wait_count;
@@ -122,7 +121,7 @@ module rfc_cfg_cdc (
 
   assign in_flight = request_toggle != ack_sync;
   assign command_idle = !waiting && !in_flight;
-  assign fetch_start = command_idle && !command_pending && !set_valid_sync && core_rst_n_sync && hresetn_sync;
+  assign fetch_start = command_idle && !command_pending && !set_valid_sync && core_rst_n_sync && register_reset_n;
 
   always_ff @(posedge hclk) begin
     if (cold_reset) begin
@@ -137,7 +136,7 @@ module rfc_cfg_cdc (
       if (wait_count == 2'd2) begin
         waiting <= 1'b0;
         // set_valid can trail the acknowledge by a cycle, so a fetch started then is dropped here
-        if (hresetn_sync && !(fetching && set_valid_sync)) begin
+        if (!(fetching && set_valid_sync)) begin
           request_toggle <= !request_toggle;
         end
       end

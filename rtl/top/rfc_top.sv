@@ -414,11 +414,13 @@ module rfc_top (
   logic               status_update;
   logic               status_error;
   logic [3:0][43:0]   status_occupancy;
+  logic               register_reset_n;
 
   rfc_ahb_regs u_ahb_regs (
     .hclk             (hclk),
     .hresetn          (hresetn),
     .scan_en          (scan_en),
+    .register_reset_n (register_reset_n),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
     .ahb_htrans       (ahb_htrans),
@@ -449,7 +451,7 @@ module rfc_top (
 
   rfc_cfg_cdc u_cfg_cdc (
     .hclk             (hclk),
-    .hresetn          (hresetn),
+    .register_reset_n (register_reset_n),
     .clk              (clk),
     .rst_n            (rst_cdc_n),
     .scan_en          (scan_en),
