@@ -729,25 +729,31 @@ Floorplan
 =========
 
 The die is square with a 45 x 45 um notch at the north-east corner, kept free of cells, rows
-and every layer below M8 for the process monitor and thermal sensor. The crossbar is a strip
-along the west edge, the four banks stand east of it in one column with u_bank0 at the north,
-and the top's own logic fills a strip along the east edge. Partitions route up to M6 and the
-top up to M7. The top can cross a partition only on M7, which is vertical, so each partition
-abuts the partitions and top regions it talks to. Every partition is placed R0 from the
-abstract of its placed database.
+and every layer below M8 for the process monitor and thermal sensor. The four banks stand in one
+column with u_bank0 at the north, and the top's own logic fills a strip along the east edge. The
+crossbar stands west of u_bank1 and u_bank2 only, as tall as the two of them, with the core ports
+at the middle of its west edge. u_bank0 and u_bank3 stand further west, beside the crossbar's
+north and south ends, and take their crossbar groups from the ends of the crossbar through a
+channel along the die's west edge. u_bank0 therefore clears the notch by more than it must, and
+the height of the column sets the die. Partitions route up to M6 and the top up to M7. The top
+can cross a partition only on M7, which is vertical, so each partition abuts the partitions and
+top regions it talks to. Every partition is placed R0 from the abstract of its placed database.
 
 ::
 
-        west edge                                           east edge
-        +--------+--------------------------------+-----+ notch 45 x 45
-        |        | u_bank0                        |     |
-        |        +--------------------------------+-----+---------+
-        | u_xbar | u_bank1                        | top strip     |
-   core |  hub   +--------------------------------+ fill engine,  | AXI, AHB,
-   ports|        | u_bank2                        | AHB, CDC,     | clocks,
-        |        +--------------------------------+ resets        | resets, test
-        |        | u_bank3                        |               |
-        +--------+--------------------------------+---------------+
+        west edge                                             east edge
+        +--+--------------------------------+------+ notch 45 x 45
+        |  | u_bank0                        |      |
+        |  +--------------------------------+--+---+---------+
+        +--------+ u_bank1                     |             |
+        |        |                             | top strip:  |
+   core | u_xbar +-----------------------------+ fill engine,| AXI, AHB,
+   ports|  hub   | u_bank2                     | AHB, CDC,   | clocks,
+        |        |                             | resets      | resets, test
+        +--------+-----------------------------+             |
+        |  +--------------------------------+                |
+        |  | u_bank3                        |                |
+        +--+--------------------------------+----------------+
 
 .. list-table::
    :header-rows: 1
@@ -758,25 +764,25 @@ abstract of its placed database.
      - Placed cells
      - Macros
      - Core or die
-     - Utilization, target and placed
+     - Utilization, target and measured
    * - rfc_bank
      - 20,000
      - 13,775
      - 8 x 256x128, 1 x 256x64, 11,938 um2
      - 293.76 x 91.26 um
-     - 54%, 53.4%
+     - 54%, 53.4% placed
    * - rfc_xbar
      - 20,000
-     - 19,425
+     - 18,332
      - none
-     - 41.418 x 371.25 um
-     - 52%, 27.2%
+     - 53.19 x 184.68 um
+     - 52%, 41.5% placed, 52.0% routed
    * - rfc_top
      - 11,000 of its own
-     - 12,060 of its own
+     - 12,689 of its own
      - the five partitions
-     - 390.912 um square
-     - derived, 9.6% of its own rows
+     - 372.096 um square
+     - derived
 
 Utilization is cell, tap and macro area over core area. The plan sized the levels as follows.
 A 256x128 macro is 16.72 x 84.0 um and the 256x64 macro 16.72 x 42.0 um, so a bank holds
@@ -792,9 +798,11 @@ Partition outlines
 
 The floorplan scripts derive every outline from the netlist and the placed views, so the
 outlines follow the RTL. The area to place is the synthesized cell area with each flop at the
-size of its scan twin, plus an allowance for the buffers and sizing of placement (19% in the
-bank, 7% in the crossbar). Tap cells are 0.108 x 0.27 um, one at each row end and one every
-25 um. Widths are rounded up to whole sites of 0.054 um.
+size of its scan twin, plus an allowance for the buffers and sizing that the flow adds. The bank
+allows 19% for placement. The crossbar allows 28%, up to its routed layout, because hold repair
+pads every input from a bank or a core port with about 11,000 buffers in all, and its
+utilization is judged on the routed layout. Tap cells are 0.108 x 0.27 um, one at each row end
+and one every 25 um. Widths are rounded up to whole sites of 0.054 um.
 
 .. list-table::
    :header-rows: 1
@@ -813,24 +821,27 @@ bank, 7% in the crossbar). Tap cells are 0.108 x 0.27 um, one at each row end an
      - 14,475.6 / (0.54 x 91.26) = 293.74, rounded to 5,440 sites
      - 293.76 um
    * - crossbar height
-     - 3 x 93.312 + 91.26 = 371.196, rounded to 1,375 rows
-     - 371.25 um
+     - 93.312 + 91.26 = 184.572, beside u_bank1 and u_bank2, rounded to 684 rows
+     - 184.68 um
+   * - crossbar area to route
+     - 3,927.5 x 1.28 = 5,027.4 cells + 79.8 taps (4 in each row)
+     - 5,107.2 um2
    * - crossbar width at 52%
-     - (4,202.6 cells + 80.2 taps) / (0.52 x 371.25) = 22.18, rounded to 411 sites
-     - 22.194 um
+     - 5,107.2 / (0.52 x 184.68) = 53.18, rounded to 985 sites
+     - 53.190 um
    * - crossbar width for the middle cut
-     - 1,400 nets / (47 tracks per um x 0.72) = 41.37, rounded to 767 sites
-     - 41.418 um
+     - 1,400 nets / (47 tracks per um x 0.72) = 41.37
+     - 41.37 um
    * - crossbar width used
-     - max(22.194, 41.418)
-     - 41.418 um
+     - max(53.190, 41.37)
+     - 53.190 um
 
-The crossbar is as tall as the bank column. At its 52% target width it does not route, because
-about 1,400 nets cross the middle of the hub on the vertical layers M3 and M5 (see
-`Crossbar routing`_). Its width is therefore the larger of the two, and the cut sets it. Of the
-47 vertical tracks per um, 72% are left to the crossing nets after the router's reserve, the
-straps and the hub's own wiring. The placed bank holds 2,381.7 um2 of cells and taps at 53.4%,
-and the placed crossbar 4,180.7 um2 at 27.2%.
+About 1,400 nets cross the middle of the hub on the vertical layers M3 and M5 whatever the
+outline (see `Crossbar routing`_). Of the 47 vertical tracks per um, 72% are left to them after
+the router's reserve, the straps and the hub's own wiring, so the middle cut needs 41.37 um. The
+crossbar's height is that of the two middle banks, so the width for the 52% target is the larger
+and sets the outline. The placed bank holds 2,381.7 um2 of cells and taps at 53.4%, and the
+crossbar 4,080.6 um2 placed at 41.5% and 5,103.2 um2 routed at 52.0%.
 
 Die outline
 -----------
@@ -838,102 +849,88 @@ Die outline
 Blocks stand on a 0.192-um grid, which is common to the M4 (0.048 um) and M6 (0.064 um) tracks.
 Banks repeat every 93.312 um, which is 486 grid steps and 18 pitches of the partitions' M6
 straps, so every bank's west pins and supply straps fall on the same tracks as the crossbar
-pins that face them. This leaves 2.052 um between banks. The die's side is the largest of three
-needs:
+pins that face them. This leaves 2.052 um between banks. The crossbar also stands on a 0.144-um
+grid in x, which is common to the M3 (0.036 um) and M5 (0.048 um) tracks, because the pins at
+its ends lie on both. Its groups for u_bank0 and u_bank3 lie at the west ends of its north and
+south edges, within 11.3 um of the die's west edge, and those banks stand 0.5 um east of them.
+The die's side is the largest of three needs:
 
-* The east strip is at least as wide as the notch (45 um).
+* The height holds the column with two grid steps (0.384 um) to spare at each end.
+* The east strip beside u_bank1 and u_bank2 is at least 20 um wide. The top's own cells and
+  repeaters take 3,715 um2 at global route, which at 50% fills 20 um along the die's height,
+  and the strip is wider beside u_bank0 and u_bank3.
 * u_bank0 keeps 8.0 um clear of the notch. Its fill group pins face the notch over the bank's
   upper 38 um (165 pins), and their wires reach the east strip only through this gap.
-* The column fits in the height with 0.384 um (two grid steps) to spare at each end. The
-  crossbar stands the same 0.384 um off the west edge, which gives each core port a wire of its
-  own to the crossbar's pin, so that extraction sees it.
 
-The top's own logic sets none of them. After detailed placement its cells and taps take
-2,478 um2, which at 50% would fill a strip of 2,478 / (0.50 x 371.25) = 13.4 um beside the
-column, well under the 45 um that the notch asks.
-
-The table derives the die for the crossbar width in use and, for comparison, for the 52% target
-width. The function grid() rounds up to the block grid, and w is the crossbar's width.
+The function grid() rounds up to the block grid, and w is the crossbar's width.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 18 18
+   :widths: 30 46 24
 
    * - Quantity
      - Arithmetic
-     - w = 41.418 um
-     - w = 22.194 um
+     - w = 53.190 um
    * - crossbar x
-     - two grid steps
-     - 0.384
-     - 0.384
-   * - bank x
-     - grid(0.384 + w + 2.052)
-     - 43.968
-     - 24.768
-   * - crossbar to banks
-     - bank x - 0.384 - w
-     - 2.166
-     - 2.190
+     - 0.384 rounded up to 0.144 um
+     - 0.432
+   * - u_bank1 and u_bank2 x
+     - grid(0.432 + w + 2.052)
+     - 55.680
+   * - crossbar to u_bank1 and u_bank2
+     - 55.680 - 0.432 - w
+     - 2.058
+   * - u_bank0 and u_bank3 x
+     - grid(0.432 + 10.8 end-pin window + 0.5)
+     - 11.904
    * - u_bank0 east edge
-     - bank x + 293.760
-     - 337.728
-     - 318.528
+     - 11.904 + 293.760
+     - 305.664
+   * - u_bank1 east edge
+     - 55.680 + 293.760
+     - 349.440
    * - east strip x
-     - grid(east edge + 2.052)
-     - 339.840
-     - 320.640
+     - grid(349.440 + 2.052)
+     - 351.552
    * - width for the east strip
-     - east strip x + 45
-     - 384.840
-     - 365.640
+     - east strip x + 20
+     - 371.552
    * - width for the notch clearance
-     - east edge + 8.0 + 45
-     - 390.728
-     - 371.528
+     - 305.664 + 8.0 + 45
+     - 358.664
    * - height
-     - 2 x 0.384 + 371.250
-     - 372.018
-     - 372.018
+     - 2 x 0.384 + 3 x 93.312 + 91.260
+     - 371.964
    * - side
      - grid of the largest of the three
-     - 390.912
      - 372.096
-   * - east strip
+   * - east strip beside u_bank1 and u_bank2
      - side - east strip x
-     - 51.072
-     - 51.456
+     - 20.544
    * - u_bank0 clear of the notch
-     - side - 45 - east edge
-     - 8.184
-     - 8.568
+     - side - 45 - 305.664
+     - 21.432
    * - column y
-     - 5.184 x round((side - 371.250) / 10.368)
-     - 10.368
+     - 5.184 x round((side - 371.196) / 10.368)
      - 0
-   * - band north of the column
-     - side - column y - 371.250
-     - 9.294
-     - 0.846
+   * - crossbar y
+     - column y + 93.312, to 277.992
+     - 93.312
    * - die area (um2)
      - side x side
-     - 152,812
      - 138,455
 
-All values are in um except the area. The die is 390.912 um square, and the notch clearance sets
-it. With the crossbar at its target width, the height would set the die at 372.096 um square,
-so the wider strip costs 18.816 um on each side and 14,357 um2, 10.4% more die. The column
-starts on a whole number of pitches of the M6 straps (5.184 um), so that the top's M6 straps run
-in step with the partitions' own and keep clear of their edge pins, and it stands near the
-middle of the height, so that the core window faces the middle of the west edge. The top's
-rows, in the east strip, the channels between banks and the bands south and north of the
-column, cover 25,866 um2, of which its own cells and taps take 9.6% after detailed placement.
+All values are in um except the area. The height sets the die at 372.096 um square. The
+crossbar strip along the whole column, 41.418 um wide, had set it at 390.912 um through u_bank0's
+clearance of the notch, 14,357 um2 more. The column starts on a whole number of pitches of the
+M6 straps (5.184 um), so that the top's M6 straps run in step with the partitions' own and keep
+clear of their edge pins. This puts it at y 0, with the 0.9 um to spare at the north.
 
 Channels
 --------
 
-The channels between partitions are plain and far below the limit of 12 um. They leave the
-boundary tracks to the top.
+The channels between partitions, and from the die's west edge to u_bank0 and u_bank3, are plain
+and within the limit of 12 um. They leave the boundary tracks to the top.
 
 .. list-table::
    :header-rows: 1
@@ -943,11 +940,18 @@ boundary tracks to the top.
      - Width (um)
      - Use
    * - west edge to crossbar
-     - 0.384
+     - 0.432
      - no rows. Each core port is joined to the crossbar's pin by a short wire.
-   * - crossbar to banks
-     - 2.166
+   * - crossbar to u_bank1 and u_bank2
+     - 2.058
      - no rows. Facing pins are joined by straight wires on M4 and M6.
+   * - west edge to u_bank0 and u_bank3
+     - 11.904
+     - rows 10.9 um long with a tap at each end. The 301 wires of each outer bank's crossbar group
+       run about 93 um north or south here, with their repeaters in the rows.
+   * - crossbar ends to u_bank0 and u_bank3
+     - 1.944 and 2.052
+     - rows as between banks. The top's wires to the crossbar's scan pins turn in here.
    * - between banks (three)
      - 2.052
      - five or six rows, 0.15 um clear of the banks, for the repeaters of the nets from the
@@ -955,16 +959,20 @@ boundary tracks to the top.
    * - banks to the east strip
      - 1.0 without rows
      - the fill group pins face the east strip's rows
-   * - south and north of the column
-     - 10.368 and 9.294
-     - rows of the top across the die, short of the notch in the north
+   * - north of the column
+     - 0.900
+     - no rows over u_bank0
 
 The nets from the east strip to the crossbar are about 300 um long. Without rows in the
 channels they had no repeater, and the first placement of the top lost 430 ps on
-``rst_sync_n`` alone. The 1,204 nets between facing pins of the crossbar and the banks, and the
-1,228 nets from the core ports to the crossbar's pins, hold no cell of the top. They are kept as
-straight wires, because repair would otherwise place their buffers in the channel rows away
-from both pins, and their wires would then fill the gap between the crossbar and the banks.
+``rst_sync_n`` alone. The 602 nets between facing pins of the crossbar and u_bank1 and u_bank2,
+and the 1,228 nets from the core ports to the crossbar's pins, hold no cell of the top. They are
+kept as straight wires, because repair would otherwise place their buffers in the channel rows
+away from both pins. The 602 nets to u_bank0 and u_bank3 take repeaters in their channel's rows,
+about 700 for each bank, because the bank's response outputs are sized for 5 fF and drove
+405 ps transitions into the crossbar without them. The worst of these paths spends 224 ps in the
+top, against the top's share of 0.45 T (422 ps), and none adds a register, so the hit latency
+stays at 10 cycles for every bank.
 
 Pins and placement
 ------------------
@@ -985,9 +993,12 @@ Pins and placement
    * - ``clk``, ``rst_n``, ``test_mode``
      - east
      - at the middle channel, between u_bank1 and u_bank2
-   * - AXI4 read address channel, ``scan_en``, ``scan_in``, ``scan_out``
+   * - AXI4 read address channel, ``scan_en``
      - east
      - from the middle channel up to the notch
+   * - ``scan_in``, ``scan_out``
+     - east
+     - on the side of the middle channel where the partition's own scan pin lies
 
 The clock and the core reset enter at the middle channel, whose far end holds the crossbar's
 clock, reset and register-set pins. The reset synchronizer, the hold flops and the port gate sit
@@ -999,15 +1010,23 @@ Every bank instance is R0 with the same pins. Its crossbar group (lookup, respon
 credits) is placed on the west edge and its fill group (miss, fill, flush, quota, occupancy,
 clock, reset and scan) on the east edge, on M4 and M6 tracks that the bank owns.
 
-The core ports sit in a window of 100 um at the middle of the west edge, core 0 northmost. They
-are 4 x 307 = 1,228 pins. At one pin on every second track of M4 (48 nm) and M6 (64 nm) an edge
-takes 18.2 pins per um, so the pins need 67 um, and the window leaves room for power straps.
-The crossbar's hub faces the window and holds the port buffers, clamps, response arbiters and
-core response registers. Its arms run north and south beside the banks, with each bank's
-arbiter, lookup register and response queue opposite its bank. Placement keeps them there with
-five bands from the south (arm 3, arm 2, hub, arm 1, arm 0), sized by the area of their cells,
-and removes the bands before the timing-driven placement goes on. Without the bands the core
-port registers were placed about 100 um south of their pins.
+The core ports sit in a window of 100 um at the middle of the crossbar's west edge, core 0
+northmost. They are 4 x 307 = 1,228 pins. At one pin on every second track of M4 (48 nm) and M6
+(64 nm) an edge takes 18.2 pins per um, so the pins need 67 um, and the window leaves room for
+power straps. u_bank1 and u_bank2 face their groups on the crossbar's east edge. The groups of
+u_bank0 and u_bank3, 301 pins each, lie in a window of 10.3 um at the west end of the north and
+south edges, on every second M3 track and every M5 track clear of the M5 straps. The pin lowest
+on u_bank0 takes the easternmost slot, and on u_bank3 the highest does, so that the wires turn
+into the bank without crossing. Each chain's scan pins lie at the east end of the north or south
+edge, whichever is nearer its band.
+
+The crossbar's hub faces the core window and holds the port buffers, clamps, response arbiters
+and core response registers. Each bank's arbiter, lookup register and response queue stand
+opposite that bank's pins: those of u_bank0 and u_bank3 across the north and south ends, and
+those of u_bank1 and u_bank2 east of the hub. Placement keeps them there with five regions sized
+by the area of their cells, and removes the regions before the timing-driven placement goes on.
+Without such regions the core port registers of the column strip were placed about 100 um south
+of their pins.
 
 The fill engine sits at the middle of the east strip and drives the fill bus north and south to
 the banks' east edges. The strip also holds the AHB block, the crossing logic, the reset
@@ -1025,43 +1044,49 @@ get no tap cells, and a strip of full-length rows about 6 um high stays above th
 Crossbar routing
 ----------------
 
-The crossbar meets timing at placement but does not route at its specified 52% utilization,
-and this is an open item of the floorplan. Each bank's response queue head must reach cores on
-both sides of the hub, so 4 x 266 = 1,064 response wires cross the middle of the strip whatever
-the placement, with about 130 request wires and the control besides. The placed netlist has
-about 1,400 nets across the hub's middle, against about 1,000 vertical tracks on M3 and M5 in a
-22-um strip (about 47 tracks per um, since M1 carries the rails and M7 is the top's). The plan
-counted two banks' queue heads, 532 wires, and left out this redistribution in the hub.
+Each bank's response queue head must reach cores on both sides of the hub, so 4 x 266 = 1,064
+response wires cross the middle of the crossbar whatever the placement, with about 130 request
+wires and the control besides. Counted from the pin groups alone, the middle cut carries at
+least 1,204 wires, and the placed netlists carry 1,366 to 1,410 there, against about 47 vertical
+tracks per um on M3 and M5 (M1 carries the rails and M7 is the top's). The plan counted two
+banks' queue heads, 532 wires, and left out this redistribution in the hub. The cut needs width
+only at the hub, since away from the core window each cut carries a single bank's group.
+
+The crossbar therefore stands beside u_bank1 and u_bank2 alone, and its width comes from the
+52% target at that height, which is wider than the middle cut needs. A crossbar strip along the
+whole column routed only at 41.418 um, far under the target, and one that is wide only beside
+the middle banks routes at its cut width but stays under the target in its narrow arms.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 24 56
+   :widths: 30 22 48
 
-   * - Strip width (um)
-     - Utilization placed
-     - Global route
-   * - 22.19
-     - 50.4%
-     - overflow of 24,437 tracks, 35% of the strip over capacity
-   * - 30.3 (trial)
-     - 38.3%
-     - overflow of 3,628 tracks
-   * - 37.26
-     - 30.2%
-     - overflow of 150 tracks, at the middle cut
-   * - 39.20
-     - 28.8%
+   * - Crossbar
+     - Utilization
+     - Global route and routing
+   * - strip of 371.25 um, 22.19 um wide
+     - 50.4% placed
+     - overflow of 24,437 tracks
+   * - strip of 371.25 um, 39.20 um wide
+     - 28.8% placed
      - overflow of 8 tracks
-   * - 41.418
-     - 27.2%
-     - no overflow, and 0 markers after detailed routing
+   * - strip of 371.25 um, 41.418 um wide
+     - 27.2% placed, 34.6% routed
+     - no overflow, 0 markers
+   * - wide beside u_bank1 and u_bank2 only, 22.194 and 41.418 um
+     - 35.4% placed
+     - overflow of 3 tracks, not taken further
+   * - beside u_bank1 and u_bank2, 44.388 x 184.68 um
+     - 49.8% placed, 61.4% routed
+     - no overflow, 0 markers
+   * - beside u_bank1 and u_bank2, 53.19 x 184.68 um
+     - 41.5% placed, 52.0% routed
+     - 0 to 1 track, 0 markers
 
-The strip is therefore 41.418 um wide, set by the middle cut as `Partition outlines`_ derives,
-and it is placed at 27.2% against the 52% target, which stays an open item. The wider strip
-makes the die 390.912 um square instead of 372.096 um (see `Die outline`_). A hub that widens
-only where banks 1 and 2 are set east, or a hub split over two levels, would keep the strip
-narrow elsewhere. The runs are recorded in the run records Crossbar routing at the middle cut
-and Partitions to GDS.
+The margins are small. Changes of the scan pin windows and the placement density moved the
+global route by up to 6 tracks and the timing at global route by up to 17 ps, while every
+routed crossbar had 0 markers and met timing. The runs are recorded in the run records Crossbar
+routing at the middle cut, Partitions to GDS and Crossbar outline attempts.
 
 Timing budgets
 ==============

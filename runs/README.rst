@@ -579,3 +579,102 @@ commit at the time of the run.
      - 1 track, no edge short
      - 0
      - die 152,812 (390.912 um square)
+   * - `Crossbar beside two banks, 52% placed (2a) <crossbar-attempts.rst>`__
+     - 2026-12-21 04:58 to 05:10
+     - rfc_xbar
+     - netlist of 1bdfb1d, floorplan scripts of a working copy
+     - final database, 44.388 x 184.68 um
+     - +15.3 (layout tool)
+     - 0
+     - +7.2 FF (layout tool)
+     - none
+     - 0 router markers
+     - 61.4% routed, 49.8% placed, of 8,198 core
+   * - `Top with that crossbar (2a) <crossbar-attempts.rst>`__
+     - 2026-12-21 05:04 to 05:06
+     - rfc_top
+     - as above, crossbar views from its global route
+     - global route
+     - +23.1 (layout tool)
+     - 0
+     - -11.8 FF before the clock trim (layout tool)
+     - 4 tracks
+     - not run
+     - die 138,455 (372.096 um square)
+   * - `Crossbar beside two banks, 52% routed (2b) <crossbar-attempts.rst>`__
+     - 2026-12-21 05:11 to 05:17
+     - rfc_xbar
+     - as above
+     - final database, 53.19 x 184.68 um
+     - +16.9 (layout tool)
+     - 0
+     - +5.0 FF (layout tool)
+     - none
+     - 0 router markers
+     - 51.6% routed, 41.5% placed, of 9,823 core
+   * - `Top with that crossbar (2b) <crossbar-attempts.rst>`__
+     - 2026-12-21 05:14 to 05:16
+     - rfc_top
+     - as above, crossbar views from its global route
+     - global route
+     - +30.3 (layout tool)
+     - 0
+     - +7.7 FF before the clock trim (layout tool)
+     - 5 tracks
+     - not run
+     - die 138,455 (372.096 um square)
+   * - `Crossbar, chain pins at the east end (2c) <crossbar-attempts.rst>`__
+     - 2026-12-21 05:18 to 05:24
+     - rfc_xbar
+     - as above
+     - final database and views
+     - +15.1 (layout tool)
+     - 0
+     - +9.1 FF (layout tool)
+     - none
+     - 0 router markers
+     - 52.2% at global route of 9,823 core
+   * - `Top with that crossbar (2c) <crossbar-attempts.rst>`__
+     - 2026-12-21 05:24 to 05:30
+     - rfc_top
+     - as above, routed crossbar views
+     - detailed routing stopped: 262 crossbar pins off the M3 tracks
+     - +3.9 (layout tool, crossbar views from its global route)
+     - 0
+     - -18.0 FF before the clock trim (layout tool)
+     - none
+     - not reached
+     - die 138,455 (372.096 um square)
+   * - `Crossbar on the M3 grid (2d, kept) <crossbar-attempts.rst>`__
+     - 2026-12-21 05:29 to 05:35
+     - rfc_xbar
+     - as above
+     - final database and views
+     - +5.6 (layout tool)
+     - 0
+     - +6.2 FF (layout tool)
+     - 1 track
+     - 0 router markers
+     - 52.0% routed, 41.5% placed, of 9,823 core
+   * - `Top with that crossbar (2d) <crossbar-attempts.rst>`__
+     - 2026-12-21 05:35 to 05:39
+     - rfc_top
+     - as above, routed crossbar views
+     - global route
+     - -1.8 (layout tool)
+     - -4.4
+     - -75.5 FF before the clock trim (layout tool)
+     - none
+     - not run
+     - die 138,455 (372.096 um square)
+   * - `Crossbar wide beside two banks only (3) <crossbar-attempts.rst>`__
+     - 2026-12-21 05:24 to 05:27
+     - rfc_xbar
+     - netlist of 1bdfb1d, trial floorplan scripts
+     - global route, outline of eight corners
+     - -13.9 (layout tool)
+     - -47.5
+     - +8.8 FF (layout tool)
+     - 3 tracks
+     - not run
+     - 35.4% placed of 11,821 core

@@ -4,13 +4,25 @@ set pin_layers {M4 M6}
 # the die follows from the partitions' placed views; the top's own utilization is an outcome
 set utilization {}
 
+# channels between partitions, and from the die's west edge to u_bank0 and u_bank3, are plain
+set channel_limit 12.0
+
+# the rows in the channels west of u_bank0 and u_bank3 are about 11 um long and must be kept
+set channel_row_width 10.0
+
+# the east strip holds the top's own logic, 3,715 um2 at global route, at 50% along the die's
+# height; beside u_bank0 and u_bank3, which stand further west, it is wider
+set east_strip_least 20.0
+
 # u_bank0's fill group pins face the notch over the bank's upper 38 um (165 pins), and reach the
 # east strip only through the gap between the bank and the notch, which must hold their wires
 set notch_clearance 8.0
 
-# the crossbar stands two grid steps off the west edge, so that each core port reaches its pin on
-# the crossbar by a wire of its own, which extraction then sees
+# the crossbar stands at least two grid steps off the west edge, so that each core port reaches its
+# pin on the crossbar by a wire of its own, which extraction then sees. Its x keeps to a grid common
+# to the M3 (0.036 um) and M5 (0.048 um) tracks, because its end pins lie on both.
 set edge_gap 0.384
+set vertical_grid 0.144
 set block_halo 1.0
 
 # rows in the channels between banks keep clear of the banks, so that the stacks from their rails to

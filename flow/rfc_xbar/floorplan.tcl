@@ -5,7 +5,7 @@ read_verilog $build/synth.v
 link_design $level
 read_sdc $::env(SDC)
 
-# area to place, with every flop at its scan twin's size and the growth in placement
+# area to place, with every flop at its scan twin's size and the growth up to the routed layout
 set db [ord::get_db]
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -16,9 +16,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set cell_area [expr {$cell_area * (1 + $placement_growth)}]
 
-# as tall as the column of banks, as wide as the utilization asks, taps included
+# as tall as u_bank1 and u_bank2 with the gap between them, as wide as the utilization asks,
+# taps included, and no narrower than the middle cut needs
 set bank_height [expr {$bank_rows * $row_height}]
-set rows [expr {int(ceil((3 * $bank_pitch + $bank_height) / $row_height))}]
+set rows [expr {int(ceil(($bank_pitch + $bank_height) / $row_height))}]
 set height [expr {$rows * $row_height}]
 set tap_area [master_area [$db findMaster $tap_cell]]
 set width [expr {$cell_area / ($utilization * $height)}]
@@ -44,36 +45,70 @@ foreach core {3 2 1 0} {
 set middle [expr {$height / 2}]
 place_edge_pins $core_pins west [expr {$middle - $core_window / 2}] [expr {$middle + $core_window / 2}] 2 2
 
-# bank b faces the crossbar with its crossbar group, on the same tracks, bank 0 northmost
-for {set bank 0} {$bank < 4} {incr bank} {
-  set base [expr {(3 - $bank) * $bank_pitch}]
+# u_bank2 and u_bank1 face the east edge with their crossbar groups, on the same tracks
+foreach bank {2 1} {
+  set base [expr {(2 - $bank) * $bank_pitch}]
   place_edge_pins [crossbar_group bank${bank}_] east [expr {$base + $pin_margin}] [expr {$base + $bank_height - $pin_margin}]
 }
 
-# the rest comes from the top's east strip along the channels between banks: clock,
-# resets and the register set through the middle one, each chain's pins through the
-# one nearest its band
-set channels {}
-for {set gap 0} {$gap < 3} {incr gap} {
-  set low [expr {$gap * $bank_pitch + $bank_height + 0.1}]
-  lappend channels [list $low [expr {($gap + 1) * $bank_pitch - 0.1}]]
-}
-set through [dict create 0 {} 1 {} 2 {}]
-dict set through 1 [concat [port_bits clk] [port_bits rst_n] [port_bits rst_sync_n] [port_bits ports_open] \
-  [port_bits pic_width*] [port_bits pic_height*] [port_bits scan_en]]
-set chains [llength [dict get $scan_chains clk]]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set band [expr {($chain + 0.5) * $height / $chains}]
-  set nearest 0
-  foreach gap {1 2} {
-    set centre [expr {[lindex $channels $gap 0] + 1}]
-    if {abs($centre - $band) < abs([lindex $channels $nearest 0] + 1 - $band)} { set nearest $gap }
+# pin slots on the north or south edge: every second M3 track and every M5 track clear of the
+# M5 straps, whose pairs start at the offset
+proc end_slots {low high} {
+  global strap_m5
+  set pitch [dict get $strap_m5 pitch]
+  set strap_low [expr {[dict get $strap_m5 offset] - 0.1}]
+  set strap_high [expr {[dict get $strap_m5 offset] + 2 * [dict get $strap_m5 width] + [dict get $strap_m5 spacing] + 0.1}]
+  set slots {}
+  for {set x [expr {0.009 + ceil(($low - 0.009) / 0.072) * 0.072}]} {$x <= $high} {set x [expr {$x + 0.072}]} {
+    lappend slots [list $x M3]
   }
-  dict lappend through $nearest "scan_in\[$chain\]" "scan_out\[$chain\]"
+  for {set x [expr {0.012 + ceil(($low - 0.012) / 0.048) * 0.048}]} {$x <= $high} {set x [expr {$x + 0.048}]} {
+    set phase [expr {fmod($x, $pitch)}]
+    if {$phase >= $strap_low && $phase <= $strap_high} continue
+    lappend slots [list $x M5]
+  }
+  lsort -real -index 0 $slots
 }
-dict for {gap ports} $through {
-  lassign [lindex $channels $gap] low high
-  if {[llength $ports]} { place_edge_pins $ports east $low $high 2 2 }
+
+proc place_end_pins {ports edge low high} {
+  set slots [end_slots $low $high]
+  set count [llength $ports]
+  if {$count > [llength $slots]} { error "$count pins do not fit the $edge edge between $low and $high um" }
+  set die [[ord::get_db_block] getDieArea]
+  set y [expr {$edge eq "south" ? [microns [$die yMin]] : [microns [$die yMax]]}]
+  set step [expr {double([llength $slots]) / $count}]
+  set index 0
+  foreach port $ports {
+    lassign [lindex $slots [expr {int($index * $step)}]] x layer
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+    incr index
+  }
+}
+
+# u_bank0 and u_bank3 take their wires from the window at the west end of the north and south
+# edges. A wire turns into the bank at its pin's height, so the pin lowest on u_bank0 takes the
+# track nearest the bank, and on u_bank3 the highest does.
+foreach {bank edge} $outer_banks {
+  set ports [crossbar_group bank${bank}_]
+  if {$edge eq "north"} { set ports [lreverse $ports] }
+  place_end_pins $ports $edge $pin_margin $outer_window
+}
+
+# clock, resets and the register set come from the top's east strip through the channel between
+# u_bank2 and u_bank1. Each chain's pins face the channel beside u_bank0 or u_bank3 at the east end
+# of the north or south edge, whichever is nearer its band. They keep to a short window there,
+# so that the top's wires to them need not run along the gap.
+place_edge_pins [concat [port_bits clk] [port_bits rst_n] [port_bits rst_sync_n] [port_bits ports_open] \
+  [port_bits pic_width*] [port_bits pic_height*] [port_bits scan_en]] east \
+  [expr {$bank_height + 0.1}] [expr {$bank_pitch - 0.1}] 2 2
+set chains [llength [dict get $scan_chains clk]]
+set ends {south {} north {}}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set edge [expr {($chain + 0.5) * $height / $chains < $middle ? "south" : "north"}]
+  dict lappend ends $edge "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+dict for {edge ports} $ends {
+  place_end_pins $ports $edge [expr {$width - $chain_window}] [expr {$width - $pin_margin}]
 }
 
 set unplaced {}

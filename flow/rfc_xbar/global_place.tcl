@@ -5,10 +5,11 @@ set_routing_layers -signal M2-$top_layer
 set_dont_use $::env(REPAIR_DONT_USE)
 set block [ord::get_db_block]
 
-# placement bands from the south. Each bank's arm holds its response queue and its arbiter
-# with the lookup register, and the hub at the core window holds the core ports and the
-# response arbiters with the core response registers.
-set bands {arm3 arm2 hub arm1 arm0}
+# placement regions by data flow. The arms of u_bank0 and u_bank3 hold their response queues and
+# arbiters with the lookup registers across the north and south ends. Between them the hub, at the
+# core window on the west, holds the core ports and the response arbiters with the core response
+# registers, and the arms of u_bank1 and u_bank2 stand east of it, each opposite its bank.
+set bands {arm3 hub arm2 arm1 arm0}
 set owners {}
 for {set bank 0} {$bank < 4} {incr bank} {
   lappend owners u_rsp_queue${bank}.* arm$bank u_bank_arbiter${bank}.* arm$bank
@@ -52,7 +53,8 @@ for {set pass 0} {$pass < 30 && [llength $free]} {incr pass} {
 }
 foreach inst $free { dict set band_of $inst hub }
 
-# band heights in proportion to the area that each holds, on row boundaries
+# region sizes in proportion to the area that each holds, on row boundaries: the end arms take
+# the full width, and the hub and the two middle arms share the rows between them
 set area {}
 foreach band $bands { dict set area $band 0.0 }
 dict for {inst band} $band_of { dict set area $band [expr {[dict get $area $band] + [master_area [$inst getMaster]]}] }
@@ -60,17 +62,27 @@ set total [tcl::mathop::+ {*}[dict values $area]]
 set core [$block getCoreArea]
 set rows [expr {[$core dy] / round($row_height * [$block getDbUnitsPerMicron])}]
 set row_dbu [expr {[$core dy] / $rows}]
-set low [$core yMin]
-set used 0.0
+set south [expr {[$core yMin] + round($rows * [dict get $area arm3] / $total) * $row_dbu}]
+set north [expr {[$core yMax] - round($rows * [dict get $area arm0] / $total) * $row_dbu}]
+set middle_area [expr {[dict get $area hub] + [dict get $area arm1] + [dict get $area arm2]}]
+set site_dbu [expr {round($site_width * [$block getDbUnitsPerMicron])}]
+set hub_east [expr {[$core xMin] + round([$core dx] * [dict get $area hub] / $middle_area / $site_dbu) * $site_dbu}]
+set arm_rows [expr {($north - $south) / $row_dbu}]
+set split [expr {$south + round($arm_rows * [dict get $area arm2] / ([dict get $area arm1] + [dict get $area arm2])) * $row_dbu}]
+set boxes [dict create \
+  arm3 [list [$core xMin] [$core yMin] [$core xMax] $south] \
+  hub [list [$core xMin] $south $hub_east $north] \
+  arm2 [list $hub_east $south [$core xMax] $split] \
+  arm1 [list $hub_east $split [$core xMax] $north] \
+  arm0 [list [$core xMin] $north [$core xMax] [$core yMax]]]
 foreach band $bands {
-  set used [expr {$used + [dict get $area $band]}]
-  set high [expr {$band eq [lindex $bands end] ? [$core yMax] : [$core yMin] + round($rows * $used / $total) * $row_dbu}]
+  lassign [dict get $boxes $band] x_low y_low x_high y_high
   set region [odb::dbRegion_create $block $band]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [$core xMin] $low [$core xMax] $high
+  odb::dbBox_create $region $x_low $y_low $x_high $y_high
   dict set groups $band [odb::dbGroup_create $region $band]
-  puts [format "%s: %.0f um2, %.2f to %.2f um" $band [dict get $area $band] [microns $low] [microns $high]]
-  set low $high
+  puts [format "%s: %.0f um2, x %.2f to %.2f, y %.2f to %.2f um" $band [dict get $area $band] \
+    [microns $x_low] [microns $x_high] [microns $y_low] [microns $y_high]]
 }
 dict for {inst band} $band_of { [dict get $groups $band] addInst $inst }
 
