@@ -29,13 +29,14 @@ input_stitch := place.odb
 input_detail := stitch.odb
 
 # every level goes on from detailed placement to the routed database
-ROUTE_STAGES := cts repair groute route antenna fill final
+ROUTE_STAGES := cts repair groute route antenna fill eco final
 script_cts := clock_tree.tcl
 script_repair := post_cts_repair.tcl
 script_groute := global_route.tcl
 script_route := detail_route.tcl
 script_antenna := antenna.tcl
 script_fill := fill.tcl
+script_eco := eco.tcl
 script_final := final.tcl
 input_cts := detail.odb
 input_repair := cts.odb
@@ -43,8 +44,9 @@ input_groute := repair.odb
 input_route := groute.odb
 input_antenna := route.odb
 input_fill := antenna.odb
-input_final := fill.odb
-route_inputs = flow/corners.tcl constraints/$(1)/shift.sdc
+input_eco := fill.odb
+input_final := eco.odb
+route_inputs = flow/corners.tcl flow/modes.tcl constraints/$(1)/shift.sdc
 
 # partitions hand their abstracts and timing views, a corner each, to the top
 PARTITIONS := rfc_bank rfc_xbar
@@ -52,14 +54,16 @@ VIEW_CORNERS := SS TT FF
 BLOCK_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
 BLOCK_LIBS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_SS.lib)
 BLOCK_LIBS_FAST := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_FF.lib)
-block_inputs_rfc_top := $(BLOCK_LEFS) $(BLOCK_LIBS) $(BLOCK_LIBS_FAST) flow/rfc_top/partition_clocks.tcl flow/rfc_top/modes.tcl
+block_inputs_rfc_top := $(BLOCK_LEFS) $(BLOCK_LIBS) $(BLOCK_LIBS_FAST) flow/rfc_top/partition_clocks.tcl
 block_env_rfc_top := BLOCK_LEFS="$(BLOCK_LEFS)" BLOCK_LIBS="$(BLOCK_LIBS)" BLOCK_LIBS_FAST="$(BLOCK_LIBS_FAST)"
 
 # the top's layout takes in the partitions' own
 block_gds_rfc_top := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
 
-# a level's own script wins over the shared one
+# a level's own script wins over the shared one, and a shared stage sources the level's hook
+# for it where there is one
 stage_script = $(firstword $(wildcard flow/$(1)/$(script_$(2))) flow/$(script_$(2)))
+stage_hook = $(wildcard flow/$(1)/$(2)_hook.tcl)
 flow_inputs = flow/common.tcl flow/plan.tcl flow/$(1)/settings.tcl constraints/$(1)/func.sdc
 settings = $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) $(LEF_FILES) $(DONT_USE) $(REPAIR_DONT_USE) $(TOOL_VERSIONS)
 stage_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC=constraints/$(1)/func.sdc SHIFT_SDC=constraints/$(1)/shift.sdc \
@@ -92,7 +96,8 @@ $(short_$(1))-synth: $(BUILD)/$(1)/synth.v
 endef
 
 define stage_rules
-$(call inputs_of,$(1),$(2),$(call stage_script,$(1),$(2)) $(call flow_inputs,$(1)) $(BUILD)/$(1)/$(input_$(2)) $(block_inputs_$(1)) \
+$(call inputs_of,$(1),$(2),$(call stage_script,$(1),$(2)) $(call stage_hook,$(1),$(2)) $(call flow_inputs,$(1)) \
+  $(BUILD)/$(1)/$(input_$(2)) $(block_inputs_$(1)) \
   $(if $(filter $(2),$(ROUTE_STAGES)),$(call route_inputs,$(1))),$(settings))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs

@@ -28,8 +28,16 @@ puts "port buffers: [llength $buffered]"
 detailed_placement
 estimate_parasitics -placement
 
-# a bounded skew keeps the tree from spending skew on timing
-clock_tree_synthesis -max_skew $clock_skew
+# Port paths get no reconvergence credit, because their input delays count from a reference
+# register's early arrival while the capturing register is timed late, so every port input pays
+# the 5% derates on the whole insertion delay in hold buffers. The tree is therefore kept shallow.
+# The builder holds 40 ps of its skew limit back for legalizing and routing, and under a limit of
+# 20 ps it pads every branch one or two levels deeper to stay inside it. A limit of 30 ps builds
+# the shallower tree, whose registers still lie within the 30 ps that sign-off allows the port
+# registers around their mean.
+set tree_options [list -max_skew 30]
+if {[info exists clock_sink_slew]} { lappend tree_options -max_slew $clock_sink_slew }
+clock_tree_synthesis {*}$tree_options
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
+source $flow_dir/modes.tcl
 set ::clock_tree_built 1
 load_stage groute
 route_settings
@@ -7,14 +8,19 @@ route_settings
 set routing [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
 detailed_route {*}$routing -output_drc $build/reports/route_drc.rpt -verbose 1
 
-# timing on extracted wires, functional mode first, then the scan paths of the shift mode;
-# each round is routed again
+# both modes over the extracted wires, so that the port delays count from the register nearest
+# the mean on them
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+extract_parasitics -for_timing {*}$extraction
+read_both_modes
+
+# work of the level's own on the routed wires, before timing repair
+set hook $flow_dir/$level/route_hook.tcl
+if {[file exists $hook]} { source $hook }
+
+# timing on extracted wires in both modes; each round is routed again
 repair_routed_timing -setup_margin $routed_margin -hold_margin $routed_margin \
   -extract_args $extraction -route_args $routing
-read_sdc $::env(SHIFT_SDC)
-repair_routed_timing -hold_margin $routed_margin -extract_args $extraction -route_args $routing
-read_sdc $::env(SDC)
 
 # the route must end clean
 detailed_route -check_only -output_drc $build/reports/route_check.rpt

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
+source $flow_dir/modes.tcl
 set ::clock_tree_built 1
 load_stage repair
 route_settings
@@ -8,12 +9,13 @@ route_settings
 set_global_routing_layer_adjustment M2-$top_layer 0.15
 global_route -congestion_report_file $build/reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_corners groute_first
 
 unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin 10
-read_sdc $::env(SDC)
+
+read_both_modes
 estimate_parasitics -global_routing
+report_modes groute_first
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -22,5 +24,5 @@ global_route -congestion_report_file $build/reports/groute_congestion.rpt -verbo
 
 estimate_parasitics -global_routing
 report_stage groute
-report_corners groute
+report_modes groute
 save_stage groute

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
+source $flow_dir/modes.tcl
 
 # the constraints are read against the built tree, so that port delays count from the mean arrival
 set ::clock_tree_built 1
@@ -11,22 +12,8 @@ estimate_parasitics -placement
 # tree from the repairs; the tree is repaired with the case lifted
 unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin 10
-read_sdc $::env(SDC)
-estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-
-# the shift mode adds the scan paths, which the functional mode holds off; their hold is
-# repaired here, and the functional constraints are read again over it
-read_sdc $::env(SHIFT_SDC)
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-report_corners repair shift
-
-read_sdc $::env(SDC)
+read_both_modes
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -35,5 +22,5 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage repair
-report_corners repair
+report_modes repair
 save_stage repair

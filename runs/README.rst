@@ -579,3 +579,58 @@ commit at the time of the run.
      - 1 track, no edge short
      - 0
      - die 152,812 (390.912 um square)
+   * - `One flow, both modes in every stage <one-flow.rst>`__
+     - 2026-12-21 04:28 to 04:32
+     - rfc_bank
+     - working copy of the flow, bank of 6462d41
+     - final database, ECO stage with nothing to mend
+     - +18.2 (layout tool)
+     - 0
+     - +8.1 FF (layout tool)
+     - not recorded
+     - 0 router markers
+     - 19,368 cells placed, 4,317 hold buffers
+   * - `One flow, both modes in every stage <one-flow.rst>`__
+     - 2026-12-21 04:28 to 04:32
+     - rfc_xbar
+     - working copy of the flow, crossbar of 1bdfb1d
+     - final database, ECO stage with nothing to mend
+     - +2.1 (layout tool)
+     - 0
+     - +4.9 FF (layout tool)
+     - not recorded
+     - 0 router markers
+     - 32,584 cells placed, 12,548 hold buffers
+   * - `Shallower clock tree <hold-buffers.rst>`__
+     - 2026-12-21 04:49 to 05:55
+     - rfc_bank
+     - working copy of the flow, bank of 6462d41
+     - final database, GDS and views; sign-off's timing, power and layout groups, each alone: SIGNOFF PARTIAL, 14 checks passed, antenna not applicable
+     - +34.3
+     - 0
+     - +8.3 FF
+     - 1,317 tracks, no edge short
+     - 0 (sign-off's DRC)
+     - 17,941 cells placed, 3,746 hold buffers
+   * - `Shallower clock tree <hold-buffers.rst>`__
+     - 2026-12-21 04:49 to 05:59
+     - rfc_xbar
+     - working copy of the flow, crossbar of 1bdfb1d
+     - final database, GDS and views; sign-off's timing, power and layout groups, each alone: SIGNOFF PARTIAL, 14 checks passed, antenna not applicable
+     - +44.2
+     - 0
+     - +6.4 FF
+     - 3 tracks, no edge short
+     - 0 (sign-off's DRC)
+     - 30,558 cells placed, 10,740 hold buffers
+   * - `Top on the new partitions <hold-buffers.rst>`__
+     - 2026-12-21 05:04 to 05:18
+     - rfc_top
+     - working copy of the flow, partitions of the two runs above
+     - final database and GDS, ECO stage with nothing to mend; no sign-off
+     - +29.5 (layout tool)
+     - 0
+     - +5.8 FF (layout tool)
+     - 1 track, 1 edge short
+     - 0 router markers
+     - 23,345 cells placed, 7,524 hold buffers

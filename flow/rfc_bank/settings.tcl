@@ -12,3 +12,6 @@ set macro_halo 1.0
 
 # chains by clock port
 set scan_chains {clk {0 1 2 3}}
+
+# a sink slew of 55 ps, under the 60 ps limit, saves the tree a level across the bank's length
+set clock_sink_slew 55

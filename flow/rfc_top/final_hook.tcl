@@ -1,0 +1,2 @@
+source $flow_dir/$level/partition_clocks.tcl
+report_partition_clocks final
