@@ -57,7 +57,7 @@
       "+test=flush",
       "+test=axi_error",
       "+test=core_reset +seed=3",
-      "+test=ahb_reset +seed=4",
+      "+test=ahb_reset,commit_reset +seed=4",
       "+test=credit_flush",
       "+test=random +seed=1",
       "+test=random_quota +seed=2",
