@@ -255,8 +255,13 @@ Later changes
        cold reset loads the held copy one edge after the registers are reset. No flop is added.
      - commit_reset drops ``hresetn`` between edges, before each edge from the address phase
        of a COMMIT that changes several values to a few edges after its data phase, and then
-       checks that a FLUSH and a core reset each send exactly the last complete set. ahb_reset
-       as for row 17.
+       checks that a FLUSH and a core reset each send exactly the last complete set (bench run
+       ``ahb_reset,commit_reset``). It fails on the RTL before the fix, after the AHB reset,
+       when ``hresetn`` falls 2.9 to 7.1 ns after the address phase. The RTL never sent a mixed
+       set in simulation, since a simulated flop has no metastable state. Not tested: a FLUSH
+       cut short by ``hresetn``, and a core reset that overlaps ``hresetn`` by only one or two
+       ``hclk`` cycles. ahb_reset as for row 17, which still accepts either set after a COMMIT
+       followed by ``hresetn``.
    * - 25
      - moderate
      - Flat timing of the routed levels failed hold at FF by 2.8 ps on 15 core response
