@@ -154,7 +154,9 @@ foreach inst $holds {
   }
 }
 
-# mean clock arrival at the fast corner, midway between early and late, over a set of registers
+# mean clock arrival over a set of registers, each midway between its earliest and latest arrival.
+# With every scene loaded those are the fast corner's early and the slow corner's late arrival, so
+# the figure lies between the corners and serves only to compare groups of registers.
 proc mean_arrival {registers} {
   set sum 0.0
   set count 0
@@ -224,7 +226,7 @@ foreach {kind number} [lsort -stride 2 -index 1 -integer -decreasing $ends] {
 }
 say ""
 
-set line "clock arrival at FF, port registers:"
+set line "clock arrival, midway between FF early and SS late, port registers:"
 dict for {clock figures} $port_mean {
   append line [format " %s %.1f ps (%d)" $clock {*}$figures]
 }
