@@ -39,8 +39,8 @@ ungated alike, and the crossbar's within 4.9 and 9.2 ps:
      - 0.0 (-7.8 to +3.3)
 
 A port's input delay counts from the early arrival at the reference register that sign-off's
-helper picks nearest the mean, and the capturing register is timed with its late arrival. The
-timer gives such a pair no reconvergence credit, although the two share most of the tree, so
+constraint procedure picks nearest the mean, and the capturing register is timed with its late
+arrival. The timer gives such a pair no reconvergence credit, although the two share most of the tree, so
 every port input pays the 5% derates on the whole insertion delay. OpenROAD's timer reads the
 same on the layout and parasitics of the bank's recorded sign-off (fill_data[1], SS)::
 
