@@ -20,7 +20,7 @@ if {[file exists $hook]} { source $hook }
 
 # timing on extracted wires in both modes; each round is routed again
 repair_routed_timing -setup_margin $routed_margin -hold_margin $routed_margin \
-  -extract_args $extraction -route_args $routing
+  -hold_args {-hold_missed_only} -extract_args $extraction -route_args $routing
 
 # the route must end clean
 detailed_route -check_only -output_drc $build/reports/route_check.rpt
