@@ -20,8 +20,11 @@ simulate_gates = $(PIN) $(SIM) sim --threads $(THREADS) --build-threads $(THREAD
 # tools that every flow step needs, for a check before CI starts
 TOOLS := $(SYNTH) $(PNR) $(EQUIV) $(SIM)
 
+# the router's own commands behind procs that the stages after the tree call
+LAYOUT_HOOK := tools/layout.tcl
+
 # one layout stage: $(call layout,script,log)
-layout = $(PIN) $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1
+layout = LAYOUT_HOOK=$(LAYOUT_HOOK) $(PIN) $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1
 
 # equivalence of a layout's netlist with the RTL: $(call prove,level netlist stages folder rtl..,log)
 prove = $(PIN) tools/prove.sh $(1) > $(2) 2>&1
