@@ -46,7 +46,7 @@ input_antenna := route.odb
 input_fill := antenna.odb
 input_eco := fill.odb
 input_final := eco.odb
-route_inputs = flow/corners.tcl flow/modes.tcl constraints/$(1)/shift.sdc
+route_inputs = flow/corners.tcl flow/modes.tcl constraints/$(1)/shift.sdc $(LAYOUT_HOOK)
 
 # partitions hand their abstracts and timing views, a corner each, to the top
 PARTITIONS := rfc_bank rfc_xbar

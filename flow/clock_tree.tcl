@@ -5,8 +5,8 @@ route_settings
 
 # a port must meet a buffer, not logic: an input that reaches a gate and an output that a gate
 # drives get a buffer of their own, kept from the repairs, while ports wired straight to registers
-# or inverters stay as they are; the scan enable, held by case analysis, is buffered by
-# repair_design -case_ports after the tree
+# or inverters stay as they are; the scan enable, held by case analysis, is buffered after the
+# tree with its case lifted
 set block [ord::get_db_block]
 set buffered {}
 foreach bterm [$block getBTerms] {
@@ -35,9 +35,9 @@ estimate_parasitics -placement
 # 20 ps it pads every branch one or two levels deeper to stay inside it. A limit of 30 ps builds
 # the shallower tree, whose registers still lie within the 30 ps that sign-off allows the port
 # registers around their mean.
-set tree_options [list -max_skew 30]
-if {[info exists clock_sink_slew]} { lappend tree_options -max_slew $clock_sink_slew }
-clock_tree_synthesis {*}$tree_options
+set sink_slew {}
+if {[info exists clock_sink_slew]} { set sink_slew $clock_sink_slew }
+build_clock_tree 30 $sink_slew
 detailed_placement
 check_placement -verbose
 

@@ -1,3 +1,6 @@
+# procs that stand for the router's own commands
+source $::env(LAYOUT_HOOK)
+
 # setup at the slow corner, hold at the slow and the fast one; common.tcl has read the slow
 # libraries, and each scene takes its own set, since a cell read twice would otherwise keep the
 # delays of the last library read

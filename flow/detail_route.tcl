@@ -11,7 +11,7 @@ detailed_route {*}$routing -output_drc $build/reports/route_drc.rpt -verbose 1
 # both modes over the extracted wires, so that the port delays count from the register nearest
 # the mean on them
 set extraction [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing {*}$extraction
 read_both_modes
 
 # work of the level's own on the routed wires, before timing repair
@@ -19,19 +19,12 @@ set hook $flow_dir/$level/route_hook.tcl
 if {[file exists $hook]} { source $hook }
 
 # timing on extracted wires in both modes; each round is routed again
-repair_routed_timing -setup_margin $routed_margin -hold_margin $routed_margin \
-  -extract_args $extraction -route_args $routing
+repair_on_routed_wires $routed_margin $routed_margin $extraction $routing
 
 # the route must end clean
-detailed_route -check_only -output_drc $build/reports/route_check.rpt
-set markers 0
-set report [open $build/reports/route_check.rpt]
-foreach line [split [read $report] \n] {
-  if {[string match "violation type:*" $line]} { incr markers }
-}
-close $report
+set markers [route_markers $build/reports/route_check.rpt]
 puts "router markers: $markers"
 if {$markers} { error "$markers router markers left, see $build/reports/route_check.rpt" }
-if {[check_wiring]} { error "the wiring has opens or dead ends" }
+if {[check_open_wires]} { error "the wiring has opens or dead ends" }
 
 save_stage route

@@ -103,13 +103,7 @@ if {[catch { detailed_route {*}$routing -output_drc $build/reports/eco_drc.rpt -
   detailed_route {*}$routing -output_drc $build/reports/eco_drc.rpt -verbose 1
 }
 
-detailed_route -check_only -output_drc $build/reports/eco_check.rpt
-set markers 0
-set report [open $build/reports/eco_check.rpt]
-foreach line [split [read $report] \n] {
-  if {[string match "violation type:*" $line]} { incr markers }
-}
-close $report
+set markers [route_markers $build/reports/eco_check.rpt]
 puts "router markers: $markers"
 if {$markers} { error "$markers router markers left, see $build/reports/eco_check.rpt" }
 

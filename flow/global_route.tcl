@@ -11,7 +11,7 @@ global_route -congestion_report_file $build/reports/groute_congestion.rpt -verbo
 estimate_parasitics -global_routing
 
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports -slew_margin 10
+repair_limits_with_case_ports -slew_margin 10
 
 read_both_modes
 estimate_parasitics -global_routing

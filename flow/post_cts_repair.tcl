@@ -11,7 +11,7 @@ estimate_parasitics -placement
 # the scan enable is constant under the case analysis of both modes, which hides the slew of its
 # tree from the repairs; the tree is repaired with the case lifted
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports -slew_margin 10
+repair_limits_with_case_ports -slew_margin 10
 
 read_both_modes
 estimate_parasitics -placement

@@ -9,7 +9,7 @@ source $flow_dir/$level/partition_clocks.tcl
 # drives get a buffer of their own, kept from the repairs. Ports wired straight to registers,
 # inverters or a partition's pins stay as they are, since the partitions buffer their own ports
 # and the core ports have no row beside them; the scan enable, held by case analysis, is buffered
-# by repair_design -case_ports after the tree.
+# after the tree with its case lifted.
 set block [ord::get_db_block]
 set buffered {}
 foreach bterm [$block getBTerms] {
@@ -36,7 +36,7 @@ estimate_parasitics -placement
 # estimates differ from the extracted wires by up to 30 ps either way, so each partition's branch
 # ends in a reserve of trim buffers, which the route stage takes out or adds to.
 add_clock_trim_reserve
-clock_tree_synthesis -max_skew $clock_skew
+build_clock_tree $clock_skew
 detailed_placement
 check_placement -verbose
 
