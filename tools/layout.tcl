@@ -15,10 +15,17 @@ proc extract_for_timing {args} {
   extract_parasitics -for_timing {*}$args
 }
 
-# timing on extracted wires; each round is routed and extracted again
+# hold only where it misses the margin, since without the option the repair also pads endpoints
+# that meet it
+proc repair_missed_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+# timing on extracted wires; each round is routed and extracted again, and hold is repaired only
+# where it misses
 proc repair_on_routed_wires {setup_margin hold_margin extraction routing} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args $extraction -route_args $routing
+    -hold_args {-hold_missed_only} -extract_args $extraction -route_args $routing
 }
 
 # router markers left in the routed design, written to a report and counted
