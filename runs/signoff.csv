@@ -4,18 +4,18 @@ rfc_bank,bench_hit_gbps,136.46
 rfc_bank,bench_hit_latency_cycles,10
 rfc_bank,bench_hit_window_end_ns,3668.6
 rfc_bank,bench_hit_window_start_ns,1492.5
-rfc_bank,cell_area_um2,2775.62
+rfc_bank,cell_area_um2,2598.75
 rfc_bank,core_area_um2,26808.5
 rfc_bank,die_area_um2,26808.5
 rfc_bank,excepted_endpoints,0
 rfc_bank,exceptions,2
-rfc_bank,hold_slack_ns,0.009089
+rfc_bank,hold_slack_ns,0.005083
 rfc_bank,period_ns,0.938
-rfc_bank,power_mw,58.4648
-rfc_bank,setup_slack_ns,0.018198
+rfc_bank,power_mw,58.1139
+rfc_bank,setup_slack_ns,0.057133
 rfc_bank,synth_cells,10812
 rfc_bank,timed_endpoints,16880
-rfc_bank,wire_length_um,424680
+rfc_bank,wire_length_um,418165
 rfc_top,bench_cycles,4546
 rfc_top,bench_hit_gbps,136.46
 rfc_top,bench_hit_latency_cycles,10
