@@ -285,6 +285,81 @@ Later changes
        query of the synthesized top finds no path from ``hresetn`` to a clock gate enable, where
        it found 16 before the change.
 
+Short crossbar
+==============
+
+The floorplan in which the crossbar stands beside u_bank1 and u_bank2 only, with u_bank0 and
+u_bank3 further west, got the same review before it was built at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 27
+     - serious
+     - The top's M7 cluster stood on the centre of one bank only, x 158.784 um (u_bank0 and
+       u_bank3). The drop analysis feeds u_bank1's and u_bank2's current in at their own centre
+       line, 34.944 um further east, where the nearest M7 straps were 3.84 um (power) and
+       1.34 um (ground) away. Without a cluster on its line a bank had reached 8.59% on VDD.
+     - One cluster of five pairs on each bank centre line. The regular M7 straps keep step with
+       the western cluster up to the eastern one and with the eastern one beyond it.
+     - Sign-off's ir check of the routed top: 0.46% on VDD and 0.50% on VSS, the worst point in
+       the channel west of u_bank3 (run record Integration of the short crossbar).
+   * - 28
+     - moderate
+     - 22 of the crossbar's end pins lay on the tracks of the top's M5 straps beyond its north
+       and south edges, 0 to 0.072 um from a strap's centre, because the crossbar skipped only
+       its own strap phase, 0.384 um off the top's.
+     - The crossbar's M5 straps run in step with the top's for its x in the cluster, so the
+       slots clear of its own straps are clear of the top's. The nearest M5 end pin is now
+       0.096 um from a top strap, edge to edge.
+     - The top's detailed route. The abstract's obstructions also reached 0.023 um past the
+       north and south edges over these pins and left 3,497 router markers, and are now cut
+       back to the outline.
+   * - 29
+     - moderate
+     - Global placement put 71 of the top's cells, among them 23 flops of the register set's
+       crossing, into the rows west of u_bank3. Their wires ran east under the crossbar to its
+       register-set pins and overflowed the 2.052-um gap between u_bank3 and the crossbar by 3
+       tracks.
+     - Soft blockages over the rows west of u_bank0 and u_bank3, as over the gaps between
+       banks. Repair may still place repeaters there.
+     - The top's global route: no overflow in that gap. The one track left lies at the
+       north-east corner of u_bank1.
+   * - 30
+     - moderate
+     - The project's checks did not know the floorplan: the pin check wanted every bank group
+       on the crossbar's east edge (602 faults), the floorplan check wanted the crossbar's pins
+       on M4 and M6 only (618 faults) and judged its placed layout against a target set for
+       the routed one, and the channel check did not measure the channels at the die's west
+       edge.
+     - The pin check holds the groups of u_bank0 and u_bank3 to the north and south edges,
+       within 12 um of the west end, the floorplan check holds the end pins to M3 and M5 and
+       the crossbar's utilization to its routed layout, and the channel check measures every
+       partition that faces the west edge.
+     - ``make check-layout-case`` (tests/cases/xbar_bad_pins.def and
+       tests/cases/top_edge_channel.def), ``make check-pins check-channels
+       check-utilization``.
+   * - 31
+     - minor
+     - The scripts as committed no longer gave the floorplan that had been measured (a
+       placement allowance of 28% against the 7% described), so no figure applied to them.
+     - The figures are those of one build of the scripts as committed.
+     - Run record Integration of the short crossbar.
+   * - 32
+     - moderate
+     - The top failed hold at FF by 11.8 ps at global route, on core inputs, and the
+       crossbar's clock mean lay 23.3 ps after the top's.
+     - The route stage aims every partition's clock at the top's mean on extracted wires.
+     - The top's routed timing (hold +9.0 ps at FF by sign-off) and flat timing (hold +4.5 ps at
+       FF). The partitions' mean arrivals lie within 8.1 ps of the top's at FF (run record
+       Integration of the short crossbar).
+
 Open faults
 ===========
 

@@ -752,7 +752,8 @@ The die is square with a 45 x 45 um notch at the north-east corner, kept free of
 and every layer below M8 for the process monitor and thermal sensor. The four banks stand in one
 column with u_bank0 at the north, and the top's own logic fills a strip along the east edge. The
 crossbar stands west of u_bank1 and u_bank2 only, as tall as the two of them, with the core ports
-at the middle of its west edge. u_bank0 and u_bank3 stand further west, beside the crossbar's
+at the middle of its west edge. Between the die's west edge and the crossbar, a column of rows
+holds one buffer of the top's own for every core port. u_bank0 and u_bank3 stand further west, beside the crossbar's
 north and south ends, and take their crossbar groups from the ends of the crossbar through a
 channel along the die's west edge. u_bank0 therefore clears the notch by more than it must, and
 the height of the column sets the die. Partitions route up to M6 and the top up to M7. The top
@@ -765,12 +766,12 @@ top regions it talks to. Every partition is placed R0 from the abstract of its p
         +--+--------------------------------+------+ notch 45 x 45
         |  | u_bank0                        |      |
         |  +--------------------------------+--+---+---------+
-        +--------+ u_bank1                     |             |
-        |        |                             | top strip:  |
-   core | u_xbar +-----------------------------+ fill engine,| AXI, AHB,
-   ports|  hub   | u_bank2                     | AHB, CDC,   | clocks,
-        |        |                             | resets      | resets, test
-        +--------+-----------------------------+             |
+        +-+--------+ u_bank1                   |             |
+        |p|        |                           | top strip:  |
+   core |o| u_xbar +---------------------------+ fill engine,| AXI, AHB,
+   ports|r|  hub   | u_bank2                   | AHB, CDC,   | clocks,
+        |t|        |                           | resets      | resets, test
+        +-+--------+---------------------------+             |
         |  +--------------------------------+                |
         |  | u_bank3                        |                |
         +--+--------------------------------+----------------+
@@ -793,10 +794,10 @@ top regions it talks to. Every partition is placed R0 from the abstract of its p
      - 54%, 53.4% placed
    * - rfc_xbar
      - 20,000
-     - 18,332
+     - 18,331
      - none
-     - 53.19 x 184.68 um
-     - 52%, 41.5% placed, 52.0% routed
+     - 54.00 x 184.68 um
+     - 52%, 40.8% placed, 50.1% routed
    * - rfc_top
      - 11,000 of its own
      - 12,689 of its own
@@ -853,15 +854,19 @@ and one every 25 um. Widths are rounded up to whole sites of 0.054 um.
      - 1,400 nets / (47 tracks per um x 0.72) = 41.37
      - 41.37 um
    * - crossbar width used
-     - max(53.190, 41.37)
-     - 53.190 um
+     - max(53.190, 41.37), widened by whole sites until the top's M5 strap pairs keep 1.0 um
+       from its east edge
+     - 54.000 um
 
 About 1,400 nets cross the middle of the hub on the vertical layers M3 and M5 whatever the
 outline (see `Crossbar routing`_). Of the 47 vertical tracks per um, 72% are left to them after
 the router's reserve, the straps and the hub's own wiring, so the middle cut needs 41.37 um. The
 crossbar's height is that of the two middle banks, so the width for the 52% target is the larger
-and sets the outline. The placed bank holds 2,381.7 um2 of cells and taps at 53.4%, and the
-crossbar 4,080.6 um2 placed at 41.5% and 5,103.2 um2 routed at 52.0%.
+and sets the outline. The crossbar's east edge faces the channel rows between banks, whose M6
+straps reach the top's M5 strap pairs, and a pair 0.1 um from a partition's edge once left 35
+router markers at its pins. The width therefore grows by 15 sites, to 54.0 um, at which the nearest
+pair lies 1.032 um east of the edge. The placed bank holds 2,381.7 um2 of cells and taps at 53.4%,
+and the crossbar is at 40.8% placed and 50.1% routed.
 
 Die outline
 -----------
@@ -869,16 +874,28 @@ Die outline
 Blocks stand on a 0.192-um grid, which is common to the M4 (0.048 um) and M6 (0.064 um) tracks.
 Banks repeat every 93.312 um, which is 486 grid steps and 18 pitches of the partitions' M6
 straps, so every bank's west pins and supply straps fall on the same tracks as the crossbar
-pins that face them. This leaves 2.052 um between banks. The crossbar also stands on a 0.144-um
-grid in x, which is common to the M3 (0.036 um) and M5 (0.048 um) tracks, because the pins at
-its ends lie on both. Its groups for u_bank0 and u_bank3 lie at the west ends of its north and
-south edges, within 11.3 um of the die's west edge, and those banks stand 0.5 um east of them.
-The die's side is the largest of three needs:
+pins that face them. This leaves 2.052 um between banks.
+
+The crossbar's x is a setting of its own, because its end pins and straps are laid out for it.
+West of the crossbar stands the port column: a tap (0.108 um) and four buffers (0.27 um each)
+in a row, 1.188 um, with 0.384 um of clearance so that the wires from the buffers reach the
+crossbar's pins on their own tracks. The crossbar stands on a 0.144-um grid in x, which is common
+to the M3 (0.036 um) and M5 (0.048 um) tracks, because the pins at its ends lie on both. Its M5
+straps run in step with the top's (offset 0.3 um from the die's origin, pitch 5.4 um), so its
+end pins keep clear of the top's straps beyond the edge. Its groups for u_bank0 and u_bank3 lie
+at the west ends of its north and south edges, within 11.4 um of the die's west edge, and those
+banks stand 0.5 um east of them.
+
+The top's M5 strap pairs keep 1.0 um from the east edges of the crossbar and of every bank. The
+crossbar's width meets this for its own edge. u_bank1 and u_bank2 step east from the least gap
+to the crossbar in grid steps until their east edge meets it too. The die's side is the largest
+of three needs:
 
 * The height holds the column with two grid steps (0.384 um) to spare at each end.
-* The east strip beside u_bank1 and u_bank2 is at least 20 um wide. The top's own cells and
-  repeaters take 3,715 um2 at global route, which at 50% fills 20 um along the die's height,
-  and the strip is wider beside u_bank0 and u_bank3.
+* The east strip beside u_bank1 and u_bank2 is at least 17 um wide. It carries the wires from
+  the east pins to the middle channel and the banks' fill pins, about 800 vertical tracks on M3
+  and M5. The top's own cells and repeaters, 3,715 um2 at global route, stand mostly beside
+  u_bank0 and u_bank3, where the strip is 47 um wider and holds about 9,800 um2 of rows.
 * u_bank0 keeps 8.0 um clear of the notch. Its fill group pins face the notch over the bank's
   upper 38 um (165 pins), and their wires reach the east strip only through this gap.
 
@@ -890,31 +907,34 @@ The function grid() rounds up to the block grid, and w is the crossbar's width.
 
    * - Quantity
      - Arithmetic
-     - w = 53.190 um
+     - w = 54.000 um
+   * - port column
+     - 0.108 + 4 x 0.270
+     - 1.188
    * - crossbar x
-     - 0.384 rounded up to 0.144 um
-     - 0.432
-   * - u_bank1 and u_bank2 x
-     - grid(0.432 + w + 2.052)
-     - 55.680
-   * - crossbar to u_bank1 and u_bank2
-     - 55.680 - 0.432 - w
-     - 2.058
+     - 1.188 + 0.384, rounded up to 0.144 um
+     - 1.584
    * - u_bank0 and u_bank3 x
-     - grid(0.432 + 10.8 end-pin window + 0.5)
+     - grid(1.584 + 9.78 end-pin window + 0.5)
      - 11.904
+   * - u_bank1 and u_bank2 x
+     - grid(1.584 + w + 2.052) = 57.792, six grid steps east for the M5 pairs
+     - 58.944
+   * - crossbar to u_bank1 and u_bank2
+     - 58.944 - 1.584 - w
+     - 3.360
    * - u_bank0 east edge
      - 11.904 + 293.760
      - 305.664
    * - u_bank1 east edge
-     - 55.680 + 293.760
-     - 349.440
+     - 58.944 + 293.760
+     - 352.704
    * - east strip x
-     - grid(349.440 + 2.052)
-     - 351.552
+     - grid(352.704 + 2.052)
+     - 354.816
    * - width for the east strip
-     - east strip x + 20
-     - 371.552
+     - east strip x + 17
+     - 371.816
    * - width for the notch clearance
      - 305.664 + 8.0 + 45
      - 358.664
@@ -926,7 +946,7 @@ The function grid() rounds up to the block grid, and w is the crossbar's width.
      - 372.096
    * - east strip beside u_bank1 and u_bank2
      - side - east strip x
-     - 20.544
+     - 17.280
    * - u_bank0 clear of the notch
      - side - 45 - 305.664
      - 21.432
@@ -940,11 +960,14 @@ The function grid() rounds up to the block grid, and w is the crossbar's width.
      - side x side
      - 138,455
 
-All values are in um except the area. The height sets the die at 372.096 um square. The
-crossbar strip along the whole column, 41.418 um wide, had set it at 390.912 um through u_bank0's
-clearance of the notch, 14,357 um2 more. The column starts on a whole number of pitches of the
-M6 straps (5.184 um), so that the top's M6 straps run in step with the partitions' own and keep
-clear of their edge pins. This puts it at y 0, with the 0.9 um to spare at the north.
+All values are in um except the area. The height sets the die at 372.096 um square, and the port
+column and the strap clearance are paid for by the east strip, which falls from 20.544 um to
+17.280 um. At the crossbar's east edge the nearest M5 pair lies 1.032 um away, at u_bank1's
+and u_bank2's 1.152 um and at u_bank0's and u_bank3's 2.376 um. The crossbar strip along the
+whole column, 41.418 um wide, had set the die at 390.912 um through u_bank0's clearance of the
+notch, 14,357 um2 more. The column starts on a whole number of pitches of the M6 straps
+(5.184 um), so that the top's M6 straps run in step with the partitions' own and keep clear of
+their edge pins. This puts it at y 0, with the 0.9 um to spare at the north.
 
 Channels
 --------
@@ -960,15 +983,17 @@ and within the limit of 12 um. They leave the boundary tracks to the top.
      - Width (um)
      - Use
    * - west edge to crossbar
-     - 0.432
-     - no rows. Each core port is joined to the crossbar's pin by a short wire.
+     - 1.584
+     - the port column, rows 1.188 um long beside the core window (y 135.54 to 235.71), each with
+       a tap at its west end and up to four fixed buffers, one for each core port
    * - crossbar to u_bank1 and u_bank2
-     - 2.058
+     - 3.360
      - no rows. Facing pins are joined by straight wires on M4 and M6.
    * - west edge to u_bank0 and u_bank3
      - 11.904
-     - rows 10.9 um long with a tap at each end. The 301 wires of each outer bank's crossbar group
-       run about 93 um north or south here, with their repeaters in the rows.
+     - rows 10.9 um long with a tap at each end, kept from global placement by a soft blockage.
+       The 301 wires of each outer bank's crossbar group run about 93 um north or south here,
+       with their repeaters in the rows.
    * - crossbar ends to u_bank0 and u_bank3
      - 1.944 and 2.052
      - rows as between banks. The top's wires to the crossbar's scan pins turn in here.
@@ -983,11 +1008,16 @@ and within the limit of 12 um. They leave the boundary tracks to the top.
      - 0.900
      - no rows over u_bank0
 
+Every channel in the table, the die-edge ones included, is measured on the routed top by
+``make check-channels``. The channels west of u_bank0 and u_bank3 first had no blockage, and
+global placement put 71 cells of the register set's crossing there, whose wires then ran east
+under the crossbar and overflowed the gap between u_bank3 and the crossbar on their way to the
+middle channel.
+
 The nets from the east strip to the crossbar are about 300 um long. Without rows in the
 channels they had no repeater, and the first placement of the top lost 430 ps on
-``rst_sync_n`` alone. The 602 nets between facing pins of the crossbar and u_bank1 and u_bank2,
-and the 1,228 nets from the core ports to the crossbar's pins, hold no cell of the top. They are
-kept as straight wires, because repair would otherwise place their buffers in the channel rows
+``rst_sync_n`` alone. The 602 nets between facing pins of the crossbar and u_bank1 and u_bank2
+hold no cell of the top. They are kept as straight wires, because repair would otherwise place their buffers in the channel rows
 away from both pins. The 602 nets to u_bank0 and u_bank3 take repeaters in their channel's rows,
 about 700 for each bank, because the bank's response outputs are sized for 5 fF and drove
 405 ps transitions into the crossbar without them. The worst of these paths spends 224 ps in the
@@ -1006,7 +1036,8 @@ Pins and placement
      - Placement
    * - core ports, core0 to core3
      - west
-     - at the crossbar's own core pins, on the same layer and track
+     - at the crossbar's own core pins, on the same layer and track, each through its own buffer
+       in the port column
    * - AHB-Lite, ``hclk``, ``hresetn``, AXI4 read data channel
      - east
      - from the south end up to the middle channel, the read data beside the fill engine
@@ -1034,8 +1065,10 @@ The core ports sit in a window of 100 um at the middle of the crossbar's west ed
 northmost. They are 4 x 307 = 1,228 pins. At one pin on every second track of M4 (48 nm) and M6
 (64 nm) an edge takes 18.2 pins per um, so the pins need 67 um, and the window leaves room for
 power straps. u_bank1 and u_bank2 face their groups on the crossbar's east edge. The groups of
-u_bank0 and u_bank3, 301 pins each, lie in a window of 10.3 um at the west end of the north and
-south edges, on every second M3 track and every M5 track clear of the M5 straps. The pin lowest
+u_bank0 and u_bank3, 301 pins each, lie in a window from 0.5 to 9.78 um at the west end of the
+north and south edges, on every second M3 track and every M5 track 0.1 um clear of the M5 strap
+pairs, 303 slots in all. The crossbar's M5 straps run in step with the top's, so these pins keep
+clear of the top's straps beyond the edge too. The pin lowest
 on u_bank0 takes the easternmost slot, and on u_bank3 the highest does, so that the wires turn
 into the bank without crossing. Each chain's scan pins lie at the east end of the north or south
 edge, whichever is nearer its band.
@@ -1102,11 +1135,15 @@ the middle banks routes at its cut width but stays under the target in its narro
    * - beside u_bank1 and u_bank2, 53.19 x 184.68 um
      - 41.5% placed, 52.0% routed
      - 0 to 1 track, 0 markers
+   * - beside u_bank1 and u_bank2, 54.00 x 184.68 um, at x 1.584 um
+     - 40.8% placed, 50.1% routed
+     - 1 track, 0 markers
 
 The margins are small. Changes of the scan pin windows and the placement density moved the
 global route by up to 6 tracks and the timing at global route by up to 17 ps, while every
 routed crossbar had 0 markers and met timing. The runs are recorded in the run records Crossbar
-routing at the middle cut, Partitions to GDS and Crossbar outline attempts.
+routing at the middle cut, Partitions to GDS, Crossbar outline attempts and Integration of the
+short crossbar.
 
 Timing budgets
 ==============

@@ -733,3 +733,36 @@ commit at the time of the run.
      - 1 track, 1 edge short
      - 0 router markers
      - 23,345 cells placed, 7,524 hold buffers
+   * - `Integration, crossbar <integration.rst>`__
+     - 2026-12-21 06:40 to 06:43
+     - rfc_xbar
+     - working copy of the flow, 54.00 um wide at x 1.584 um, straps in step with the top's
+     - final database, GDS and views; sign-off's timing, placement and routing groups: 10 passed; ir passed (0.24%)
+     - +37.0
+     - 0
+     - +4.5 FF
+     - 1 track, no edge short
+     - 0 router markers
+     - 28,783 cells, 10,038 hold buffers
+   * - `Integration, top first route <integration.rst>`__
+     - 2026-12-21 06:43 to 07:15
+     - rfc_top
+     - working copy of the flow, port column, M7 cluster on each bank centre line, crossbar above
+     - detailed route: FAIL, 3,497 router markers at the crossbar's north and south edges (abstract obstructions 0.023 um past the outline)
+     - +13.0 (layout tool, global route)
+     - 0
+     - +1.9 FF (layout tool, global route)
+     - 3 tracks, no edge short
+     - 3,497 router markers
+     - die 138,455 (372.096 um square)
+   * - `Integration, top <integration.rst>`__
+     - 2026-12-21 07:23 to 07:37
+     - rfc_top
+     - as above, abstracts cut back to the outline, bank views written again
+     - final database and GDS; sign-off's timing group: 7 passed, electrical open (port_buffers on four scan inputs); ir passed (0.50%); flat timing met (hold +4.5 ps at FF)
+     - +12.4
+     - 0
+     - +9.0 FF
+     - 1 track, no edge short
+     - 0 router markers
+     - 29,021 cells, 10,222 hold buffers; die 138,455 (372.096 um square)

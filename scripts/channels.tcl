@@ -50,6 +50,24 @@ foreach a $partitions {
     if {$width > $limit} { lappend faults [format "channel of %.3f um between %s and %s" $width [$a getName] [$b getName]] }
   }
 }
+
+# a partition with no other west of it over its height faces the die's west edge across a channel
+set die [$block getDieArea]
+foreach a $partitions {
+  set first [$a getBBox]
+  set hidden 0
+  foreach b $partitions {
+    set second [$b getBBox]
+    set facing_y [expr {min([$first yMax], [$second yMax]) - max([$first yMin], [$second yMin])}]
+    if {$a ne $b && $facing_y > 0 && [$second xMax] <= [$first xMin]} { set hidden 1 }
+  }
+  if {$hidden} continue
+  set width [expr {double([$first xMin] - [$die xMin]) / $unit}]
+  incr count
+  set widest [expr {max($widest, $width)}]
+  puts [format "%-14s %-14s %-11s %9.3f %9.2f" "west edge" [$a getName] "east-west" $width [expr {double([$first dy]) / $unit}]]
+  if {$width > $limit} { lappend faults [format "channel of %.3f um between the west edge and %s" $width [$a getName]] }
+}
 if {$count == 0} { lappend faults "no two partitions face each other" }
 puts [format "widest channel %.3f um of %d (at most %.0f um)" $widest $count $limit]
 

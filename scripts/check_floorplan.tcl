@@ -11,8 +11,9 @@ set targets {
     west {lookup_* rsp_*} east {fill_* miss_* flush_* quota* occupancy* clk rst_n scan_*}
   }
   rfc_xbar {
-    utilization 52 top_layer M6 pin_layers {M4 M6} chains 8
-    west {core*} east {bank* clk rst_n rst_sync_n ports_open pic_* scan_*}
+    utilization 52 utilization_stage routed top_layer M6 pin_layers {M4 M6} end_layers {M3 M5} chains 8
+    west {core*} east {bank1_* bank2_* clk rst_n rst_sync_n ports_open pic_* scan_en}
+    north {bank0_* scan_in?[4-7]? scan_out?[4-7]?} south {bank3_* scan_in?[0-3]? scan_out?[0-3]?}
   }
   rfc_top {
     utilization {} top_layer M7 pin_layers {M4 M6} chains 4
@@ -46,14 +47,23 @@ if {$chain_count != [dict get $target chains]} { fault "the flow stitches $chain
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
+set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} continue
+  if {[$master getType] eq "CORE_SPACER"} { incr fillers; continue }
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set measured [expr {100 * $used / $core_area}]
 puts [format "utilization %.1f%% of %.1f x %.1f um" $measured [um [$core dx]] [um [$core dy]]]
-if {[dict get $target utilization] ne "" && abs($measured - [dict get $target utilization]) > $tolerance} {
+
+# the crossbar's target holds for its routed layout, where hold repair has added its buffers; a
+# placed layout of it is not judged
+set judged [expr {[dict get $target utilization] ne ""}]
+if {$judged && [dict exists $target utilization_stage] && !$fillers} {
+  puts "utilization of the placed layout not judged: the target holds for the routed layout"
+  set judged 0
+}
+if {$judged && abs($measured - [dict get $target utilization]) > $tolerance} {
   fault [format "utilization %.1f%% is more than %.0f points from %s%%" $measured $tolerance [dict get $target utilization]]
 }
 
@@ -65,7 +75,8 @@ foreach row [$block getRows] {
   }
 }
 
-# pins: each group on its edge, on the partition's layers, core ports in order north to south
+# pins: each group on its edge, on the partition's layers (those of the north and south edges
+# where it has pins there), core ports in order north to south
 set die [$block getDieArea]
 set core_heights {}
 foreach bterm [$block getBTerms] {
@@ -79,15 +90,22 @@ foreach bterm [$block getBTerms] {
     set edge west
   } elseif {[$box xMax] >= [$die xMax]} {
     set edge east
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set edge north
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set edge south
   } else {
     set edge inside
   }
   set expected ""
-  foreach side {west east} {
+  foreach side {west east north south} {
+    if {![dict exists $target $side]} continue
     foreach pattern [dict get $target $side] { if {[string match $pattern $name]} { set expected $side } }
   }
   if {$expected eq ""} { fault "port $name belongs to no group" } elseif {$edge ne $expected} { fault "port $name is on the $edge edge, not the $expected" }
-  if {$layer ni [dict get $target pin_layers]} { fault "port $name is on $layer" }
+  set layers [dict get $target pin_layers]
+  if {$edge in {north south} && [dict exists $target end_layers]} { set layers [dict get $target end_layers] }
+  if {$layer ni $layers} { fault "port $name is on $layer" }
   if {[regexp {^core([0-3])_} $name -> core]} { dict lappend core_heights $core [um [$box yMin]] }
 }
 for {set core 1} {$core < 4} {incr core} {

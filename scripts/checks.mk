@@ -202,7 +202,9 @@ check-layers:
 	  $(foreach lef,$(BLOCK_LEFS),--view $(lef)) || failed=1; \
 	exit $$failed
 
-# all three must fail on a small top with its pins on the wrong edges, a wide channel and a wire on M8
+# all three must fail on a small top with its pins on the wrong edges, a wide channel and a wire on M8;
+# the pin check also on a crossbar with outer bank pins off their edges, the channel check on a wide
+# channel at the west edge
 check-layout-case:
 	@mkdir -p $(CHECKS)/cases
 	@if LEVEL=rfc_top DEF=tests/cases/top_bad_floorplan.def \
@@ -211,11 +213,24 @@ check-layout-case:
 	@$(call layout_summary,$(CHECKS)/cases/top_bad_pins.log)
 	@for fault in "core2_req_valid is on the east edge" "axi_arvalid is on the west edge" "core1 reaches"; do \
 	  grep -q "$$fault" $(CHECKS)/cases/top_bad_pins.log || { echo "missed: $$fault"; exit 1; }; done
+	@if LEVEL=rfc_xbar DEF=tests/cases/xbar_bad_pins.def \
+	  $(call layout,scripts/pin_sides.tcl,$(CHECKS)/cases/xbar_bad_pins.log); then \
+	  echo "the pin check passed tests/cases/xbar_bad_pins.def"; exit 1; fi
+	@$(call layout_summary,$(CHECKS)/cases/xbar_bad_pins.log)
+	@for fault in "bank0_rsp_valid is on the east edge, not the north" "bank3_rsp_valid is on the north edge, not the south" \
+	  "bank3_lookup_valid lies 20.01 um from the west end"; do \
+	  grep -q "$$fault" $(CHECKS)/cases/xbar_bad_pins.log || { echo "missed: $$fault"; exit 1; }; done
 	@if DEF=tests/cases/top_bad_floorplan.def PARTITIONS=fakeram_256x128 BLOCK_LEFS= \
 	  $(call layout,scripts/channels.tcl,$(CHECKS)/cases/top_bad_channels.log); then \
 	  echo "the channel check passed tests/cases/top_bad_floorplan.def"; exit 1; fi
 	@$(call layout_summary,$(CHECKS)/cases/top_bad_channels.log)
 	@grep -q "FAULT channel of 23.280 um" $(CHECKS)/cases/top_bad_channels.log || { echo "missed: the channel of 23.28 um"; exit 1; }
+	@if DEF=tests/cases/top_edge_channel.def PARTITIONS=fakeram_256x128 BLOCK_LEFS= \
+	  $(call layout,scripts/channels.tcl,$(CHECKS)/cases/top_edge_channel.log); then \
+	  echo "the channel check passed tests/cases/top_edge_channel.def"; exit 1; fi
+	@$(call layout_summary,$(CHECKS)/cases/top_edge_channel.log)
+	@grep -q "FAULT channel of 14.000 um between the west edge and u_block_south" $(CHECKS)/cases/top_edge_channel.log \
+	  || { echo "missed: the channel of 14 um at the west edge"; exit 1; }
 	@if python3 scripts/layers.py --level rfc_top --def tests/cases/top_bad_floorplan.def > $(CHECKS)/cases/top_bad_layers.log; then \
 	  echo "the layer check passed tests/cases/top_bad_floorplan.def"; exit 1; fi
 	@cat $(CHECKS)/cases/top_bad_layers.log

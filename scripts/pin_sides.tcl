@@ -9,7 +9,9 @@ set targets {
   }
   rfc_xbar {
     west {core0 core0_* core1 core1_* core2 core2_* core3 core3_*}
-    east {bank0 bank0_* bank1 bank1_* bank2 bank2_* bank3 bank3_*}
+    east {bank1 bank1_* bank2 bank2_*}
+    north {bank0 bank0_*}
+    south {bank3 bank3_*}
     order {core0 core1 core2 core3}
   }
   rfc_bank {
@@ -19,6 +21,10 @@ set targets {
   }
 }
 set target [dict get $targets $level]
+
+# groups on the north and south edges reach the banks west of the column through the channel at
+# the die's west edge, so they keep within a channel's width of the west end
+set end_window 12.0
 
 foreach lef $::env(LEF_FILES) { read_lef $lef }
 if {[info exists ::env(BLOCK_LEFS)]} {
@@ -33,7 +39,8 @@ puts "pins of $level in $::env(DEF)"
 
 # edge of every port
 set groups {}
-foreach side {west east} {
+foreach side {west east north south} {
+  if {![dict exists $target $side]} continue
   foreach {group pattern} [dict get $target $side] { dict set groups $group [dict create side $side pattern $pattern] }
 }
 set found {}
@@ -63,6 +70,10 @@ foreach bterm [$block getBTerms] {
     set edge inside
   }
   dict lappend found $group [list $name $edge [expr {double([$box yMin] + [$box yMax]) / 2 / $unit}]]
+  if {$edge in {north south} && [dict get $groups $group side] eq $edge} {
+    set reach [expr {double([$box xMax] - [$die xMin]) / $unit}]
+    if {$reach > $end_window} { lappend faults [format "port %s lies %.2f um from the west end of the %s edge" $name $reach $edge] }
+  }
 }
 
 puts [format "%-10s %-5s %5s %5s %5s %6s %6s %6s %9s %9s" group side pins west east north south inside "low um" "high um"]

@@ -127,61 +127,48 @@ sources.VDD = [
   ["M9", 34.400, 187.400], ["M9", 34.400, 194.400], ["M9", 34.400, 201.400], ["M9", 34.400, 230.600],
   ["M9", 34.400, 237.600], ["M9", 34.400, 244.600], ["M9", 34.400, 273.800], ["M9", 34.400, 280.800],
   ["M9", 34.400, 287.800], ["M9", 34.400, 317.000], ["M9", 34.400, 324.000], ["M9", 34.400, 331.000],
-  ["M9", 34.400, 360.200], ["M9", 34.400, 367.200], ["M9", 34.400, 374.200], ["M9", 77.600, 14.600],
-  ["M9", 77.600, 21.600], ["M9", 77.600, 28.600], ["M9", 77.600, 57.800], ["M9", 77.600, 64.800],
-  ["M9", 77.600, 71.800], ["M9", 77.600, 101.000], ["M9", 77.600, 108.000], ["M9", 77.600, 115.000],
-  ["M9", 77.600, 144.200], ["M9", 77.600, 151.200], ["M9", 77.600, 158.200], ["M9", 77.600, 187.400],
-  ["M9", 77.600, 194.400], ["M9", 77.600, 201.400], ["M9", 77.600, 230.600], ["M9", 77.600, 237.600],
-  ["M9", 77.600, 244.600], ["M9", 77.600, 273.800], ["M9", 77.600, 280.800], ["M9", 77.600, 287.800],
-  ["M9", 77.600, 317.000], ["M9", 77.600, 324.000], ["M9", 77.600, 331.000], ["M9", 77.600, 360.200],
-  ["M9", 77.600, 367.200], ["M9", 77.600, 374.200], ["M9", 120.800, 14.600], ["M9", 120.800, 21.600],
-  ["M9", 120.800, 28.600], ["M9", 120.800, 57.800], ["M9", 120.800, 64.800], ["M9", 120.800, 71.800],
-  ["M9", 120.800, 101.000], ["M9", 120.800, 108.000], ["M9", 120.800, 115.000], ["M9", 120.800, 144.200],
-  ["M9", 120.800, 151.200], ["M9", 120.800, 158.200], ["M9", 120.800, 187.400], ["M9", 120.800, 194.400],
-  ["M9", 120.800, 201.400], ["M9", 120.800, 230.600], ["M9", 120.800, 237.600], ["M9", 120.800, 244.600],
-  ["M9", 120.800, 273.800], ["M9", 120.800, 280.800], ["M9", 120.800, 287.800], ["M9", 120.800, 317.000],
-  ["M9", 120.800, 324.000], ["M9", 120.800, 331.000], ["M9", 120.800, 360.200], ["M9", 120.800, 367.200],
-  ["M9", 120.800, 374.200], ["M9", 164.000, 14.600], ["M9", 164.000, 21.600], ["M9", 164.000, 28.600],
-  ["M9", 164.000, 57.800], ["M9", 164.000, 64.800], ["M9", 164.000, 71.800], ["M9", 164.000, 101.000],
-  ["M9", 164.000, 108.000], ["M9", 164.000, 115.000], ["M9", 164.000, 144.200], ["M9", 164.000, 151.200],
-  ["M9", 164.000, 158.200], ["M9", 164.000, 187.400], ["M9", 164.000, 194.400], ["M9", 164.000, 201.400],
-  ["M9", 164.000, 230.600], ["M9", 164.000, 237.600], ["M9", 164.000, 244.600], ["M9", 164.000, 273.800],
-  ["M9", 164.000, 280.800], ["M9", 164.000, 287.800], ["M9", 164.000, 317.000], ["M9", 164.000, 324.000],
-  ["M9", 164.000, 331.000], ["M9", 164.000, 360.200], ["M9", 164.000, 367.200], ["M9", 164.000, 374.200],
+  ["M9", 77.600, 14.600], ["M9", 77.600, 21.600], ["M9", 77.600, 28.600], ["M9", 77.600, 57.800],
+  ["M9", 77.600, 64.800], ["M9", 77.600, 71.800], ["M9", 77.600, 101.000], ["M9", 77.600, 108.000],
+  ["M9", 77.600, 115.000], ["M9", 77.600, 144.200], ["M9", 77.600, 151.200], ["M9", 77.600, 158.200],
+  ["M9", 77.600, 187.400], ["M9", 77.600, 194.400], ["M9", 77.600, 201.400], ["M9", 77.600, 230.600],
+  ["M9", 77.600, 237.600], ["M9", 77.600, 244.600], ["M9", 77.600, 273.800], ["M9", 77.600, 280.800],
+  ["M9", 77.600, 287.800], ["M9", 77.600, 317.000], ["M9", 77.600, 324.000], ["M9", 77.600, 331.000],
+  ["M9", 120.800, 14.600], ["M9", 120.800, 21.600], ["M9", 120.800, 28.600], ["M9", 120.800, 57.800],
+  ["M9", 120.800, 64.800], ["M9", 120.800, 71.800], ["M9", 120.800, 101.000], ["M9", 120.800, 108.000],
+  ["M9", 120.800, 115.000], ["M9", 120.800, 144.200], ["M9", 120.800, 151.200], ["M9", 120.800, 158.200],
+  ["M9", 120.800, 187.400], ["M9", 120.800, 194.400], ["M9", 120.800, 201.400], ["M9", 120.800, 230.600],
+  ["M9", 120.800, 237.600], ["M9", 120.800, 244.600], ["M9", 120.800, 273.800], ["M9", 120.800, 280.800],
+  ["M9", 120.800, 287.800], ["M9", 120.800, 317.000], ["M9", 120.800, 324.000], ["M9", 120.800, 331.000],
+  ["M9", 164.000, 14.600], ["M9", 164.000, 21.600], ["M9", 164.000, 28.600], ["M9", 164.000, 57.800],
+  ["M9", 164.000, 64.800], ["M9", 164.000, 71.800], ["M9", 164.000, 101.000], ["M9", 164.000, 108.000],
+  ["M9", 164.000, 115.000], ["M9", 164.000, 144.200], ["M9", 164.000, 151.200], ["M9", 164.000, 158.200],
+  ["M9", 164.000, 187.400], ["M9", 164.000, 194.400], ["M9", 164.000, 201.400], ["M9", 164.000, 230.600],
+  ["M9", 164.000, 237.600], ["M9", 164.000, 244.600], ["M9", 164.000, 273.800], ["M9", 164.000, 280.800],
+  ["M9", 164.000, 287.800], ["M9", 164.000, 317.000], ["M9", 164.000, 324.000], ["M9", 164.000, 331.000],
   ["M9", 207.200, 14.600], ["M9", 207.200, 21.600], ["M9", 207.200, 28.600], ["M9", 207.200, 57.800],
   ["M9", 207.200, 64.800], ["M9", 207.200, 71.800], ["M9", 207.200, 101.000], ["M9", 207.200, 108.000],
   ["M9", 207.200, 115.000], ["M9", 207.200, 144.200], ["M9", 207.200, 151.200], ["M9", 207.200, 158.200],
   ["M9", 207.200, 187.400], ["M9", 207.200, 194.400], ["M9", 207.200, 201.400], ["M9", 207.200, 230.600],
   ["M9", 207.200, 237.600], ["M9", 207.200, 244.600], ["M9", 207.200, 273.800], ["M9", 207.200, 280.800],
   ["M9", 207.200, 287.800], ["M9", 207.200, 317.000], ["M9", 207.200, 324.000], ["M9", 207.200, 331.000],
-  ["M9", 207.200, 360.200], ["M9", 207.200, 367.200], ["M9", 207.200, 374.200], ["M9", 250.400, 14.600],
-  ["M9", 250.400, 21.600], ["M9", 250.400, 28.600], ["M9", 250.400, 57.800], ["M9", 250.400, 64.800],
-  ["M9", 250.400, 71.800], ["M9", 250.400, 101.000], ["M9", 250.400, 108.000], ["M9", 250.400, 115.000],
-  ["M9", 250.400, 144.200], ["M9", 250.400, 151.200], ["M9", 250.400, 158.200], ["M9", 250.400, 187.400],
-  ["M9", 250.400, 194.400], ["M9", 250.400, 201.400], ["M9", 250.400, 230.600], ["M9", 250.400, 237.600],
-  ["M9", 250.400, 244.600], ["M9", 250.400, 273.800], ["M9", 250.400, 280.800], ["M9", 250.400, 287.800],
-  ["M9", 250.400, 317.000], ["M9", 250.400, 324.000], ["M9", 250.400, 331.000], ["M9", 250.400, 360.200],
-  ["M9", 250.400, 367.200], ["M9", 250.400, 374.200], ["M9", 293.600, 14.600], ["M9", 293.600, 21.600],
-  ["M9", 293.600, 28.600], ["M9", 293.600, 57.800], ["M9", 293.600, 64.800], ["M9", 293.600, 71.800],
-  ["M9", 293.600, 101.000], ["M9", 293.600, 108.000], ["M9", 293.600, 115.000], ["M9", 293.600, 144.200],
-  ["M9", 293.600, 151.200], ["M9", 293.600, 158.200], ["M9", 293.600, 187.400], ["M9", 293.600, 194.400],
-  ["M9", 293.600, 201.400], ["M9", 293.600, 230.600], ["M9", 293.600, 237.600], ["M9", 293.600, 244.600],
-  ["M9", 293.600, 273.800], ["M9", 293.600, 280.800], ["M9", 293.600, 287.800], ["M9", 293.600, 317.000],
-  ["M9", 293.600, 324.000], ["M9", 293.600, 331.000], ["M9", 293.600, 360.200], ["M9", 293.600, 367.200],
-  ["M9", 293.600, 374.200], ["M9", 336.800, 14.600], ["M9", 336.800, 21.600], ["M9", 336.800, 28.600],
-  ["M9", 336.800, 57.800], ["M9", 336.800, 64.800], ["M9", 336.800, 71.800], ["M9", 336.800, 101.000],
-  ["M9", 336.800, 108.000], ["M9", 336.800, 115.000], ["M9", 336.800, 144.200], ["M9", 336.800, 151.200],
-  ["M9", 336.800, 158.200], ["M9", 336.800, 187.400], ["M9", 336.800, 194.400], ["M9", 336.800, 201.400],
-  ["M9", 336.800, 230.600], ["M9", 336.800, 237.600], ["M9", 336.800, 244.600], ["M9", 336.800, 273.800],
-  ["M9", 336.800, 280.800], ["M9", 336.800, 287.800], ["M9", 336.800, 317.000], ["M9", 336.800, 324.000],
-  ["M9", 336.800, 331.000], ["M9", 336.800, 360.200], ["M9", 336.800, 367.200], ["M9", 336.800, 374.200],
-  ["M9", 380.000, 14.600], ["M9", 380.000, 21.600], ["M9", 380.000, 28.600], ["M9", 380.000, 57.800],
-  ["M9", 380.000, 64.800], ["M9", 380.000, 71.800], ["M9", 380.000, 101.000], ["M9", 380.000, 108.000],
-  ["M9", 380.000, 115.000], ["M9", 380.000, 144.200], ["M9", 380.000, 151.200], ["M9", 380.000, 158.200],
-  ["M9", 380.000, 187.400], ["M9", 380.000, 194.400], ["M9", 380.000, 201.400], ["M9", 380.000, 230.600],
-  ["M9", 380.000, 237.600], ["M9", 380.000, 244.600], ["M9", 380.000, 273.800], ["M9", 380.000, 280.800],
-  ["M9", 380.000, 287.800], ["M9", 380.000, 317.000], ["M9", 380.000, 324.000], ["M9", 380.000, 331.000],
-  ["M9", 380.000, 360.200], ["M9", 380.000, 367.200], ["M9", 380.000, 374.200],
+  ["M9", 250.400, 14.600], ["M9", 250.400, 21.600], ["M9", 250.400, 28.600], ["M9", 250.400, 57.800],
+  ["M9", 250.400, 64.800], ["M9", 250.400, 71.800], ["M9", 250.400, 101.000], ["M9", 250.400, 108.000],
+  ["M9", 250.400, 115.000], ["M9", 250.400, 144.200], ["M9", 250.400, 151.200], ["M9", 250.400, 158.200],
+  ["M9", 250.400, 187.400], ["M9", 250.400, 194.400], ["M9", 250.400, 201.400], ["M9", 250.400, 230.600],
+  ["M9", 250.400, 237.600], ["M9", 250.400, 244.600], ["M9", 250.400, 273.800], ["M9", 250.400, 280.800],
+  ["M9", 250.400, 287.800], ["M9", 250.400, 317.000], ["M9", 250.400, 324.000], ["M9", 250.400, 331.000],
+  ["M9", 293.600, 14.600], ["M9", 293.600, 21.600], ["M9", 293.600, 28.600], ["M9", 293.600, 57.800],
+  ["M9", 293.600, 64.800], ["M9", 293.600, 71.800], ["M9", 293.600, 101.000], ["M9", 293.600, 108.000],
+  ["M9", 293.600, 115.000], ["M9", 293.600, 144.200], ["M9", 293.600, 151.200], ["M9", 293.600, 158.200],
+  ["M9", 293.600, 187.400], ["M9", 293.600, 194.400], ["M9", 293.600, 201.400], ["M9", 293.600, 230.600],
+  ["M9", 293.600, 237.600], ["M9", 293.600, 244.600], ["M9", 293.600, 273.800], ["M9", 293.600, 280.800],
+  ["M9", 293.600, 287.800], ["M9", 293.600, 317.000], ["M9", 293.600, 324.000], ["M9", 293.600, 331.000],
+  ["M9", 336.800, 14.600], ["M9", 336.800, 21.600], ["M9", 336.800, 28.600], ["M9", 336.800, 57.800],
+  ["M9", 336.800, 64.800], ["M9", 336.800, 71.800], ["M9", 336.800, 101.000], ["M9", 336.800, 108.000],
+  ["M9", 336.800, 115.000], ["M9", 336.800, 144.200], ["M9", 336.800, 151.200], ["M9", 336.800, 158.200],
+  ["M9", 336.800, 187.400], ["M9", 336.800, 194.400], ["M9", 336.800, 201.400], ["M9", 336.800, 230.600],
+  ["M9", 336.800, 237.600], ["M9", 336.800, 244.600], ["M9", 336.800, 273.800], ["M9", 336.800, 280.800],
+  ["M9", 336.800, 287.800], ["M9", 336.800, 317.000], ["M9", 336.800, 324.000], ["M9", 336.800, 331.000],
 ]
 sources.VSS = [
   ["M9", 23.600, 36.200], ["M9", 23.600, 43.200], ["M9", 23.600, 50.200], ["M9", 23.600, 79.400],
@@ -232,10 +219,4 @@ sources.VSS = [
   ["M9", 326.000, 209.000], ["M9", 326.000, 216.000], ["M9", 326.000, 223.000], ["M9", 326.000, 252.200],
   ["M9", 326.000, 259.200], ["M9", 326.000, 266.200], ["M9", 326.000, 295.400], ["M9", 326.000, 302.400],
   ["M9", 326.000, 309.400], ["M9", 326.000, 338.600], ["M9", 326.000, 345.600], ["M9", 326.000, 352.600],
-  ["M9", 369.200, 36.200], ["M9", 369.200, 43.200], ["M9", 369.200, 50.200], ["M9", 369.200, 79.400],
-  ["M9", 369.200, 86.400], ["M9", 369.200, 93.400], ["M9", 369.200, 122.600], ["M9", 369.200, 129.600],
-  ["M9", 369.200, 136.600], ["M9", 369.200, 165.800], ["M9", 369.200, 172.800], ["M9", 369.200, 179.800],
-  ["M9", 369.200, 209.000], ["M9", 369.200, 216.000], ["M9", 369.200, 223.000], ["M9", 369.200, 252.200],
-  ["M9", 369.200, 259.200], ["M9", 369.200, 266.200], ["M9", 369.200, 295.400], ["M9", 369.200, 302.400],
-  ["M9", 369.200, 309.400], ["M9", 369.200, 338.600], ["M9", 369.200, 345.600], ["M9", 369.200, 352.600],
 ]

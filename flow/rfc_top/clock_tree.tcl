@@ -6,10 +6,10 @@ route_settings
 source $flow_dir/$level/partition_clocks.tcl
 
 # a port must meet a buffer, not logic: an input that reaches a gate and an output that a gate
-# drives get a buffer of their own, kept from the repairs. Ports wired straight to registers,
-# inverters or a partition's pins stay as they are, since the partitions buffer their own ports
-# and the core ports have no row beside them; the scan enable, held by case analysis, is buffered
-# by repair_design -case_ports after the tree.
+# drives get a buffer of their own, kept from the repairs. The core ports have theirs in the
+# floorplan's port column. Ports wired straight to registers, inverters or a partition's pins stay
+# as they are, since the partitions buffer their own ports; the scan enable, held by case
+# analysis, is buffered by repair_design -case_ports after the tree.
 set block [ord::get_db_block]
 set buffered {}
 foreach bterm [$block getBTerms] {

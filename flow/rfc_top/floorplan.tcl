@@ -38,14 +38,53 @@ foreach mterm [$crossbar_master getMTerms] {
 }
 proc on_grid {value} { expr {ceil($value / $::block_grid) * $::block_grid} }
 
-# the crossbar's end pins lie on M3 and M5 tracks, so it stands on a grid common to both pitches
-set crossbar_x [expr {ceil($edge_gap / $vertical_grid) * $vertical_grid}]
+# the crossbar's pins and straps are laid for its x in the cluster, which is its own setting
+set settings [interp create]
+$settings eval [list source $flow_dir/plan.tcl]
+$settings eval [list source $flow_dir/rfc_xbar/settings.tcl]
+set crossbar_x [$settings eval set crossbar_x]
+interp delete $settings
 set outer_x [on_grid [expr {$crossbar_x + $window_east + $pin_margin}]]
 if {$outer_x > $channel_limit} { error "the channel west of u_bank0 and u_bank3 is $outer_x um wide" }
 
-# west to east beside u_bank1 and u_bank2: crossbar, banks, the top's strip. The die is square,
-# and its width is the larger of what the strip and u_bank0's clearance of the notch ask.
+# the port column of the core ports: a tap and the buffers of a row, west of the crossbar
+set tap_master [$db findMaster $tap_cell]
+set buffer_master [$db findMaster $port_buffer_cell]
+set tap_width [microns [$tap_master getWidth]]
+set buffer_width [microns [$buffer_master getWidth]]
+set port_column_width [expr {$tap_width + $port_column_slots * $buffer_width}]
+if {$port_column_width + $port_column_clearance > $crossbar_x + 1e-6} {
+  error "the port column ($port_column_width um) and its clearance do not fit west of the crossbar at $crossbar_x um"
+}
+
+# the top's M5 straps keep the die's own pitch. A strap pair 0.1 um east of the crossbar once left
+# 35 router markers at its pins, so the banks beside the crossbar stand at the first grid step past
+# it at which every pair keeps clear of the east edges of the crossbar and of all banks.
+proc strap_distance {x} {
+  global strap_m5
+  set pitch [dict get $strap_m5 pitch]
+  set low [expr {[dict get $strap_m5 offset] - [dict get $strap_m5 width] / 2}]
+  set high [expr {$low + 2 * [dict get $strap_m5 width] + [dict get $strap_m5 spacing]}]
+  set phase [expr {fmod($x, $pitch)}]
+  set distance $pitch
+  foreach shift [list -$pitch 0 $pitch] {
+    if {$phase >= $low + $shift && $phase <= $high + $shift} { return 0.0 }
+    set distance [expr {min($distance, abs($phase - $low - $shift), abs($phase - $high - $shift))}]
+  }
+  return $distance
+}
+set crossbar_clear [strap_distance [expr {$crossbar_x + $crossbar_width}]]
+set outer_clear [strap_distance [expr {$outer_x + $bank_width}]]
+if {min($crossbar_clear, $outer_clear) < $strap_clearance} {
+  error "an M5 strap pair lies [format %.3f [expr {min($crossbar_clear, $outer_clear)}]] um from the east edge of the crossbar or of u_bank0"
+}
 set bank_x [on_grid [expr {$crossbar_x + $crossbar_width + $partition_gap}]]
+while {[strap_distance [expr {$bank_x + $bank_width}]] < $strap_clearance} { set bank_x [expr {$bank_x + $block_grid}] }
+puts [format "port column %.3f um of rows, crossbar at x %.3f um, M5 straps %.3f um from its east edge, %.3f and %.3f um from the banks'" \
+  $port_column_width $crossbar_x $crossbar_clear [strap_distance [expr {$bank_x + $bank_width}]] $outer_clear]
+
+# west to east beside u_bank1 and u_bank2: port column, crossbar, banks, the top's strip. The die is
+# square, and its width is the larger of what the strip and u_bank0's clearance of the notch ask.
 set east_x [on_grid [expr {$bank_x + $bank_width + $partition_gap}]]
 set width [expr {max($east_x + $east_strip_least, $outer_x + $bank_width + $notch_clearance + $notch_size)}]
 set bank_height [microns [$bank_master getHeight]]
@@ -69,6 +108,9 @@ puts [format "column from y %.3f to %.3f um, crossbar from %.3f to %.3f um" $col
 
 initialize_floorplan -die_area [list 0 0 $side $side] -core_area [list 0 0 $side $side] -site $site
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set row_orients {}
+foreach row [$block getRows] { dict set row_orients [[$row getBBox] yMin] [$row getOrient] }
+set row_site [[lindex [$block getRows] 0] getSite]
 
 # blocks upright, bank 0 northmost, each bank facing its pins on the crossbar
 place_macro -macro_name [$crossbar getName] -location [list $crossbar_x $crossbar_y] -orientation R0 -exact
@@ -84,13 +126,15 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
-# the notch: no rows, no cells and no routing under M8
+# the notch: no rows, no cells and no routing under M8. A row whose top rail passes within a row
+# height under the notch stops short of it too, since the rail's vias to the straps would crowd
+# the notch's obstructions and leave the taps beneath them without ground.
 set notch_x [expr {$side - $notch_size}]
 set notch_y [expr {$side - $notch_size}]
 set unit [$block getDbUnitsPerMicron]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= round($notch_y * $unit)} continue
+  if {[$box yMax] <= round(($notch_y - $row_height) * $unit)} continue
   set site_width_dbu [[$row getSite] getWidth]
   set sites [expr {(round($notch_x * $unit) - [$box xMin]) / $site_width_dbu}]
   set name [$row getName]
@@ -122,7 +166,16 @@ for {set index 0} {$index < 3} {incr index} {
   create_blockage -region [list $west $low $east $high] -soft
 }
 
+# the rows west of u_bank0 and u_bank3 are kept for the repeaters of those banks' crossbar groups
+# in the same way. Placement had put the register set's crossing flops there, whose wires then
+# crowded the gap between u_bank3 and the crossbar on their way to the middle channel.
+foreach index {0 3} {
+  set low [expr {$column_y + (3 - $index) * $bank_pitch}]
+  create_blockage -region [list 0 $low $outer_x [expr {$low + $bank_height}]] -soft
+}
+
 # core ports face the crossbar's, on the same tracks
+set core_pins {}
 foreach bterm [$crossbar_master getMTerms] {
   set name [$bterm getName]
   if {![string match core* $name]} continue
@@ -130,7 +183,80 @@ foreach bterm [$crossbar_master getMTerms] {
   set layer [[[lindex [[lindex [$bterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
   set y [expr {$crossbar_y + [microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
   place_pin -pin_name $name -layer $layer -location [list 0 $y] -force_to_die_boundary
+  lappend core_pins [list $y $name]
 }
+
+# port buffers: each in the row nearest its pin that has a slot left, so they keep the pins' order
+set row_load {}
+set buffer_rows {}
+foreach item [lsort -real -index 0 $core_pins] {
+  lassign $item y name
+  set want [expr {int(floor($y / $row_height))}]
+  set row ""
+  for {set step 0} {$row eq ""} {incr step} {
+    set candidates [lsort -real -index 1 [list \
+      [list [expr {$want - $step}] [expr {abs(($want - $step + 0.5) * $row_height - $y)}]] \
+      [list [expr {$want + $step}] [expr {abs(($want + $step + 0.5) * $row_height - $y)}]]]]
+    foreach candidate $candidates {
+      set index [lindex $candidate 0]
+      if {$row eq "" && (![dict exists $row_load $index] || [dict get $row_load $index] < $port_column_slots)} { set row $index }
+    }
+  }
+  dict incr row_load $row
+  dict lappend buffer_rows $row $name
+}
+set rows [lsort -integer [dict keys $buffer_rows]]
+set first_row [lindex $rows 0]
+set last_row [lindex $rows end]
+
+# rows of the column, each with its tap at the west end
+set site_dbu [$row_site getWidth]
+set column_sites [expr {round($port_column_width * $unit) / $site_dbu}]
+for {set index $first_row} {$index <= $last_row} {incr index} {
+  set y [expr {round($index * $row_height * $unit)}]
+  set orient [dict get $row_orients $y]
+  odb::dbRow_create $block port_column_$index $row_site 0 $y $orient HORIZONTAL $column_sites $site_dbu
+  set tap [odb::dbInst_create $block $tap_master port_column_tap_$index]
+  $tap setOrient $orient
+  $tap setLocation 0 $y
+  $tap setPlacementStatus FIRM
+}
+create_blockage -region [list 0 [expr {$first_row * $row_height}] $port_column_width [expr {($last_row + 1) * $row_height}]] -soft
+
+# an input runs from its port through the buffer to the crossbar's pin, an output the other way.
+# The port keeps its net, the crossbar's pin gets a new one, and both are kept from the repairs.
+set buffers 0
+dict for {index names} $buffer_rows {
+  set y [expr {round($index * $row_height * $unit)}]
+  set x [$tap_master getWidth]
+  foreach name $names {
+    set base [string map {[ _ ] {}} $name]
+    set port_net [[$block findBTerm $name] getNet]
+    set pin [$crossbar findITerm $name]
+    if {[$pin getNet] ne $port_net || [$port_net getITermCount] != 1} { error "$name is not wired straight to the crossbar" }
+    set crossbar_net [odb::dbNet_create $block ${base}_crossbar]
+    $pin disconnect
+    $pin connect $crossbar_net
+    set buffer [odb::dbInst_create $block $buffer_master ${base}_port_buffer]
+    if {[[$pin getMTerm] getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $crossbar_net
+    } else {
+      [$buffer findITerm A] connect $crossbar_net
+      [$buffer findITerm Y] connect $port_net
+    }
+    $buffer setOrient [dict get $row_orients $y]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+    $port_net setDoNotTouch 1
+    $crossbar_net setDoNotTouch 1
+    set x [expr {$x + [$buffer_master getWidth]}]
+    incr buffers
+  }
+}
+puts [format "%d port buffers in rows %d to %d (y %.3f to %.3f um), at most %d a row" $buffers $first_row $last_row \
+  [expr {$first_row * $row_height}] [expr {($last_row + 1) * $row_height}] [tcl::mathfunc::max {*}[dict values $row_load]]]
 
 # east edge under the notch. The clock, the core reset and the reset bypass enter at the middle
 # channel, whose far end holds the crossbar's clock and reset pins, so that the synchronizer
@@ -166,7 +292,7 @@ place_edge_pins [concat [east_group {axi_arready axi_arvalid axi_arid* axi_aradd
   east [expr {$channel_high + $pin_margin}] [expr {$notch_y - $pin_margin}]
 
 # nets without a cell of the top's own whose ends lie across a gap, between facing partition
-# pins or from a core port to the crossbar's pin under it, are straight wires. A repair buffer
+# pins, are straight wires. A repair buffer
 # on one of them would sit in a channel far from both ends, so repair must leave them alone.
 # The nets to u_bank0 and u_bank3 run about 100 um through their channels and take repeaters
 # in the channels' rows.

@@ -17,22 +17,34 @@ add_pdn_stripe -grid core -layer M6 -width [dict get $strap_m6 width] -spacing [
   -pitch [dict get $strap_m6 pitch] -offset [dict get $strap_m6 offset]
 
 # the drop analysis feeds each bank's current in at the middle of its M6 supply pins, so M7 straps
-# of both nets crowd over that line, with a power strap on it, and the regular M7 straps keep step
-set centre_x {}
+# of both nets crowd over that line, with a power strap on it. u_bank0 and u_bank3 stand west of
+# u_bank1 and u_bank2, so each of the two centre lines gets a cluster, and the regular M7 straps
+# keep step with the western cluster up to the eastern one and with the eastern one beyond it.
+set centres {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "rfc_bank"} { set centre_x [microns [[$inst getBBox] xCenter]] }
+  if {[[$inst getMaster] getName] eq "rfc_bank"} { lappend centres [microns [[$inst getBBox] xCenter]] }
 }
+set centres [lsort -real -unique $centres]
+if {[llength $centres] != 2} { error "expected two bank centre lines, found $centres" }
+lassign $centres west_centre east_centre
 set m7_width [dict get $strap_m7 width]
 set m7_pitch [dict get $strap_m7 pitch]
 set core_x [microns [[[ord::get_db_block] getCoreArea] xMin]]
-set m7_offset [expr {fmod($centre_x - $core_x, $m7_pitch)}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset -starts_with POWER \
-  -extend_to_boundary
 set cluster_pitch [dict get $strap_m7 centre_pitch]
 set cluster_pairs [dict get $strap_m7 centre_pairs]
-set cluster_offset [expr {$centre_x - $core_x - $cluster_pairs * $cluster_pitch / 2}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$cluster_pitch / 2 - $m7_width}] \
-  -pitch $cluster_pitch -offset $cluster_offset -number_of_straps $cluster_pairs -starts_with GROUND -extend_to_boundary
+set cluster_half [expr {$cluster_pairs * $cluster_pitch / 2}]
+set west_offset [expr {fmod($west_centre - $core_x, $m7_pitch)}]
+set west_pairs [expr {int(floor(($east_centre - $cluster_half - $m7_pitch / 2 - 2 * $m7_width - $core_x - $west_offset) / $m7_pitch)) + 1}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $west_offset -starts_with POWER \
+  -number_of_straps $west_pairs -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$east_centre - $core_x}] \
+  -starts_with POWER -extend_to_boundary
+foreach centre $centres {
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$cluster_pitch / 2 - $m7_width}] \
+    -pitch $cluster_pitch -offset [expr {$centre - $core_x - $cluster_half}] -number_of_straps $cluster_pairs \
+    -starts_with GROUND -extend_to_boundary
+}
+puts [format "M7 clusters on x %.3f and %.3f um, %d regular pairs west of the eastern one" $west_centre $east_centre $west_pairs]
 
 foreach layer {M8 M9} {
   set strap [set strap_[string tolower $layer]]
@@ -71,7 +83,8 @@ foreach inst [$block getInsts] {
 set bank_boxes [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} $bank_boxes]
 set channels {}
 foreach lower [lrange $bank_boxes 0 end-1] upper [lrange $bank_boxes 1 end] {
-  lappend channels [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+  lappend channels [list [expr {min([$lower xMin], [$upper xMin])}] [$lower yMax] \
+    [expr {max([$lower xMax], [$upper xMax])}] [$upper yMin]]
 }
 set stack_height [expr {round(0.06 * $unit)}]
 set stack_width [expr {round(([dict get $strap_m7 width] + 0.06) * $unit)}]

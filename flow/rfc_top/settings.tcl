@@ -10,20 +10,33 @@ set channel_limit 12.0
 # the rows in the channels west of u_bank0 and u_bank3 are about 11 um long and must be kept
 set channel_row_width 10.0
 
-# the east strip holds the top's own logic, 3,715 um2 at global route, at 50% along the die's
-# height; beside u_bank0 and u_bank3, which stand further west, it is wider
-set east_strip_least 20.0
+# the east strip carries the wires from the east pins to the middle channel and to the banks' fill
+# pins. Beside u_bank0 and u_bank3, which stand 47 um further west, it holds the top's own logic
+# (3,715 um2 at global route) in about 9,800 um2 of rows, so the strip beside u_bank1 and u_bank2
+# needs only its wiring, 17 um (about 800 tracks on M3 and M5)
+set east_strip_least 17.0
 
 # u_bank0's fill group pins face the notch over the bank's upper 38 um (165 pins), and reach the
 # east strip only through the gap between the bank and the notch, which must hold their wires
 set notch_clearance 8.0
 
-# the crossbar stands at least two grid steps off the west edge, so that each core port reaches its
-# pin on the crossbar by a wire of its own, which extraction then sees. Its x keeps to a grid common
-# to the M3 (0.036 um) and M5 (0.048 um) tracks, because its end pins lie on both.
+# the column of banks stands two grid steps off the north and south edges
 set edge_gap 0.384
-set vertical_grid 0.144
 set block_halo 1.0
+
+# each core port meets a buffer of the top's own in a column of rows between the west edge and the
+# crossbar, with a tap at the west end of every row. Four buffers fit a row, so the 1,228 buffers
+# take 307 of the 370 rows that the crossbar's core pins span, and the column stays narrow enough
+# for the channel west of u_bank0 and u_bank3. The column keeps clear of the crossbar so that the
+# wires from the buffers reach its pins on their own tracks. The crossbar's x is its own setting.
+# The buffers are super-low threshold, because the crossbar's core budget leaves 25 ps to the top's
+# wire and a low threshold buffer took 31 ps of it on the worst input at SS.
+set port_buffer_cell BUFx2_ASAP7_75t_SL
+set port_column_slots 4
+set port_column_clearance 0.384
+
+# the top's M5 strap pairs keep at least this far from the partitions' east edges
+set strap_clearance 1.0
 
 # rows in the channels between banks keep clear of the banks, so that the stacks from their rails to
 # M7 keep their spacing to the banks' closed M5 and M6

@@ -29,6 +29,20 @@ set cut_width [expr {$cut_nets / ($vertical_tracks * $cut_share)}]
 puts [format "width %.2f um for the utilization, %.2f um for the wires across the middle" $width $cut_width]
 set width [expr {max($width, $cut_width)}]
 set width [expr {ceil($width / $site_width) * $site_width}]
+proc strap_distance {x} {
+  global strap_m5
+  set pitch [dict get $strap_m5 pitch]
+  set low [expr {[dict get $strap_m5 offset] - [dict get $strap_m5 width] / 2}]
+  set high [expr {$low + 2 * [dict get $strap_m5 width] + [dict get $strap_m5 spacing]}]
+  set phase [expr {fmod($x, $pitch)}]
+  set distance $pitch
+  foreach shift [list -$pitch 0 $pitch] {
+    if {$phase >= $low + $shift && $phase <= $high + $shift} { return 0.0 }
+    set distance [expr {min($distance, abs($phase - $low - $shift), abs($phase - $high - $shift))}]
+  }
+  return $distance
+}
+while {[strap_distance $width] < $strap_clearance} { set width [expr {$width + $site_width}] }
 puts [format "cells %.1f um2, core %.2f x %.2f um" $cell_area $width $height]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
@@ -51,13 +65,14 @@ foreach bank {2 1} {
   place_edge_pins [crossbar_group bank${bank}_] east [expr {$base + $pin_margin}] [expr {$base + $bank_height - $pin_margin}]
 }
 
-# pin slots on the north or south edge: every second M3 track and every M5 track clear of the
-# M5 straps, whose pairs start at the offset
+# pin slots on the north or south edge: every second M3 track and every M5 track 0.1 um clear of
+# the M5 strap pairs, whose first strap is centred on the offset. The top's pairs lie on the same
+# tracks beyond the edge.
 proc end_slots {low high} {
   global strap_m5
   set pitch [dict get $strap_m5 pitch]
-  set strap_low [expr {[dict get $strap_m5 offset] - 0.1}]
-  set strap_high [expr {[dict get $strap_m5 offset] + 2 * [dict get $strap_m5 width] + [dict get $strap_m5 spacing] + 0.1}]
+  set strap_low [expr {[dict get $strap_m5 offset] - [dict get $strap_m5 width] / 2 - 0.1}]
+  set strap_high [expr {$strap_low + 2 * [dict get $strap_m5 width] + [dict get $strap_m5 spacing] + 0.2}]
   set slots {}
   for {set x [expr {0.009 + ceil(($low - 0.009) / 0.072) * 0.072}]} {$x <= $high} {set x [expr {$x + 0.072}]} {
     lappend slots [list $x M3]

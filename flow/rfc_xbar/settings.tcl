@@ -16,12 +16,24 @@ set pin_layers {M4 M6}
 # core ports in a window at the middle of the west edge, core 0 northmost
 set core_window 100.0
 
+# the crossbar stands this far from the die's west edge, east of the top's column of port buffers
+# (a tap and four buffers, 1.188 um, and 0.384 um to the crossbar's pins), on a grid common to
+# the M3 and M5 tracks because its end pins use both. The top reads its x from here.
+set crossbar_x 1.584
+
+# the crossbar's M5 straps run in step with the top's, so that its end pins keep clear of both
+dict set strap_m5 offset [expr {fmod([dict get $strap_m5 offset] - $crossbar_x + [dict get $strap_m5 pitch], [dict get $strap_m5 pitch])}]
+
+# the top's M5 strap pairs keep at least this far from the crossbar's east edge, so the width grows
+# by whole sites until they do
+set strap_clearance 1.0
+
 # the crossbar stands beside u_bank1 and u_bank2 only. The groups of u_bank0 and u_bank3 leave by
-# the north and south edges at their west ends, into the top's channels west of those banks, so
-# each window is as wide as such a channel (12 um) less the crossbar's offset from the die edge
-# and the clearance to the bank.
+# the north and south edges at their west ends, into the top's channels west of those banks. A
+# window ends where that channel (11.904 um on the block grid) less the crossbar's x and the
+# clearance to the bank leaves room for a pin's half width.
 set outer_banks {0 north 3 south}
-set outer_window 10.8
+set outer_window 9.78
 set chain_window 6.0
 
 # chains by clock port
