@@ -6,9 +6,10 @@ route_settings
 source $flow_dir/$level/partition_clocks.tcl
 
 # a port must meet a buffer, not logic: an input that reaches a gate and an output that a gate
-# drives get a buffer of their own, kept from the repairs. Ports wired straight to registers,
-# inverters or a partition's pins stay as they are, since the partitions buffer their own ports
-# and the core ports have no row beside them; the scan enable, held by case analysis, is buffered
+# drives get a buffer of their own, kept from the repairs. The core ports have theirs in the
+# floorplan's port column. A port wired straight to a partition's pin gets one too, since the
+# partition is timed by its view, which shows no buffer behind the pin. Ports wired straight to
+# registers or inverters stay as they are; the scan enable, held by case analysis, is buffered
 # after the tree with its case lifted.
 set block [ord::get_db_block]
 set buffered {}
@@ -19,7 +20,7 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
-    if {![$master isBlock] && ![regexp {^(SDF|DFF|BUF|INV)} [$master getName]]} { set logic 1 }
+    if {![regexp {^(SDF|DFF|BUF|INV)} [$master getName]]} { set logic 1 }
   }
   if {$logic} { lappend buffered [$net getName] }
 }
