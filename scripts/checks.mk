@@ -300,8 +300,27 @@ report-hold-buffers:
 	  echo;) \
 	exit $$failed
 
+# the top's sign-off takes its power sources from its configuration, which must hold the bumps
+# that the power grid stage placed
+.PHONY: power-sources check-power-sources check-power-sources-case
+checks: check-power-sources
+
+power-sources:
+	@python3 scripts/power_sources.py $(BUILD)/rfc_top/reports/bumps.txt signoff/rfc_top.toml
+
+check-power-sources:
+	@python3 scripts/power_sources.py $(BUILD)/rfc_top/reports/bumps.txt signoff/rfc_top.toml --check
+
+check-power-sources-case:
+	@mkdir -p $(CHECKS)/cases
+	@sed 's/\["M9", \([0-9.]*\), \([0-9.]*\)\]/["M9", \1, 0.000]/' signoff/rfc_top.toml > $(CHECKS)/cases/power_sources.toml
+	@if python3 scripts/power_sources.py $(BUILD)/rfc_top/reports/bumps.txt $(CHECKS)/cases/power_sources.toml --check \
+	  > $(CHECKS)/cases/power_sources.log 2>&1; then echo "the power source check passed moved bumps"; exit 1; fi
+	@cat $(CHECKS)/cases/power_sources.log
+	@grep -q "differ from the bumps" $(CHECKS)/cases/power_sources.log || { echo "the case failed for another reason"; exit 1; }
+
 # every check on a bad input of its own
 .PHONY: checks-cases
 checks-cases: check-flat-timing-case check-clock-skew-case check-scan-shift-case check-reset-case \
   check-utilization-case check-slvt-case check-layout-case check-ir-split-case check-port-buffers-case \
-  signoff-current-case
+  check-power-sources-case signoff-current-case

@@ -120,6 +120,7 @@ output_ns = [0.0, 2.0]
 workload = "test=workload"
 from_ns = "hit_window_start_ns"
 to_ns = "hit_window_end_ns"
+# the sources are the power grid stage's bump points, written by scripts/power_sources.py (make power-sources)
 sources.VDD = [
   ["M9", 34.400, 14.600], ["M9", 34.400, 21.600], ["M9", 34.400, 28.600], ["M9", 34.400, 57.800],
   ["M9", 34.400, 64.800], ["M9", 34.400, 71.800], ["M9", 34.400, 101.000], ["M9", 34.400, 108.000],
