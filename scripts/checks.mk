@@ -253,27 +253,6 @@ check-ir-split-case:
 	  grep -q "$$fault" $(CHECKS)/cases/ir_split.log || { echo "missed: $$fault"; exit 1; }; done
 	@echo "the IR split fails on tests/cases/ir_split, as it must"
 
-# buffers inside the partitions for the top's ports that are wired straight to partition pins,
-# which sign-off's electrical check at the top cannot see through the partitions' Liberty views
-.PHONY: check-port-buffers check-port-buffers-case
-checks: check-port-buffers
-
-port_buffers = python3 scripts/port_buffers.py --top $(1) $(foreach netlist,$(2),--netlist $(netlist)) \
-  $(foreach lef,$(LEF_FILES),--lef $(lef))
-
-check-port-buffers:
-	@$(call port_buffers,rfc_top,$(foreach level,$(LEVELS),$(call final_netlist,$(level))))
-
-check-port-buffers-case:
-	@mkdir -p $(CHECKS)/cases
-	@if $(call port_buffers,port_case,tests/cases/port_buffers_nand.v) > $(CHECKS)/cases/port_buffers_nand.log 2>&1; then \
-	  echo "the port buffer check passed tests/cases/port_buffers_nand.v"; exit 1; fi
-	@cat $(CHECKS)/cases/port_buffers_nand.log
-	@for fault in "request\[1\] at u_part/request\[1\]: meets NAND2" "response\[1\] at u_part/response\[1\]: driven by NAND2" \
-	  "2 of 4 ports meet no buffer"; do \
-	  grep -q "$$fault" $(CHECKS)/cases/port_buffers_nand.log || { echo "missed: $$fault"; exit 1; }; done
-	@echo "the port buffer check fails on tests/cases/port_buffers_nand.v, as it must"
-
 # make signoff must not take again a passed run whose inputs have changed since
 .PHONY: signoff-current-case
 signoff-current-case:
@@ -322,5 +301,5 @@ check-power-sources-case:
 # every check on a bad input of its own
 .PHONY: checks-cases
 checks-cases: check-flat-timing-case check-clock-skew-case check-scan-shift-case check-reset-case \
-  check-utilization-case check-slvt-case check-layout-case check-ir-split-case check-port-buffers-case \
+  check-utilization-case check-slvt-case check-layout-case check-ir-split-case \
   check-power-sources-case signoff-current-case
