@@ -39,15 +39,15 @@ rfc_xbar,bench_hit_gbps,136.46
 rfc_xbar,bench_hit_latency_cycles,10
 rfc_xbar,bench_hit_window_end_ns,3668.6
 rfc_xbar,bench_hit_window_start_ns,1492.5
-rfc_xbar,cell_area_um2,5221.86
-rfc_xbar,core_area_um2,15376.4
-rfc_xbar,die_area_um2,15376.4
+rfc_xbar,cell_area_um2,4874.59
+rfc_xbar,core_area_um2,9972.72
+rfc_xbar,die_area_um2,9972.72
 rfc_xbar,excepted_endpoints,0
 rfc_xbar,exceptions,2
-rfc_xbar,hold_slack_ns,0.008806
+rfc_xbar,hold_slack_ns,0.004293
 rfc_xbar,period_ns,0.938
-rfc_xbar,power_mw,12.8404
-rfc_xbar,setup_slack_ns,0.032259
+rfc_xbar,power_mw,11.6225
+rfc_xbar,setup_slack_ns,0.044557
 rfc_xbar,synth_cells,17049
 rfc_xbar,timed_endpoints,34668
-rfc_xbar,wire_length_um,321285
+rfc_xbar,wire_length_um,257717
