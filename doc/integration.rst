@@ -5,13 +5,16 @@ Namchi-RFC integration notes
 Namchi-RFC (rfc_top) is the reference pixel cache of one encoder cluster, and the SoC places it
 once for each of its two clusters. It is delivered as a hard block in ASAP7, built from one
 crossbar partition (u_xbar, rfc_xbar) and four instances of one bank partition (u_bank0 to
-u_bank3, rfc_bank), with the fill engine, the AHB-Lite registers and the clock, reset and test
-logic in the top's own cells. What the block does at its ports is specified in Namchi-RFC
-interfaces, and how it is built in Namchi-RFC specification. This document gives what the SoC
-needs to place, connect, time and power it.
+u_bank3, rfc_bank), with the fill engine, the AHB-Lite registers, the port buffers and the
+clock, reset and test logic in the top's own cells. What the block does at its ports is
+specified in Namchi-RFC interfaces, and how it is built in Namchi-RFC specification. This
+document gives what the SoC needs to place, connect, time and power it.
 
-The design is not signed off. Every figure below is that of the present layout, and each
-result names the run that measured it. Items still open are listed at the end.
+The figures below are those of the layout of afb714c for the crossbar and the bank, and of the
+top built at afb714c, and each result names the run that measured it. Both partitions have
+passed their whole sign-off. The block is not signed off until the top's whole sign-off has
+passed, and a figure that only that run measures is marked as coming from it. Items still open
+are listed at the end.
 
 Outline
 =======
@@ -21,10 +24,16 @@ process monitor and thermal sensor. The notch holds no cell of the block and no 
 M8, so the SoC may place and route there on M1 to M7. The block's M8 and M9 supply straps cross
 the notch. The block routes its signals up to M7, and M8 and M9 carry its supply grid.
 
+The crossbar stands beside u_bank1 and u_bank2 only. u_bank0 and u_bank3 stand north and south
+of it and further west, and the rows of the top between them and the die's west edge carry the
+wires and repeaters of their crossbar groups. A column of rows between the west edge
+and the crossbar holds the top's own buffer for every core port. The top's own logic fills a
+strip along the east edge, which is 17.28 um wide beside u_bank1 and u_bank2 and reaches west
+to about 1 um from the east edges of u_bank0 and u_bank3.
+
 Coordinates are in um from the south-west corner of the block, with the block placed R0. The
-floorplan will change. A column of buffers for the core ports is planned along the west edge,
-and the crossbar may become shorter. The table below holds every outline figure of the present
-layout, so that it can be updated in one place.
+partitions are placed R0, and their positions are those of the final database of the top built
+at afb714c.
 
 .. list-table::
    :header-rows: 1
@@ -36,49 +45,54 @@ layout, so that it can be updated in one place.
      - Size
    * - block
      - 0, 0
-     - 390.912, 390.912
-     - 390.912 x 390.912
+     - 372.096, 372.096
+     - 372.096 x 372.096
    * - notch
-     - 345.912, 345.912
-     - 390.912, 390.912
+     - 327.096, 327.096
+     - 372.096, 372.096
      - 45 x 45
+   * - port column
+     - 0, 135.54
+     - 1.188, 235.71
+     - 1.188 x 100.17
    * - u_xbar
-     - 0.384, 10.368
-     - 41.802, 381.618
-     - 41.418 x 371.25
+     - 1.584, 93.312
+     - 55.584, 277.992
+     - 54.00 x 184.68
    * - u_bank0 (north)
-     - 43.968, 290.304
-     - 337.728, 381.564
+     - 11.904, 279.936
+     - 305.664, 371.196
      - 293.76 x 91.26
    * - u_bank1
-     - 43.968, 196.992
-     - 337.728, 288.252
+     - 58.944, 186.624
+     - 352.704, 277.884
      - 293.76 x 91.26
    * - u_bank2
-     - 43.968, 103.68
-     - 337.728, 194.94
+     - 58.944, 93.312
+     - 352.704, 184.572
      - 293.76 x 91.26
    * - u_bank3 (south)
-     - 43.968, 10.368
-     - 337.728, 101.628
+     - 11.904, 0
+     - 305.664, 91.26
      - 293.76 x 91.26
-   * - east strip of the top's own logic
-     - 339.84, 0
-     - 390.912, 390.912
-     - 51.072 wide, short of the notch in the north
+   * - east strip beside u_bank1 and u_bank2
+     - 354.816, 93.312
+     - 372.096, 277.884
+     - 17.28 wide
    * - core port window, west edge
-     - 0, 146.028
-     - 0, 245.964
-     - 99.936 long
+     - 0, 135.660
+     - 0, 235.536
+     - 99.876 long
 
-The derivation of these figures is given in Namchi-RFC specification, sections Partition
-outlines and Die outline.
+The channels west of u_bank0 and u_bank3 are 11.904 um wide and hold rows 10.854 um long. The
+derivation of these figures is given in Namchi-RFC specification, sections Partition outlines,
+Die outline and Channels.
 
 Pins
 ====
 
 Every signal pin lies on the block's boundary on an M4 or M6 track, whose pitches are 0.048 um
-and 0.064 um, and every group uses both layers. No pin lies on the north or south edge. Buses
+and 0.064 um, and every bus uses both layers. No pin lies on the north or south edge. Buses
 run from their highest bit in the north to bit 0 in the south. The table lists the groups from
 north to south, with the span of their pin centres.
 
@@ -95,61 +109,67 @@ north to south, with the span of their pin centres.
      - ``core0_rsp_data``, ``core0_rsp_valid``, ``core0_req_data``, ``core0_req_ready``,
        ``core0_req_valid``
      - 307
-     - 245.964
-     - 221.004
+     - 235.536
+     - 210.576
    * - west
      - the same ports of core 1
      - 307
-     - 220.880
-     - 195.920
+     - 210.448
+     - 185.488
    * - west
      - the same ports of core 2
      - 307
-     - 195.792
-     - 170.832
+     - 185.388
+     - 160.428
    * - west
      - the same ports of core 3
      - 307
-     - 170.704
-     - 146.028
+     - 160.332
+     - 135.660
    * - east
-     - ``scan_out``, ``scan_in``, ``scan_en``
-     - 57
-     - 344.400
-     - 277.020
+     - ``scan_out`` and then ``scan_in``, bits 19:8 and 3:0 of each
+     - 32
+     - 325.392
+     - 281.820
    * - east
-     - ``axi_arprot``, ``axi_arcache``, ``axi_arburst``, ``axi_arsize``, ``axi_arlen``,
-       ``axi_araddr``, ``axi_arid``, ``axi_arvalid``, ``axi_arready``
-     - 66
-     - 275.868
-     - 197.532
+     - ``scan_en``, ``axi_arprot``, ``axi_arcache``, ``axi_arburst``, ``axi_arsize``,
+       ``axi_arlen``, ``axi_araddr``, ``axi_arid``, ``axi_arvalid``, ``axi_arready``
+     - 67
+     - 280.092
+     - 187.164
    * - east
      - ``test_mode``, ``rst_n``, ``clk``
      - 3
-     - 196.284
-     - 194.940
+     - 185.916
+     - 184.572
+   * - east
+     - ``scan_out`` and then ``scan_in``, bits 27:20 and 7:4 of each
+     - 24
+     - 183.516
+     - 172.380
    * - east
      - ``axi_rready``, ``axi_rdata``, ``axi_rresp``, ``axi_rid``, ``axi_rlast``, ``axi_rvalid``
      - 265
-     - 193.872
-     - 48.924
+     - 171.804
+     - 43.536
    * - east
      - ``hresetn``, ``hclk``
      - 2
-     - 48.528
-     - 47.964
+     - 42.972
+     - 42.588
    * - east
      - ``ahb_hresp``, ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hwdata``, ``ahb_hsize``,
        ``ahb_htrans``, ``ahb_haddr``, ``ahb_hready``, ``ahb_hwrite``, ``ahb_hsel``
      - 86
-     - 47.004
+     - 41.628
      - 0.540
 
-Each core port pin faces the crossbar's own pin of the same name, 0.384 um inside the edge, on
-the same layer and track, and is joined to it by a straight wire with no cell between them. The
-clock and the core reset enter at the channel between u_bank1 and u_bank2. The reset
-synchronizer and the root of the core clock tree sit in the east strip at that channel's east
-end.
+Each core port pin lies on the same layer and track as the crossbar's pin of the same name and
+passes through its own buffer in the port column, so no core port meets the crossbar's logic
+directly. Each scan pin lies on the side of the middle channel where its chain's own scan pin
+lies. The clock and the core reset enter at the middle channel, between u_bank1 and u_bank2.
+The reset synchronizer and the root of the core clock tree sit in the east strip at that
+channel's east end.
 
 Clocks
 ======
@@ -178,56 +198,16 @@ so the memory side needs no crossing of the block's own. A port budget counts fr
 clock arrival at the block's port registers, which the clock tree of the top aligns with those
 of every partition to within 30 ps.
 
-The delivered constraints carry these arrivals as numbers. The table gives, for each level, the
-clock arrival at the register nearest the mean clock arrival of the level's registers, early
-and late, from the clock pin with its driving cell, on extracted wires. The project's
-constraints take that register as the reference of the level's port budgets. The arrivals were
-measured by ``make handoff`` on the present databases and are the same in both modes.
+On the top built at afb714c the mean clock arrival of every partition lies within 13.6 ps of
+the top's own at SS and within 5.1 ps at FF, by the layout flow's timer on the final database.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 32 32
-
-   * - Level
-     - Corner
-     - ``clk``, early and late (ps)
-     - ``hclk``, early and late (ps)
-   * - rfc_top
-     - SS
-     - 458.7, 527.5
-     - 232.3, 269.0
-   * - rfc_top
-     - TT
-     - 337.6, 388.7
-     - 171.7, 199.7
-   * - rfc_top
-     - FF
-     - 270.2, 308.2
-     - 138.9, 159.1
-   * - rfc_xbar
-     - SS
-     - 222.2, 261.7
-     -
-   * - rfc_xbar
-     - TT
-     - 163.0, 191.1
-     -
-   * - rfc_xbar
-     - FF
-     - 129.8, 152.5
-     -
-   * - rfc_bank
-     - SS
-     - 323.1, 372.5
-     -
-   * - rfc_bank
-     - TT
-     - 243.0, 278.6
-     -
-   * - rfc_bank
-     - FF
-     - 196.9, 225.5
-     -
+The delivered constraints carry the clock arrivals as numbers. For each level and corner they
+hold the clock arrival at the register nearest the mean clock arrival of the level's
+registers, early and late, from the clock pin with its driving cell, on extracted wires. The
+project's constraints take that register as the reference of the level's port budgets.
+``make handoff`` measures these arrivals on the final databases and writes them into each
+level's constraints. It has not been run on the layout of afb714c or the top built at
+afb714c, and the arrivals of those databases are therefore not given here.
 
 Resets
 ======
@@ -282,8 +262,8 @@ Scan
 
 The block brings out 28 chains, which are not joined inside it. ``scan_in[n]`` feeds chain n
 and ``scan_out[n]`` ends it. Each chain holds flops of one clock only and at most 1,500 of
-them. The lengths are those of the present layout, with the bank at its default miss-table
-depth.
+them. The lengths are those of the layout of afb714c and the top built at afb714c, with the
+bank at its default miss-table depth.
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +278,7 @@ depth.
      - rfc_top, own flops
      - ``clk``
      - 3
-     - 1,100
+     - 1,101
    * - 3
      - rfc_top, own flops
      - ``hclk``
@@ -347,19 +327,26 @@ FF at 0.77 V and 0 C.
      - 6.0
      - whole block, the notch included
    * - M7
-     - straps, and a group of five pairs over the banks' centre line
+     - straps, and a group of five pairs on each bank centre line
      - 0.544
      - 10.368
-     - whole block but the notch
+     - whole block but the notch, groups at x 158.784 and 205.824
    * - M6, M5
      - straps of the partitions and of the top's own rows
      - 0.288, 0.12
      - 5.184, 5.4
      - inside the partitions and the top's rows
 
+u_bank0 and u_bank3 share the centre line at x 158.784 um, and u_bank1 and u_bank2 the one at
+x 205.824 um. Each group has a VDD strap on the line itself and its straps 0.8 um apart. The
+regular M7 straps keep step with the western group up to x 195.3 um and with the eastern one
+beyond it.
+
 The bumps form a checkerboard on M9, each a 16 um square pad centred on an M9 strap of its own
-net. Sign-off feeds each pad at its centre and 7 um to either side along its strap, and the SoC's
-bumps must sit at the same places.
+net. Each pad feeds its strap at its centre and 7 um to either side along it, 192 points for
+each net. The power grid stage reports these points for the final grid, and the sign-off
+configuration of rfc_top takes its power sources from that report. The SoC's bumps must sit at
+the same places.
 
 .. list-table::
    :header-rows: 1
@@ -370,12 +357,12 @@ bumps must sit at the same places.
      - Columns, x (um)
      - Rows, y (um)
    * - VDD
-     - 81
-     - 34.4 + 43.2 i, i = 0 to 8
-     - 21.6 + 43.2 j, j = 0 to 8
+     - 64
+     - 34.4 + 43.2 i, i = 0 to 7
+     - 21.6 + 43.2 j, j = 0 to 7
    * - VSS
-     - 72
-     - 23.6 + 43.2 i, i = 0 to 8
+     - 64
+     - 23.6 + 43.2 i, i = 0 to 7
      - 43.2 + 43.2 j, j = 0 to 7
 
 The static IR drop of 3% of the supply is shared out between the levels, because their drops
@@ -393,24 +380,32 @@ full activity, which is 25.5 mW in each bank and 102 mW in the block.
      - Run
    * - IR drop inside rfc_bank
      - 1.0%
-     - 0.21%
+     - 0.29%
      - whole sign-off of rfc_bank
    * - IR drop inside rfc_xbar
      - 1.0%
-     - 0.22%
+     - 0.24%
      - whole sign-off of rfc_xbar
    * - IR drop of the top's grid
      - 2.0%
-     - 1.90% VDD, 1.48% VSS
+     - from the top's whole sign-off
      - whole sign-off of rfc_top
    * - IR drop, partition and top added
      - 3.0%
-     - 2.12%
+     - from the top's whole sign-off
      - ``make check-ir-split``
-   * - power at TT in the sustained hit workload
+   * - power at TT in the sustained hit workload, each bank
      - none given
-     - 248.8 mW, of which 58.5 mW in each bank and 12.8 mW in the crossbar
-     - whole sign-off of each level
+     - 58.1 mW
+     - whole sign-off of rfc_bank
+   * - power at TT in the sustained hit workload, crossbar
+     - none given
+     - 11.6 mW
+     - whole sign-off of rfc_xbar
+   * - power at TT in the sustained hit workload, block
+     - none given
+     - from the top's whole sign-off
+     - whole sign-off of rfc_top
 
 Port budgets
 ============
@@ -466,10 +461,10 @@ Views
 ``make handoff`` builds the views of rfc_top and of both partitions from a clean checkout and
 the installed tools. It takes each level's final database from the layout flow, building it
 first where it is missing or out of date, and writes the views into ``build/handoff/LEVEL/``.
-Nothing that it writes is kept in the repository. With the databases in place it took 11
-minutes on one core and wrote 477 MB, most of it layout and parasitics. It has been run on the
-present databases only, and its path from a clean checkout through the whole flow has not
-been run.
+Nothing that it writes is kept in the repository. On the databases of the layout of 1bdfb1d,
+already in place, it took 11 minutes on one core and wrote 477 MB, most of it layout and
+parasitics. It has not been run on the layout of afb714c or the top built at afb714c, and its
+path from a clean checkout through the whole flow has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -485,10 +480,12 @@ been run.
        must fill from its memory compiler's layouts.
    * - abstract
      - ``LEVEL.lef``
-     - Pins on the level's own M4 and M6 tracks, and its supply pins (M6 straps in a
-       partition, M9 straps at rfc_top). A partition is closed on M1 to M6 over its whole
-       outline. rfc_top is closed on M1 to M7 everywhere but the notch, and on M8 and M9 over
-       the whole square, since its supply grid lies there.
+     - Pins on the level's own M4 and M6 tracks (M3 and M5 at the crossbar's north and south
+       ends), and its supply pins (M6 straps in a partition, M9 straps at rfc_top). A partition
+       is closed on M3 to M6 over its outline, and on M1 and M2 over its outline and the
+       rails' overhang of 0.023 um past its north and south edges. rfc_top is closed on M1
+       to M7 everywhere but the notch, and on M8 and M9 over the whole square, since its
+       supply grid lies there.
    * - timing
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - One Liberty cell for each corner, each written in a session with that corner alone and
@@ -520,12 +517,13 @@ reference pin also earns the common part of its clock path and that of the launc
 back, which a number cannot, so the delivered output delays are stricter than the project's own
 by up to that part of the tree.
 
-Each level was timed in func mode on its present database with its own constraints and with the
-delivered ones. The table gives how much the worst slack of each port group moved, from the
-least to the most over the groups, where a negative value means that the delivered constraints
-are stricter. Every port path kept a positive slack with the delivered constraints, the least
-being 5.1 ps of hold at ``core3_rsp_data[39]`` of rfc_top at FF. The shift mode and the TT
-corner were not compared.
+Each level was timed in func mode on its database of the layout of 1bdfb1d with its own
+constraints and with the delivered ones. The table gives how much the worst slack of each port
+group moved, from the least to the most over the groups, where a negative value means that the
+delivered constraints are stricter. Every port path kept a positive slack with the delivered
+constraints, the least being 5.1 ps of hold at ``core3_rsp_data[39]`` of rfc_top at FF. The
+shift mode and the TT corner were not compared, and the comparison has not been repeated on
+the layout of afb714c or the top built at afb714c.
 
 .. list-table::
    :header-rows: 1
@@ -595,8 +593,9 @@ banks register every port, so no arc of a view passes through a macro.
 Open items
 ==========
 
-The following items are open against the specification's targets, and each stands in the
-pending list of the sign-off configuration with its figure.
+The sign-off configuration lists no pending item. The following items are open against the
+specification's targets or have not been measured on the layout of afb714c and the top built at
+afb714c.
 
 .. list-table::
    :header-rows: 1
@@ -605,14 +604,15 @@ pending list of the sign-off configuration with its figure.
    * - Item
      - State
    * - crossbar utilization
-     - The crossbar routes only at 41.418 um wide, 27.2% placed and 34.6% routed against the
-       specification's 52%, because about 1,400 nets cross the middle of its hub.
-   * - block area
-     - The block is 390.912 um square (152,812 um2) against 372.096 um (138,456 um2), because
-       the wider crossbar sets the width.
-   * - port buffers of rfc_top
-     - Sign-off cannot see the buffers behind the 1,228 core ports inside the crossbar, and the
-       project's port buffer check stands in for it.
+     - The crossbar is 54.00 um wide, so that the top's M5 strap pairs keep 1.0 um from its
+       east edge, and its whole sign-off measured 49.5% against the specification's 52%.
+   * - top's whole sign-off
+     - The IR drop of the top's grid, the IR drop of partition and top added and the block's
+       power come from the top's whole sign-off, which has not yet reported.
+   * - views
+     - ``make handoff`` has not been run on these databases, so the delivered clock arrivals
+       and the comparison of the delivered constraints with the project's own are not
+       measured.
 
 Two faults of Namchi-RFC design review, section Open faults, are open and reach the SoC.
 
@@ -632,6 +632,4 @@ Two faults of Namchi-RFC design review, section Open faults, are open and reach 
        flush, at least 515 ``clk`` cycles.
      - Software polls FLUSH_BUSY before it writes COMMIT or FLUSH after a FLUSH.
 
-The figures of this document come from the present layouts, whose runs are listed in the run
-table. The buffer column for the core ports and a shorter crossbar would move the pins and the
-outline, and the tables under `Outline`_, `Pins`_ and `Clocks`_ will then be measured again.
+The figures of this document come from the runs listed in the run table.

@@ -711,9 +711,10 @@ bump array on M9.
      - 21.6
      - whole die
 
-Sign-off draws each partition's power from its M6 supply pins on the instance's centre line, and
-the four banks share that line (x = 190.848 um), which carries about 0.92 mA per um. The group of
-M7 straps over the line takes that current up from the pins without a long run along M6, and M8
+Sign-off draws each partition's power from its M6 supply pins on the instance's centre line.
+u_bank0 and u_bank3 share one line (x = 158.784 um) and u_bank1 and u_bank2 another (x = 205.824
+um), and each bank puts about 0.92 mA per um on its stretch of the line. A group of five M7
+pairs over each line takes that current up from the pins without a long run along M6, and M8
 is as dense as the deck's width and spacing rules allow (2.0 um at 1.0 um spacing), so that each
 net has a third of the layer to spread it to the bumps. The rails in the channels between banks
 have no low straps within reach, so they are tied by stacked vias to the M7 straps that cross
@@ -732,12 +733,12 @@ points are given to sign-off as the feed points of the top.
      - Columns, x (um)
      - Rows, y (um)
    * - VDD
-     - 81
-     - 34.4 + 43.2 i, i = 0 to 8
-     - 21.6 + 43.2 j, j = 0 to 8
+     - 64
+     - 34.4 + 43.2 i, i = 0 to 7
+     - 21.6 + 43.2 j, j = 0 to 7
    * - VSS
-     - 72
-     - 23.6 + 43.2 i, i = 0 to 8
+     - 64
+     - 23.6 + 43.2 i, i = 0 to 7
      - 43.2 + 43.2 j, j = 0 to 7
 
 Static IR drop is limited to 3% of the supply on each rail. The drops inside a partition and in
