@@ -766,3 +766,36 @@ commit at the time of the run.
      - 1 track, no edge short
      - 0 router markers
      - 29,021 cells, 10,222 hold buffers; die 138,455 (372.096 um square)
+   * - `Bank whole sign-off, one flow <closure-signoff.rst>`__
+     - 2026-12-21 07:19 to 07:39
+     - rfc_bank
+     - 5e7b8d1 scripts (bank unchanged to afb714c)
+     - final database and GDS; whole sign-off with --record: SIGNOFF PASS, 27 checks passed
+     - +57.1
+     - 0
+     - +5.1 FF
+     - not recorded
+     - 0
+     - 17,155 cells placed, 2,959 hold buffers
+   * - `Crossbar whole sign-off, short crossbar <closure-signoff.rst>`__
+     - 2026-12-21 07:59 to 08:28
+     - rfc_xbar
+     - e065772
+     - final database and GDS; whole sign-off with --record: SIGNOFF PASS, 26 checks passed
+     - +44.6
+     - 0
+     - +4.3 FF
+     - not recorded
+     - 0
+     - 28,143 cells placed, 9,398 hold buffers, core 9,972.7 (49.5% routed)
+   * - `Top whole sign-off, short crossbar and port column <closure-signoff.rst>`__
+     - 2026-12-21 08:29 to 09:10
+     - rfc_top
+     - dbea260 (top of afb714c)
+     - final database and GDS; whole sign-off with --record: SIGNOFF PASS, 29 checks passed
+     - +37.2
+     - 0
+     - +6.9 FF
+     - 1 track, no edge short
+     - 0
+     - die 138,455 (372.096 um square), 24,278 cells placed, 5,273 hold buffers

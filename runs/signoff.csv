@@ -21,19 +21,19 @@ rfc_top,bench_hit_gbps,136.46
 rfc_top,bench_hit_latency_cycles,10
 rfc_top,bench_hit_window_end_ns,3668.6
 rfc_top,bench_hit_window_start_ns,1492.5
-rfc_top,cell_area_um2,3355.37
-rfc_top,core_area_um2,152723
-rfc_top,die_area_um2,152812
+rfc_top,cell_area_um2,3285.49
+rfc_top,core_area_um2,138429
+rfc_top,die_area_um2,138455
 rfc_top,excepted_endpoints,1682
 rfc_top,exceptions,14
-rfc_top,hold_slack_ns,0.010202
+rfc_top,hold_slack_ns,0.006929
 rfc_top,max_delays_ns,0.9
 rfc_top,period_ns,0.938
-rfc_top,power_mw,248.816
-rfc_top,setup_slack_ns,0.032322
-rfc_top,synth_cells,8423
+rfc_top,power_mw,248.826
+rfc_top,setup_slack_ns,0.037173
+rfc_top,synth_cells,8419
 rfc_top,timed_endpoints,23841
-rfc_top,wire_length_um,276873
+rfc_top,wire_length_um,321819
 rfc_xbar,bench_cycles,4546
 rfc_xbar,bench_hit_gbps,136.46
 rfc_xbar,bench_hit_latency_cycles,10
