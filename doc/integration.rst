@@ -11,10 +11,9 @@ specified in Namchi-RFC interfaces, and how it is built in Namchi-RFC specificat
 document gives what the SoC needs to place, connect, time and power it.
 
 The figures below are those of the layout of afb714c for the crossbar and the bank, and of the
-top built at afb714c, and each result names the run that measured it. Both partitions have
-passed their whole sign-off. The block is not signed off until the top's whole sign-off has
-passed, and a figure that only that run measures is marked as coming from it. Items still open
-are listed at the end.
+top built at afb714c, and each result names the run that measured it. Every level has passed
+its whole sign-off on these layouts. The block is released only after one ``make signoff`` of a
+clean checkout, which has not yet been run. Items still open are listed at the end.
 
 Outline
 =======
@@ -388,11 +387,11 @@ full activity, which is 25.5 mW in each bank and 102 mW in the block.
      - whole sign-off of rfc_xbar
    * - IR drop of the top's grid
      - 2.0%
-     - from the top's whole sign-off
+     - 1.63% (VSS), 1.31% (VDD)
      - whole sign-off of rfc_top
    * - IR drop, partition and top added
      - 3.0%
-     - from the top's whole sign-off
+     - 1.93%
      - ``make check-ir-split``
    * - power at TT in the sustained hit workload, each bank
      - none given
@@ -404,7 +403,7 @@ full activity, which is 25.5 mW in each bank and 102 mW in the block.
      - whole sign-off of rfc_xbar
    * - power at TT in the sustained hit workload, block
      - none given
-     - from the top's whole sign-off
+     - 248.8 mW
      - whole sign-off of rfc_top
 
 Port budgets
@@ -606,9 +605,9 @@ afb714c.
    * - crossbar utilization
      - The crossbar is 54.00 um wide, so that the top's M5 strap pairs keep 1.0 um from its
        east edge, and its whole sign-off measured 49.5% against the specification's 52%.
-   * - top's whole sign-off
-     - The IR drop of the top's grid, the IR drop of partition and top added and the block's
-       power come from the top's whole sign-off, which has not yet reported.
+   * - release run
+     - Every level passed its whole sign-off, but not yet within one ``make signoff`` of a clean
+       checkout.
    * - views
      - ``make handoff`` has not been run on these databases, so the delivered clock arrivals
        and the comparison of the delivered constraints with the project's own are not

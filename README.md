@@ -8,56 +8,56 @@ geometry, reference bases and per-tile quotas, and flushes reference slots, thro
 slave. The design is built in ASAP7 at 1,066 MHz as the top level `rfc_top` with a crossbar
 partition `rfc_xbar` and four instances of one bank partition `rfc_bank`, 36 SRAM macros in all.
 
-<img src="doc/pictures/rfc_top.png" width="300" alt="rfc_top routed at 1bdfb1d: crossbar on the west, four banks in one column, the top's own logic in the east strip, notch at the north-east">
+<img src="doc/pictures/rfc_top.png" width="300" alt="rfc_top routed at afb714c: the crossbar on the west beside banks 1 and 2, banks 0 and 3 further west at the north and south, the top's own logic in the east strip, notch at the north-east">
 
-The design is **not signed off**. Both partitions give SIGNOFF PASS on their own, and every
-level has been taken to GDS and through a whole sign-off run. The top's verdict is SIGNOFF OPEN:
-its only open item is sign-off's port buffer check on the 1,228 core ports, which are wired
-straight to the crossbar's pins (a `tool:` row in `signoff/pending`, with the project's own
-check standing in). The crossbar still routes only at about two thirds of its target
-utilization. The RTL is frozen at c384dbd.
+Every level gives SIGNOFF PASS in its whole sign-off run with `--record`, and the project's own
+checks pass on the same layouts (runs of afb714c, `runs/closure-signoff.rst`); `make signoff`
+then took the three runs again and passed its checks. The runs were made level by level from the
+committed scripts in a build folder that held earlier stages. One `make signoff` from a clean
+checkout has not yet been run, so the design is not yet released.
+The RTL is frozen at c384dbd, with one change since for review row 22 (specification, RTL
+freeze).
 
 ## Targets and results
 
 Timing is sign-off's, on extracted wires with 5% derates and 28 ps (setup) and 8 ps (hold) of
 uncertainty, setup at SS (0.63 V, 100 C) and hold at FF. The top is timed by the partitions'
-Liberty views; flat timing links all three routed netlists. The layouts are those of 6462d41
-(bank) and 1bdfb1d (crossbar and top), and the project's checks are those of e8d0d30. Each
-figure names the run that made it; the runs are recorded in `runs/`, and short excerpts of the
-whole sign-off reports are in `runs/signoff/`.
+Liberty views; flat timing links all three routed netlists. The layouts are those of afb714c
+(crossbar and bank) and of the top built from it, and the checks ran on them. Each figure names
+the run that made it; the runs are recorded in `runs/`, and short excerpts of the whole
+sign-off reports are in `runs/signoff/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, rfc_bank | 0.938 ns | setup +18.2 ps, hold +9.1 ps; SIGNOFF PASS | bank whole sign-off, recorded |
-| Clock, rfc_xbar | 0.938 ns | setup +32.3 ps, hold +8.8 ps; SIGNOFF PASS | crossbar whole sign-off, recorded |
-| Clock, rfc_top | 0.938 ns and hclk 2.5 ns | setup +32.3 ps, hold +10.2 ps; clock skew 25.0 ps, port skew 10.3 ps | top whole sign-off, recorded |
-| Flat timing, both modes | met at SS and FF | setup +31.9 ps, hold +6.5 ps (core3_rsp_data[39] at FF); no bank port fails in any of the four contexts | `make check-flat-timing` |
-| Clock arrival across levels | mean at the port registers of every level within 30 ps | 5.5 ps at SS, 15.1 ps at FF | `make check-clock-skew` |
+| Clock, rfc_bank | 0.938 ns | setup +57.1 ps, hold +5.1 ps; SIGNOFF PASS | bank whole sign-off, recorded |
+| Clock, rfc_xbar | 0.938 ns | setup +44.6 ps, hold +4.3 ps; SIGNOFF PASS | crossbar whole sign-off, recorded |
+| Clock, rfc_top | 0.938 ns and hclk 2.5 ns | setup +37.2 ps, hold +6.9 ps; clock skew 29.0 ps, port skew 13.7 ps; SIGNOFF PASS | top whole sign-off, recorded |
+| Flat timing, both modes | met at SS and FF | setup +36.8 ps, hold +4.3 ps (a crossbar scan input at FF); every bank port positive in all four contexts | `make check-flat-timing` |
+| Clock arrival across levels | mean at the port registers of every level within 30 ps | 17.2 ps at SS, 12.8 ps at FF | `make check-clock-skew` |
 | Sustained hit bandwidth | at least 136 GB/s | 136.46 GB/s | bench run workload, every level's sign-off |
 | Hit latency, worst bank | at most 10 cycles | 10 cycles | bench run latency, every level's sign-off |
 | Bench runs | all pass | every run passes on the RTL and on the final netlists at every level | whole sign-off of each level |
-| Coverage | sign-off's bars | lines and branches: bank 98.9% and 98.5%, crossbar 100% and 100%, top 99.5% and 98.5% | whole sign-off of each level |
-| Mutants, every level | 26 of 30, 14 of 20 control | all killed at every level; control 95%, 95% and 90% | whole sign-off of each level |
-| Utilization, rfc_bank | 54% | 53.4% placed, 55.3% routed (293.76 x 91.26 um core) | `make check-utilization` |
-| Utilization, rfc_xbar | 52% | **27.2%** placed, **34.6%** routed: the strip routes only at 41.418 um; at 22.19 um (50.4%) global routing overflowed by 24,437 tracks | `make check-utilization` |
-| Outline | square, 45 x 45 um notch at the north-east | 390.912 um square, notch free of cells and of M1 to M7 (specification, Die outline) | top whole sign-off |
-| Channels between partitions | at most 12 um | 2.166 um at most | `make check-channels` |
-| SLVT share | at most 28% of cells | bank 2.0%, crossbar 0.5%, top 7.1% | `make check-slvt` |
-| Cells, routed | estimates 20,000, 20,000 and 11,000 | bank 18,752, crossbar 32,874, top's own 24,964 (10,812, 17,049 and 8,423 synthesized) | whole sign-off of each level |
-| Pins | core ports west, core 0 north; AXI, AHB east | as required at all three levels | `make check-pins` |
+| Coverage and mutants | sign-off's bars | pass at every level | whole sign-off of each level |
+| Utilization, rfc_bank | 54% | 54.6% routed (293.76 x 91.26 um core) | `make check-utilization` |
+| Utilization, rfc_xbar | 52% | 49.5% routed (54.00 x 184.68 um core, beside u_bank1 and u_bank2 only) | `make check-utilization` |
+| Outline | square, 45 x 45 um notch at the north-east; 138,456 um2 at most | 372.096 um square (138,455 um2), notch free of cells and of M1 to M7 (specification, Die outline) | top whole sign-off, goals |
+| Channels between partitions | at most 12 um | 11.904 um at most (the outer banks' channel at the west edge) | `make check-channels` |
+| SLVT share | at most 28% of cells | bank 2.2%, crossbar 0.6%, top 16.9% | `make check-slvt` |
+| Cells, placed | estimates 20,000, 20,000 and 11,000 | bank 17,155, crossbar 28,143, top's own 24,278 (10,812, 17,049 and 8,419 synthesized) | whole sign-off of each level |
+| Hold buffers | for the record | bank 2,959, crossbar 9,398, top 5,273 (4,363, 12,850 and 8,160 before the one flow and the missed-only hold repair) | `make report-hold-buffers` |
+| Pins | core ports west, core 0 north; AXI, AHB east | as required at all three levels; the groups of u_bank0 and u_bank3 leave the crossbar by its north and south edges | `make check-pins` |
 | Layers | partitions to M6, top to M7; M8, M9 power | as required | `make check-layers` |
-| Static IR drop | 1.0% in a partition, 2.0% at the top, 3% in all | bank 0.21%, crossbar 0.22%, top 1.90% (VDD; VSS 1.48%), 2.12% in all | whole sign-off of each level; `make check-ir-split` |
+| Static IR drop | 1.0% in a partition, 2.0% at the top, 3% in all | bank 0.29%, crossbar 0.24%, top 1.63% (VSS; VDD 1.31%) | whole sign-off of each level; `make check-ir-split` |
 | DRC and LVS | no class of error beyond a stock block's | 0 markers judged, LVS passes at every level | whole sign-off of each level |
 | Scan | every chain shifts | bank 4, crossbar 8 and top 28 chains shift through their lengths on the final netlists | `make check-scan-shift` |
 | Reset, four-state | no control output unknown after reset | 0 unknown in 822 clk and 308 hclk samples, RTL and final netlists | `make check-reset` |
-| Port buffers | a buffer at every switching port | **open at the top** in sign-off (`tool:` row); all 1,228 core ports meet buffers inside the crossbar | top whole sign-off; `make check-port-buffers` |
-| Power | for the record | bank 58.5 mW, crossbar 12.8 mW, top 248.8 mW in all, at TT in the workload | whole sign-off of each level |
+| Port buffers | a buffer at every switching port | pass at every level; the top buffers each core port in a column at its west edge | whole sign-off of each level |
+| Power | for the record | bank 58.1 mW, crossbar 11.6 mW, top 248.8 mW in all, at TT in the workload | whole sign-off of each level |
 
-Open items stand in `signoff/pending` with their figures: the crossbar's utilization (about
-1,400 nets cross the middle of the hub, so the strip routes only at about 41 um) and the top's
-port buffer check. The flat hold margin at FF (6.5 ps) is held by the crossbar's own output
-hold budget (specification, Budget revision after flat timing). The project's own checks run
-with `make checks`; each fails on its bad case in `tests/cases/` (`make checks-cases`).
+`signoff/pending` is empty. The thinnest margins are the hold slack at FF (4.3 ps in the
+crossbar, flat and alone) and the top's IR drop on VSS (1.63% against 2.0%). The project's own
+checks run with `make checks`; each fails on its bad case in `tests/cases/` (`make
+checks-cases`).
 
 ## Building and testing
 
@@ -80,9 +80,9 @@ builds every level to GDS with its hand-off views, runs the whole sign-off of bo
 then of the top with `--record` (a level's passed run is taken again while its inputs and
 configuration are unchanged), and then the project's own checks (`make checks`): flat timing,
 clock arrival across levels, scan shift, the four-state reset check, utilization, SLVT share, pin
-sides, channels, layers, the IR split and the port buffers behind the top's core ports. Each
-check fails on its bad case in `tests/cases/` (`make checks-cases`). It takes about four hours
-on four cores, most of it in the top's sign-off.
+sides, channels, layers, the IR split and the top's power sources against the bumps of its
+power grid. Each check fails on its bad case in `tests/cases/` (`make checks-cases`). It takes
+about two hours on twelve cores, most of it in the three whole sign-off runs.
 
 Other targets: `make bank-detail`, `make xbar-detail` and `make top-detail` take a level through
 detailed placement, and `make bank-gds`, `make xbar-gds` and `make top-gds` to GDS (each stage
@@ -94,7 +94,9 @@ SS, TT and FF, netlist, SPEF and the SDC of each mode with the mean clock arriva
 numbers, and `budgets.csv`, the partitions' port budgets read from their constraints; see the
 integration notes, `doc/integration.rst`); `make signoff-excerpts` writes the excerpts of the last
 whole sign-off reports under `runs/signoff/`; `make doc-pictures` redraws the pictures; `make
-model` runs the two protocol models (outside CI).
+report-hold-buffers` counts each level's hold buffers by the ends that they pad; `make
+power-sources` writes the top's bump points into its sign-off configuration; `make model` runs
+the two protocol models (outside CI).
 
 The project needs:
 
@@ -121,6 +123,6 @@ The project needs:
 | `tools/` | everything that names the tools, with their versions |
 | `scripts/` | the project's own checks and the CI driver |
 | `signoff/` | sign-off configuration and limits of each level, and the pending list |
-| `doc/` | specification, interface manual, design review table |
+| `doc/` | specification, interface manual, integration notes, design review table |
 | `runs/` | run table and run records |
 | `tests/cases/` | test inputs written by the project |
