@@ -766,6 +766,39 @@ commit at the time of the run.
      - 1 track, no edge short
      - 0 router markers
      - 29,021 cells, 10,222 hold buffers; die 138,455 (372.096 um square)
+   * - `Top port buffers, column at x 1.92 <top-port-buffers.rst>`__
+     - 2026-12-21 04:31 to 04:48
+     - rfc_top
+     - flow of a working copy, crossbar of 1bdfb1d, bank of 6462d41
+     - detailed route: FAIL, 29 router markers beside the crossbar's east edge (an M5 strap pair 0.1 um off it)
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 29 router markers
+     - die 154,015 (392.448 um square)
+   * - `Top port buffers, low threshold <top-port-buffers.rst>`__
+     - 2026-12-21 04:38 to 05:41
+     - rfc_top
+     - flow of a working copy, crossbar x 4.416 um, partitions as above
+     - final database and GDS; sign-off placement, routing and timing: 10 passed, port_buffers passes; the buffers took 31 ps of the 25 ps of top wire
+     - +22.4
+     - 0
+     - +10.6 FF
+     - 1 track, no edge short
+     - 0
+     - die 155,981 (394.944 um square)
+   * - `Top port buffers, super-low threshold <top-port-buffers.rst>`__
+     - 2026-12-21 05:50 to 06:30
+     - rfc_top
+     - flow of a working copy, partitions as above
+     - final database and GDS; sign-off placement, routing and timing: 10 passed, port_buffers passes; flat timing met (hold +2.3 ps at FF)
+     - +34.5
+     - 0
+     - +10.7 FF
+     - 1 track, no edge short
+     - 0
+     - die 155,981 (394.944 um square)
    * - `Bank whole sign-off, one flow <closure-signoff.rst>`__
      - 2026-12-21 07:19 to 07:39
      - rfc_bank
