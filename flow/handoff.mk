@@ -68,3 +68,38 @@ $(HANDOFF)/budgets.csv: scripts/budget_table.tcl flow/sdc_replay.tcl $(foreach l
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(HANDOFF)/budgets.csv
 	@ls -l $^ | awk '{ printf "%12d  %s\n", $$5, $$9 }'
+
+# worst slack of every port bus under each level's own constraints and under the delivered ones,
+# one level, mode and corner a session
+COMPARE := $(BUILD)/handoff-compare
+compare_names := $(foreach level,$(LEVELS),$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(level)/$(mode)_$(corner))))
+
+define compare_rules
+$(COMPARE)/$(1)/$(2)_$(3)_own.txt: $(BUILD)/$(1)/final.odb constraints/$(1)/$(2).sdc scripts/port_slack.tcl $(handoff_inputs_$(1))
+	@mkdir -p $$(@D)
+	@LIB_CORNER="$(call handoff_libs_$(1),$(3))" COMPARE_SDC=constraints/$(1)/$(2).sdc OUT=$$@ $(call stage_env,$(1)) \
+	  $(call layout,scripts/port_slack.tcl,$$@.log) || { grep -E "^(Error|\[ERROR)" $$@.log; exit 1; }
+
+$(COMPARE)/$(1)/$(2)_$(3)_delivered.txt: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc scripts/port_slack.tcl
+	@mkdir -p $$(@D)
+	@LIB_CORNER="$(call handoff_libs_$(1),$(3))" COMPARE_SDC=$$< OUT=$$@ $(call stage_env,$(1)) \
+	  $(call layout,scripts/port_slack.tcl,$$@.log) || { grep -E "^(Error|\[ERROR)" $$@.log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call compare_rules,$(level),$(mode),$(corner))))))
+
+.PHONY: handoff-compare handoff-compare-case
+handoff-compare: $(foreach name,$(compare_names),$(COMPARE)/$(name)_own.txt $(COMPARE)/$(name)_delivered.txt)
+	@python3 scripts/sdc_compare.py $(foreach name,$(compare_names),\
+	  $(name)=$(COMPARE)/$(name)_own.txt,$(COMPARE)/$(name)_delivered.txt) | tee $(COMPARE)/summary.txt
+
+# the comparison must fail on a delivered set that leaves a port negative or unconstrained
+handoff-compare-case:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/sdc_compare.py case=tests/cases/sdc_compare/own.txt,tests/cases/sdc_compare/delivered.txt \
+	  > $(COMPARE)-case.log; then echo "the comparison passed tests/cases/sdc_compare"; exit 1; fi
+	@cat $(COMPARE)-case.log
+	@for fault in "slack -" "unconstrained in the delivered"; do \
+	  grep -q -- "$$fault" $(COMPARE)-case.log || { echo "missed: $$fault"; exit 1; }; done
+	@echo "the comparison fails on tests/cases/sdc_compare, as it must"

@@ -302,4 +302,4 @@ check-power-sources-case:
 .PHONY: checks-cases
 checks-cases: check-flat-timing-case check-clock-skew-case check-scan-shift-case check-reset-case \
   check-utilization-case check-slvt-case check-layout-case check-ir-split-case \
-  check-power-sources-case signoff-current-case
+  check-power-sources-case signoff-current-case handoff-compare-case

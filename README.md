@@ -92,7 +92,7 @@ netlists and parasitics for the top; `make handoff` writes the views that chip i
 receives under `build/handoff/` (for each partition and the assembled top: GDS, LEF, Liberty at
 SS, TT and FF, netlist, SPEF and the SDC of each mode with the mean clock arrivals resolved into
 numbers, and `budgets.csv`, the partitions' port budgets read from their constraints; see the
-integration notes, `doc/integration.rst`); `make signoff-excerpts` writes the excerpts of the last
+integration notes, `doc/integration.rst`); `make handoff-compare` times every port of each level with its own constraints and with the delivered ones, in both modes at SS, TT and FF, and fails where a delivered set leaves a port negative or unconstrained; `make signoff-excerpts` writes the excerpts of the last
 whole sign-off reports under `runs/signoff/`; `make doc-pictures` redraws the pictures; `make
 report-hold-buffers` counts each level's hold buffers by the ends that they pad; `make
 power-sources` writes the top's bump points into its sign-off configuration; `make model` runs
