@@ -30,7 +30,8 @@ Plan
      - A hit takes its response credit at the decision edge, which makes a loop of 6 edges
        and a queue of 6. A hit without a credit replays. The lookup queue is 8 deep. Both
        loops are derived in the specification.
-     - workload, which fails below four lines per cycle (136.46 GB/s measured).
+     - workload, which fails below four lines per cycle (136.46 GB/s in the whole sign-off of
+       every level, layout of afb714c).
    * - 2
      - serious
      - A ready driven from a flop in front of a single port register cannot know at edge 0
@@ -89,41 +90,53 @@ Plan
      - The 1,228 core-port pins on the crossbar's 62-um west edge needed 67 um of M4 and M6
        tracks at one pin on every second track, before any power strap.
      - Column floorplan. The crossbar is a strip along the west edge, with the core ports in
-       a window of about 100 um at its hub.
+       a window of about 100 um at its hub. Since the short crossbar (rows 27 to 32) the strip
+       stands beside u_bank1 and u_bank2 only, with the same core window.
      - scripts/check_floorplan.tcl on the crossbar and the top (pin sides and layers, core
-       ports north to south). The crossbar's global route overflows at its middle cut, not at
-       the pins (specification, Crossbar routing).
+       ports north to south). ``make check-pins`` and ``make check-layers`` on the routed
+       levels, which pass on the layout of afb714c (run record Whole sign-off of the short
+       crossbar's layout). The full-height crossbar strips overflowed at the middle cut of
+       the hub, not at the pins, and the crossbar beside u_bank1 and u_bank2 routes with 0
+       markers (specification, Crossbar routing).
    * - 9
      - serious
      - The gap between the two rows of banks was as tall as the crossbar, 62 um or more, and
        held mostly wires. It was a plain channel five times the 12-um limit, and the die size
        did not count it. A 12-um channel holds 437 tracks against about 870 wires.
      - Column floorplan. The banks stand in one column, each abutting the crossbar strip on
-       the west and the top's strip on the east, with gaps of about 2 um.
-     - scripts/check_floorplan.tcl on the top (channels at most 12 um). Global route check of
-       the top (run record Top placement).
+       the west and the top's strip on the east, with gaps of about 2 um. Since the short
+       crossbar (rows 27 to 32) only u_bank1 and u_bank2 abut the crossbar, and u_bank0 and
+       u_bank3 face the top's 11.904-um channels at the die's west edge.
+     - ``make check-channels`` on the routed top, 11.904 um at most on the layout of afb714c
+       (run record Whole sign-off of the short crossbar's layout). Global route check of the
+       top (run record Top placement), 1 track of overflow on the layout of afb714c.
    * - 10
      - serious
      - A launch share of 25% leaves 206 ps after uncertainty, less than a bank's clock
        insertion delay of about 150 ps plus clock to output and a buffer.
      - Budgets count from the mean clock arrival at each level's port registers. The top's
        clock tree aligns those arrivals across the levels to within 30 ps.
-     - Sign-off's port budgets, whose early check passes on the placed bank and crossbar. The
-       skew check and flat timing wait for the clock tree.
+     - Sign-off's port budgets and port skew in each level's whole sign-off, the project's
+       cross-level skew check (17.2 ps at SS and 12.8 ps at FF against 30 ps) and flat
+       timing, all passed on the layout of afb714c (run record Whole sign-off of the short
+       crossbar's layout).
    * - 11
      - minor
      - The top's own cells had no rails or low straps, so the check for unconnected supplies
        fails at the first placement.
      - The top's regions get M1 and M2 rails and M5 and M6 straps.
-     - ``check_power_grid`` in the top's grid stage. The CI placement and its supply check
-       cover the bank.
+     - ``check_power_grid`` in the top's grid stage, and sign-off's grid check of the top,
+       which passes on the layout of afb714c. The CI placement and its supply check cover the
+       bank.
    * - 12
      - minor
      - Abutting partitions left no boundary track to the top, against the rule that pins lie
        only on tracks the child owns.
      - Gaps of about 2 um between partitions.
-     - scripts/check_floorplan.tcl (partition pins on their own edges, on M4 and M6). The top's
-       floorplan leaves gaps of 2.052 and 2.19 um.
+     - scripts/check_floorplan.tcl (partition pins on their own edges, on M4 and M6, and on M3
+       and M5 at the crossbar's north and south ends). The top's floorplan leaves 2.052 um
+       between banks, 3.360 um from the crossbar to u_bank1 and u_bank2, and 1.944 and
+       2.052 um from the crossbar's ends to u_bank0 and u_bank3 (specification, Channels).
    * - 13
      - minor
      - Misses and squashed lookups took response credits that no queue entry returned, so
@@ -199,8 +212,8 @@ faults.
        floorplan has no top-level region.
      - The gates sit in the crossbar's hub, fed by its ``rst_sync_n`` input, which the top
        drives from its port gate without a register.
-     - core_reset, as row 7. The crossbar abuts the west edge in the top's floorplan, so no
-       cell of the top lies there.
+     - core_reset, as row 7. Between the west edge and the crossbar the top's floorplan has
+       only the port column, whose rows hold one buffer for each core port and no logic.
 
 Later changes
 =============
@@ -226,8 +239,9 @@ Later changes
        and the check selects one. The bank places with +55.5 ps.
      - miss, quota, random and random_quota, whose victims the reference model predicts, and
        the equivalence proof of the placed netlist against the changed RTL (run record Bank
-       placement and the decision cycle). The pipeline model does not yet model the late
-       pseudo-LRU write.
+       placement and the decision cycle). The routed bank signs off with +57.1 ps of setup at
+       SS on the layout of afb714c (run record Whole sign-off of the short crossbar's layout).
+       The pipeline model does not yet model the late pseudo-LRU write.
    * - 21
      - serious
      - core_reset, seed 3. A pulse of ``rst_n`` over a single ``clk`` edge released the
@@ -261,17 +275,22 @@ Later changes
        set in simulation, since a simulated flop has no metastable state. Not tested: a FLUSH
        cut short by ``hresetn``, and a core reset that overlaps ``hresetn`` by only one or two
        ``hclk`` cycles. ahb_reset as for row 17, which still accepts either set after a COMMIT
-       followed by ``hresetn``.
+       followed by ``hresetn``. The whole sign-off of every level on the layout of afb714c,
+       which has the fixed RTL, ran the bench on the RTL and the final netlists, coverage,
+       mutants and equivalence, and passed (run record Whole sign-off of the short crossbar's
+       layout).
    * - 25
      - moderate
      - Flat timing of the routed levels failed hold at FF by 2.8 ps on 15 core response
-       outputs. The crossbar's core inputs are straight wires from the ports, so the top had
+       outputs. The crossbar's core inputs were then straight wires from the ports, so the top had
        clocked the crossbar 17 ps early to meet their hold, and its outputs then changed too
        soon for a register of another level.
      - The crossbar keeps the margin itself: a minimum input delay of -20 ps on the core inputs
        and a minimum output delay of -15 ps on the core outputs. The top aims every partition at
        its mean arrival (specification, Budget revision after flat timing).
-     - Flat timing (``make check-flat-timing``) and the top's sign-off slack check.
+     - Flat timing (``make check-flat-timing``) and the top's sign-off slack check. On the
+       layout of afb714c flat hold at FF is +4.3 ps, at a scan input inside the crossbar, and
+       the top's own hold +6.9 ps (run record Whole sign-off of the short crossbar's layout).
    * - 26
      - minor
      - ``hresetn`` asserted between two ``hclk`` edges reached the enables of the 16 clock gates
@@ -305,11 +324,14 @@ u_bank3 further west, got the same review before it was built at both levels.
      - The top's M7 cluster stood on the centre of one bank only, x 158.784 um (u_bank0 and
        u_bank3). The drop analysis feeds u_bank1's and u_bank2's current in at their own centre
        line, 34.944 um further east, where the nearest M7 straps were 3.84 um (power) and
-       1.34 um (ground) away. Without a cluster on its line a bank had reached 8.59% on VDD.
+       1.34 um (ground) away. Without a cluster on its line a bank had reached 8.59% on VDD
+       (first grid of the top, run record Budget revision, the top's grid and flat timing).
      - One cluster of five pairs on each bank centre line. The regular M7 straps keep step with
        the western cluster up to the eastern one and with the eastern one beyond it.
-     - Sign-off's ir check of the routed top: 0.46% on VDD and 0.50% on VSS, the worst point in
-       the channel west of u_bank3 (run record Integration of the short crossbar).
+     - Sign-off's ir check of the routed top: 0.46% on VDD and 0.50% on VSS in the integration
+       build, the worst point in the channel west of u_bank3 (run record Integration of the
+       short crossbar), and 1.31% on VDD and 1.63% on VSS against 2.0% in the whole sign-off of
+       the layout of afb714c (run record Whole sign-off of the short crossbar's layout).
    * - 28
      - moderate
      - 22 of the crossbar's end pins lay on the tracks of the top's M5 straps beyond its north
@@ -320,7 +342,8 @@ u_bank3 further west, got the same review before it was built at both levels.
        0.096 um from a top strap, edge to edge.
      - The top's detailed route. The abstract's obstructions also reached 0.023 um past the
        north and south edges over these pins and left 3,497 router markers, and are now cut
-       back to the outline.
+       back to the outline. The top of afb714c routes with 0 router markers and passes sign-off's
+       drc.
    * - 29
      - moderate
      - Global placement put 71 of the top's cells, among them 23 flops of the register set's
@@ -329,8 +352,9 @@ u_bank3 further west, got the same review before it was built at both levels.
        tracks.
      - Soft blockages over the rows west of u_bank0 and u_bank3, as over the gaps between
        banks. Repair may still place repeaters there.
-     - The top's global route: no overflow in that gap. The one track left lies at the
-       north-east corner of u_bank1.
+     - The top's global route: no overflow in that gap. The one track left lay at the
+       south-east corner of u_bank2 in the integration build (run record Integration of the
+       short crossbar).
    * - 30
      - moderate
      - The project's checks did not know the floorplan: the pin check wanted every bank group
@@ -344,21 +368,26 @@ u_bank3 further west, got the same review before it was built at both levels.
        partition that faces the west edge.
      - ``make check-layout-case`` (tests/cases/xbar_bad_pins.def and
        tests/cases/top_edge_channel.def), ``make check-pins check-channels
-       check-utilization``.
+       check-utilization``. The last three pass on the layout of afb714c.
    * - 31
      - minor
      - The scripts as committed no longer gave the floorplan that had been measured (a
        placement allowance of 28% against the 7% described), so no figure applied to them.
      - The figures are those of one build of the scripts as committed.
-     - Run record Integration of the short crossbar.
+     - Run record Whole sign-off of the short crossbar's layout, in which every level was
+       built to GDS from the scripts of afb714c. That build went on from earlier stages in its
+       build folder, and a build from a clean checkout has not been recorded.
    * - 32
      - moderate
      - The top failed hold at FF by 11.8 ps at global route, on core inputs, and the
        crossbar's clock mean lay 23.3 ps after the top's.
      - The route stage aims every partition's clock at the top's mean on extracted wires.
-     - The top's routed timing (hold +9.0 ps at FF by sign-off) and flat timing (hold +4.5 ps at
-       FF). The partitions' mean arrivals lie within 8.1 ps of the top's at FF (run record
-       Integration of the short crossbar).
+     - The top's routed timing and flat timing. In the integration build the top's hold was
+       +9.0 ps at FF by sign-off, flat hold +4.5 ps at FF, and the partitions' mean arrivals lay
+       within 8.1 ps of the top's at FF (run record Integration of the short crossbar). On the
+       layout of afb714c the top's hold is +6.9 ps and flat hold +4.3 ps at FF, and the mean
+       arrivals of the levels spread by 12.8 ps at FF (run record Whole sign-off of the short
+       crossbar's layout).
 
 Open faults
 ===========

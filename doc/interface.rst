@@ -754,8 +754,11 @@ within a cycle.
 rfc_xbar
 --------
 
-The core ports are placed on the west edge and each bank's group on the east edge, opposite
-its bank.
+The core ports are placed on the west edge. The groups of u_bank1 and u_bank2 are placed on
+the east edge, each opposite its bank, and those of u_bank0 and u_bank3 at the west ends of the
+north and south edges. The clock, reset, register-set and ``scan_en`` pins face the channel
+between u_bank1 and u_bank2 on the east edge, and each chain's scan pins lie at the east end of
+the north or south edge.
 
 .. list-table::
    :header-rows: 1

@@ -503,6 +503,19 @@ snapshots). The root of the core clock tree is placed in the top's east strip. T
 the mean clock arrival at the port registers of every level to within 30 ps, which the
 cross-level skew script checks.
 
+Each partition builds its own tree with a skew limit of 30 ps, and the bank also with a sink
+slew of 55 ps, under the 60 ps limit. A port input counts from the early arrival at a reference
+register while its capturing register is timed late, with no credit for the shared part of the
+tree, so every level of insertion costs hold buffers at the ports. The limit of 30 ps gives the
+bank a tree of 9 levels and the crossbar one of 7, where a limit of 20 ps had given 10 and 9 (run
+record Hold buffers and the clock tree). The top builds its own tree with a skew limit of 20 ps
+and takes each partition's clock pin as a sink with the insertion delay of the partition's view,
+behind two trim buffers. On extracted wires the route stage adds, removes and sizes trim buffers
+to bring each partition's mean arrival, taken midway between SS and FF, within about 10 ps of
+the top's own. In the layout of afb714c the mean arrivals at the port registers of the three
+levels spread by 17.2 ps at SS and 12.8 ps at FF (run record Whole sign-off of the short
+crossbar's layout).
+
 Resets
 ======
 
@@ -694,12 +707,13 @@ bump array on M9.
      - straps
      - 0.544
      - 10.368
-     - whole die but the notch, in step with the banks' centre line
+     - whole die but the notch, in step with the western group up to the eastern one and
+       with the eastern group beyond it
    * - M7
      - group of five pairs
      - 0.544
      - 0.8 between straps
-     - centred on the banks' centre line, a VDD strap on the line itself
+     - one group centred on each of the two bank centre lines, a VDD strap on the line itself
    * - M8
      - straps
      - 2.0
@@ -759,7 +773,8 @@ north and south ends, and take their crossbar groups from the ends of the crossb
 channel along the die's west edge. u_bank0 therefore clears the notch by more than it must, and
 the height of the column sets the die. Partitions route up to M6 and the top up to M7. The top
 can cross a partition only on M7, which is vertical, so each partition abuts the partitions and
-top regions it talks to. Every partition is placed R0 from the abstract of its placed database.
+top regions it talks to. Every partition is placed R0 from the abstract of its final, routed
+database.
 
 ::
 
@@ -783,48 +798,55 @@ top regions it talks to. Every partition is placed R0 from the abstract of its p
 
    * - Level
      - Planned cells
-     - Placed cells
+     - Routed cells
      - Macros
      - Core or die
      - Utilization, target and measured
    * - rfc_bank
      - 20,000
-     - 13,775
+     - 17,155
      - 8 x 256x128, 1 x 256x64, 11,938 um2
      - 293.76 x 91.26 um
-     - 54%, 53.4% placed
+     - 54%, 54.6% routed
    * - rfc_xbar
      - 20,000
-     - 18,331
+     - 28,143
      - none
      - 54.00 x 184.68 um
-     - 52%, 40.8% placed, 50.1% routed
+     - 52%, 49.5% routed
    * - rfc_top
      - 11,000 of its own
-     - 12,689 of its own
+     - 24,278 of its own
      - the five partitions
      - 372.096 um square
      - derived
 
-Utilization is cell, tap and macro area over core area. The plan sized the levels as follows.
-A 256x128 macro is 16.72 x 84.0 um and the 256x64 macro 16.72 x 42.0 um, so a bank holds
-8 x 1,404.5 + 702.2 = 11,938 um2 of macros. Taking a mean bank cell of 0.14 um2 (a flop is
-0.29 um2, a two-input gate 0.09 um2), 20,000 cells need 2,800 um2, and (11,938 + 2,800) / 0.54 =
-27,300 um2, which is 300 x 91 um. The 84-um macros stand north to south in the 91-um height.
-The crossbar, with a mean cell of 0.21 um2 because of its many flops, needs 4,200 um2, and
-4,200 / 0.52 = 8,080 um2 fits a 22-um strip 370 um long. The column sets the die at about
-370 um square.
+Utilization is cell, tap and macro area over core area. The routed cells and the measured
+utilization are those of the whole sign-off of the layout of afb714c (run record Whole sign-off
+of the short crossbar's layout). The cell counts leave out taps and fillers and include the
+hold buffers (2,959 in the bank, 9,398 in the crossbar and 5,273 in the top) and the top's 1,228
+port buffers.
+
+The plan sized the levels as follows. A 256x128 macro is 16.72 x 84.0 um and the 256x64 macro 16.72
+x 42.0 um, so a bank holds 8 x 1,404.5 + 702.2 = 11,938 um2 of macros. Taking a mean bank cell of
+0.14 um2 (a flop is 0.29 um2, a two-input gate 0.09 um2), 20,000 cells need 2,800 um2, and (11,938 +
+2,800) / 0.54 = 27,300 um2, which is 300 x 91 um. The 84-um macros stand north to south in the 91-um
+height. The crossbar, with a mean cell of 0.21 um2 because of its many flops, needs 4,200 um2, and
+4,200 / 0.52 = 8,080 um2 fits a 22-um strip 370 um long. The column sets the die at about 370 um
+square.
 
 Partition outlines
 ------------------
 
-The floorplan scripts derive every outline from the netlist and the placed views, so the
-outlines follow the RTL. The area to place is the synthesized cell area with each flop at the
-size of its scan twin, plus an allowance for the buffers and sizing that the flow adds. The bank
-allows 19% for placement. The crossbar allows 28%, up to its routed layout, because hold repair
-pads every input from a bank or a core port with about 11,000 buffers in all, and its
-utilization is judged on the routed layout. Tap cells are 0.108 x 0.27 um, one at each row end
-and one every 25 um. Widths are rounded up to whole sites of 0.054 um.
+The floorplan scripts derive every outline from the netlist and the partitions' views, so the
+outlines follow the RTL. The area to place is the synthesized cell area with each flop at the size
+of its scan twin, plus an allowance for the buffers and sizing that the flow adds. The bank allows
+19% for placement. The crossbar allows 28%, up to its routed layout, and its utilization is judged
+on the routed layout. The 28% was set when hold repair padded every input from a bank or a core
+port with about 11,000 buffers (run 2a, run record Crossbar outline attempts). Hold repair now pads
+only the endpoints that miss their margin, and the crossbar of afb714c carries 9,398 hold buffers.
+Tap cells are 0.108 x 0.27 um, one at each row end and one every 25 um. Widths are rounded up to
+whole sites of 0.054 um.
 
 .. list-table::
    :header-rows: 1
@@ -859,15 +881,19 @@ and one every 25 um. Widths are rounded up to whole sites of 0.054 um.
        from its east edge
      - 54.000 um
 
-About 1,400 nets cross the middle of the hub on the vertical layers M3 and M5 whatever the
-outline (see `Crossbar routing`_). Of the 47 vertical tracks per um, 72% are left to them after
-the router's reserve, the straps and the hub's own wiring, so the middle cut needs 41.37 um. The
-crossbar's height is that of the two middle banks, so the width for the 52% target is the larger
-and sets the outline. The crossbar's east edge faces the channel rows between banks, whose M6
-straps reach the top's M5 strap pairs, and a pair 0.1 um from a partition's edge once left 35
-router markers at its pins. The width therefore grows by 15 sites, to 54.0 um, at which the nearest
-pair lies 1.032 um east of the edge. The placed bank holds 2,381.7 um2 of cells and taps at 53.4%,
-and the crossbar is at 40.8% placed and 50.1% routed.
+About 1,400 nets cross the middle of the hub on the vertical layers M3 and M5 whatever the outline
+(see `Crossbar routing`_). Of the 47 vertical tracks per um, 72% are left to them after the router's
+reserve, the straps and the hub's own wiring, so the middle cut needs 41.37 um. The crossbar's
+height is that of the two middle banks, so the width for the 52% target is the larger and sets the
+outline. The crossbar's east edge faces the channel rows between banks, whose M6 straps reach the
+top's M5 strap pairs, and a pair 0.1 um from a partition's edge once left 35 router markers at its
+pins (run record Port buffers of the top at the west edge). The width therefore grows by 15 sites,
+to 54.0 um, at which the nearest pair lies 1.032 um east of the edge. In the whole sign-off of the
+layout of afb714c the bank is at 54.6% and the crossbar at 49.5%, both routed (run record Whole
+sign-off of the short crossbar's layout). The crossbar stays under its 52% because of the wider
+outline and the smaller hold repair, and Namchi-RFC integration notes list this under Open items.
+The crossbar of the first integration build, with the same outline, placed at 40.8% (run record
+Integration of the short crossbar).
 
 Die outline
 -----------
@@ -895,8 +921,10 @@ of three needs:
 * The height holds the column with two grid steps (0.384 um) to spare at each end.
 * The east strip beside u_bank1 and u_bank2 is at least 17 um wide. It carries the wires from
   the east pins to the middle channel and the banks' fill pins, about 800 vertical tracks on M3
-  and M5. The top's own cells and repeaters, 3,715 um2 at global route, stand mostly beside
-  u_bank0 and u_bank3, where the strip is 47 um wider and holds about 9,800 um2 of rows.
+  and M5. The top's own cells and repeaters, 3,715 um2 at global route when the strip was sized
+  and 3,285 um2 routed in the layout of afb714c (sign-off's cell area in the top's whole
+  sign-off), stand mostly beside u_bank0 and u_bank3, where the strip is 47 um wider and holds
+  about 9,800 um2 of rows.
 * u_bank0 keeps 8.0 um clear of the notch. Its fill group pins face the notch over the bank's
   upper 38 um (165 pins), and their wires reach the east strip only through this gap.
 
@@ -962,13 +990,14 @@ The function grid() rounds up to the block grid, and w is the crossbar's width.
      - 138,455
 
 All values are in um except the area. The height sets the die at 372.096 um square, and the port
-column and the strap clearance are paid for by the east strip, which falls from 20.544 um to
-17.280 um. At the crossbar's east edge the nearest M5 pair lies 1.032 um away, at u_bank1's
-and u_bank2's 1.152 um and at u_bank0's and u_bank3's 2.376 um. The crossbar strip along the
-whole column, 41.418 um wide, had set the die at 390.912 um through u_bank0's clearance of the
-notch, 14,357 um2 more. The column starts on a whole number of pitches of the M6 straps
-(5.184 um), so that the top's M6 straps run in step with the partitions' own and keep clear of
-their edge pins. This puts it at y 0, with the 0.9 um to spare at the north.
+column and the strap clearance are paid for by the east strip, which was 20.544 um in runs 2b to 2d
+without them (run record Crossbar outline attempts) and is 17.280 um. At the crossbar's east edge
+the nearest M5 pair lies 1.032 um away, at u_bank1's and u_bank2's 1.152 um and at u_bank0's and
+u_bank3's 2.376 um. The crossbar strip along the whole column, 41.418 um wide, had set the die at
+390.912 um through u_bank0's clearance of the notch, 14,357 um2 more (run record Crossbar outline
+attempts). The column starts on a whole number of pitches of the M6 straps (5.184 um), so that the
+top's M6 straps run in step with the partitions' own and keep clear of their edge pins. This puts it
+at y 0, with the 0.9 um to spare at the north.
 
 Channels
 --------
@@ -1010,20 +1039,23 @@ and within the limit of 12 um. They leave the boundary tracks to the top.
      - no rows over u_bank0
 
 Every channel in the table, the die-edge ones included, is measured on the routed top by
-``make check-channels``. The channels west of u_bank0 and u_bank3 first had no blockage, and
-global placement put 71 cells of the register set's crossing there, whose wires then ran east
-under the crossbar and overflowed the gap between u_bank3 and the crossbar on their way to the
-middle channel.
+``make check-channels``, which passes on the layout of afb714c with 11.904 um at most (run record
+Whole sign-off of the short crossbar's layout). The channels west of u_bank0 and u_bank3 first
+had no blockage, and global placement put 71 cells of the register set's crossing there, whose
+wires then ran east under the crossbar and overflowed the gap between u_bank3 and the crossbar
+on their way to the middle channel (design review, row 29).
 
-The nets from the east strip to the crossbar are about 300 um long. Without rows in the
-channels they had no repeater, and the first placement of the top lost 430 ps on
-``rst_sync_n`` alone. The 602 nets between facing pins of the crossbar and u_bank1 and u_bank2
-hold no cell of the top. They are kept as straight wires, because repair would otherwise place their buffers in the channel rows
-away from both pins. The 602 nets to u_bank0 and u_bank3 take repeaters in their channel's rows,
-about 700 for each bank, because the bank's response outputs are sized for 5 fF and drove
-405 ps transitions into the crossbar without them. The worst of these paths spends 224 ps in the
-top, against the top's share of 0.45 T (422 ps), and none adds a register, so the hit latency
-stays at 10 cycles for every bank.
+The nets from the east strip to the crossbar are about 300 um long. Without rows in the channels
+they had no repeater, and the first placement of the top lost 430 ps on ``rst_sync_n`` alone (run
+record Top placement). The 602 nets between facing pins of the crossbar and u_bank1 and u_bank2 hold
+no cell of the top. They are kept as straight wires, because repair would otherwise place their
+buffers in the channel rows away from both pins. The 602 nets to u_bank0 and u_bank3 take repeaters
+in their channel's rows, about 700 for each bank, because the bank's response outputs are sized for
+5 fF and drove 405 ps transitions into the crossbar without them. The worst of these paths spent 224
+ps in the top at the top's global route in run 2d (run record Crossbar outline attempts), against
+the top's share of 0.45 T (422 ps). In the flat timing of the integration build the crossbar groups
+of u_bank0 and u_bank3 kept at least 374 ps of setup (run record Integration of the short crossbar).
+None of these paths adds a register, so the hit latency stays at 10 cycles for every bank.
 
 Pins and placement
 ------------------
@@ -1056,7 +1088,13 @@ The clock and the core reset enter at the middle channel, whose far end holds th
 clock, reset and register-set pins. The reset synchronizer, the hold flops and the port gate sit
 at the channel's east end, and the gate reaches the crossbar's ``rst_sync_n`` along the channel
 through repeaters. With ``rst_n`` at the north end of the east edge, the gate's logic was placed
-90 um north of the channel and the path to ``core0_rsp_valid`` failed by 77.5 ps.
+90 um north of the channel and the path to ``core0_rsp_valid`` failed by 77.5 ps (run record Top
+placement).
+
+Every other signal port whose net reaches a gate or a partition's pin, rather than a register or
+an inverter, gets a buffer of the top's own at the clock tree stage, kept from the repairs. A
+partition's pin counts as logic, because the partition is timed by its view, which shows no
+buffer behind the pin.
 
 Every bank instance is R0 with the same pins. Its crossbar group (lookup, response and their
 credits) is placed on the west edge and its fill group (miss, fill, flush, quota, occupancy,
@@ -1106,45 +1144,57 @@ tracks per um on M3 and M5 (M1 carries the rails and M7 is the top's). The plan 
 banks' queue heads, 532 wires, and left out this redistribution in the hub. The cut needs width
 only at the hub, since away from the core window each cut carries a single bank's group.
 
-The crossbar therefore stands beside u_bank1 and u_bank2 alone, and its width comes from the
-52% target at that height, which is wider than the middle cut needs. A crossbar strip along the
-whole column routed only at 41.418 um, far under the target, and one that is wide only beside
-the middle banks routes at its cut width but stays under the target in its narrow arms.
+The crossbar therefore stands beside u_bank1 and u_bank2 alone, and its width comes from the 52%
+target at that height, which asks for more than the middle cut needs, and grows by 15 sites for the
+strap clearance (see `Partition outlines`_). A crossbar strip along the whole column routed only at
+41.418 um, far under the target, and one that was wide only beside the middle banks was sized at
+its cut width and stayed under the target in its narrow arms.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 48
+   :widths: 26 18 26 30
 
    * - Crossbar
      - Utilization
      - Global route and routing
+     - Run
    * - strip of 371.25 um, 22.19 um wide
      - 50.4% placed
      - overflow of 24,437 tracks
+     - Crossbar routing at the middle cut
    * - strip of 371.25 um, 39.20 um wide
      - 28.8% placed
      - overflow of 8 tracks
+     - Partitions to GDS
    * - strip of 371.25 um, 41.418 um wide
      - 27.2% placed, 34.6% routed
      - no overflow, 0 markers
+     - Partitions to GDS (6462d41)
    * - wide beside u_bank1 and u_bank2 only, 22.194 and 41.418 um
      - 35.4% placed
      - overflow of 3 tracks, not taken further
+     - Crossbar outline attempts, attempt 3
    * - beside u_bank1 and u_bank2, 44.388 x 184.68 um
      - 49.8% placed, 61.4% routed
      - no overflow, 0 markers
+     - Crossbar outline attempts, run 2a
    * - beside u_bank1 and u_bank2, 53.19 x 184.68 um
      - 41.5% placed, 52.0% routed
      - 0 to 1 track, 0 markers
+     - Crossbar outline attempts, runs 2b to 2d
    * - beside u_bank1 and u_bank2, 54.00 x 184.68 um, at x 1.584 um
      - 40.8% placed, 50.1% routed
      - 1 track, 0 markers
+     - Integration of the short crossbar
+   * - the same outline, layout of afb714c
+     - 49.5% routed
+     - overflow not recorded, 0 markers
+     - Whole sign-off of the short crossbar's layout
 
 The margins are small. Changes of the scan pin windows and the placement density moved the
 global route by up to 6 tracks and the timing at global route by up to 17 ps, while every
-routed crossbar had 0 markers and met timing. The runs are recorded in the run records Crossbar
-routing at the middle cut, Partitions to GDS, Crossbar outline attempts and Integration of the
-short crossbar.
+routed crossbar had 0 markers and met timing. The last column names the run record of each
+row.
 
 Timing budgets
 ==============
@@ -1227,16 +1277,19 @@ clock and interface, in one file for each mode.
      - maximum delay 0.9 ns
      - hold not checked
 
-The core pins lie on the die's west edge, against the crossbar's hub. The crossbar's core ports
-take the cluster's 375 ps and 25 ps of top wire, 400 ps in all, which leaves the crossbar
-938 - 400 - 28 = 510 ps. The crossbar's ``rst_sync_n`` comes from the top's port gate, which
-has no register after it. It crosses the die from the east strip along the middle channel and
-releases on ``clk``, so the crossbar times it as a clocked input with 0.35 T = 328 ps outside.
-Through the hub's gate to a core output it then has 938 - 328 - 400 - 28 = 182 ps. Its
-assertion is asynchronous by design, and the ``rst_n`` pin is bounded by the maximum delay
-above. The scan and test pins carry no functional data. In func mode they take the core ports'
-375 ps outside, so that their paths stay bounded, against ``hclk`` for the top's own ``hclk``
-chain (``scan_in[3]``, ``scan_out[3]``) and against ``clk`` for the others.
+The core pins lie on the die's west edge, across the port column from the crossbar's hub. The
+crossbar's core ports take the cluster's 375 ps and 25 ps of top wire, 400 ps in all, which leaves
+the crossbar 938 - 400 - 28 = 510 ps. The port column's buffers are super-low threshold because they
+must fit the 25 ps. On the worst input at SS a buffer took 22.4 ps over the port driver's own delay,
+where a low threshold one took 30.9 ps (run record Port buffers of the top at the west edge,
+measured beside the full-height crossbar). The crossbar's ``rst_sync_n`` comes from the top's port
+gate, which has no register after it. It crosses the die from the east strip along the middle
+channel and releases on ``clk``, so the crossbar times it as a clocked input with 0.35 T = 328 ps
+outside. Through the hub's gate to a core output it then has 938 - 328 - 400 - 28 = 182 ps. Its
+assertion is asynchronous by design, and the ``rst_n`` pin is bounded by the maximum delay above.
+The scan and test pins carry no functional data. In func mode they take the core ports' 375 ps
+outside, so that their paths stay bounded, against ``hclk`` for the top's own ``hclk`` chain
+(``scan_in[3]``, ``scan_out[3]``) and against ``clk`` for the others.
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. SLVT cells are at most 28% of
 the cells of each level, and LVT cells are not limited. Every level takes the clock uncertainty,
@@ -1384,14 +1437,14 @@ Both partitions make the following assumptions in both modes.
 Budget revision after flat timing
 ---------------------------------
 
-The first flat timing of the routed levels, each with its extracted parasitics, met setup in
-both modes at both corners and failed hold at FF only, by 2.8 ps on 15 core response outputs
-(``core2_rsp_data[103]`` the worst), and by 5.7 ps once the crossbar's inputs alone had been
-padded. The top had met hold at the crossbar's core inputs only by
-clocking the crossbar 17 ps early, because those inputs are straight wires from the ports, and
-the early crossbar then changed its outputs too soon for a register of another level. Flat
-timing counts the derates of both clock trees in full where they share only the root, which
-the crossbar's own timing does not. The revision moves that margin into the crossbar and
+The first flat timing of the routed levels, each with its extracted parasitics (run record Budget
+revision, the top's grid and flat timing), met setup in both modes at both corners and failed hold
+at FF only, by 2.8 ps on 15 core response outputs (``core2_rsp_data[103]`` the worst), and by 5.7
+ps once the crossbar's inputs alone had been padded. The top had met hold at the crossbar's core
+inputs only by clocking the crossbar 17 ps early, because those inputs were then straight wires
+from the ports, and the early crossbar then changed its outputs too soon for a register of another
+level. Flat timing counts the derates of both clock trees in full where they share only the root,
+which the crossbar's own timing does not. The revision moves that margin into the crossbar and
 changes no maximum delay:
 
 .. list-table::
@@ -1414,10 +1467,14 @@ changes no maximum delay:
      - as above
      - unchanged
 
-The top now aims every partition's clock at its own mean arrival. No bank port fails in any
-of the four contexts, in either mode or corner, before or after the revision. The slack of every
-bank port in each context is recorded with the run that measured it (run records, Budget
-revision and the top's sign-off).
+The top's route stage now aims every partition's mean clock arrival at the top's own (see
+`Clocking`_). No bank port fails in any of the four contexts, in either mode or corner, before
+or after the revision. The slack of every bank port in each context is recorded with the run
+that measured it (run records Budget revision, the top's grid and flat timing, and Integration
+of the short crossbar). In the flat timing of the layout of afb714c the least margins of the
+bank ports are +148.6 ps of setup at SS (``fill_data`` of u_bank0), and at FF +20.7 ps of hold on
+``rsp_data`` (u_bank1) and +12.5 ps on ``scan_in`` (u_bank2) (run record Whole sign-off of the
+short crossbar's layout).
 
 Size
 ====
@@ -1457,8 +1514,10 @@ The mean cell area of the first synthesis is 0.135 um2 in the bank (1,206 um2 of
 0.197 um2 in the crossbar (3,354 um2) and 0.19 um2 in the top (1,614 um2), close to the
 0.14 um2 and 0.21 um2 taken for the floorplan. The present RTL, with the bank at MISS_DEPTH 16
 and its decision-cycle changes, synthesizes to 10,821 cells and 3,422 flops in the bank and
-17,049 cells and 8,045 flops in the crossbar. The placed cell counts are given under
-`Floorplan`_.
+17,049 cells and 8,045 flops in the crossbar in the flow's own synthesis (run record First
+synthesis and depth). The whole sign-off of the layout of afb714c counts 10,812 synthesized cells
+in the bank, 17,049 in the crossbar and 8,419 in the top. The routed
+cell counts are given under `Floorplan`_.
 
 MISS_DEPTH moves the size most. An entry is about 70 flops (a 21-bit key, victim, flags and
 four waiters of 10 bits), a key compare and a set compare in the decision cycle, and its clock
@@ -1509,8 +1568,10 @@ it met by 13.9 ps. In both the worst paths ran from the pending counts through t
 and the victim choice to the pseudo-LRU enables. With the sum register, the late pseudo-LRU write and the two prepared victims (see
 `Bypasses`_ and `Misses and fills`_), the bank places at 16 entries with +55.5 ps of worst slack
 at SS with ideal clocks, on its ``rsp_data`` ports. Its worst internal path, from the miss-table
-set compare to a tile's sum, has +73.2 ps. Should the clock tree and routing take more than
-that, the set-equal vector of the entries can be registered one stage earlier. The synthesis
+set compare to a tile's sum, has +73.2 ps (run record Bank placement and the decision cycle).
+The routed bank of the layout of afb714c signs off with +57.1 ps of setup at SS, on a ``quota``
+input (run record Whole sign-off of the short crossbar's layout), so the fallback of
+registering the set-equal vector of the entries one stage earlier was not needed. The synthesis
 and placement figures rest on the SRAM macros' typical-only timing views and are estimates.
 
 RTL freeze
