@@ -94,12 +94,13 @@ handoff-compare: $(foreach name,$(compare_names),$(COMPARE)/$(name)_own.txt $(CO
 	@python3 scripts/sdc_compare.py $(foreach name,$(compare_names),\
 	  $(name)=$(COMPARE)/$(name)_own.txt,$(COMPARE)/$(name)_delivered.txt) | tee $(COMPARE)/summary.txt
 
-# the comparison must fail on a delivered set that leaves a port negative or unconstrained
+# the comparison must fail on a delivered set that leaves a port negative, unconstrained or
+# looser than the level's own constraints
 handoff-compare-case:
 	@mkdir -p $(BUILD)
 	@if python3 scripts/sdc_compare.py case=tests/cases/sdc_compare/own.txt,tests/cases/sdc_compare/delivered.txt \
 	  > $(COMPARE)-case.log; then echo "the comparison passed tests/cases/sdc_compare"; exit 1; fi
 	@cat $(COMPARE)-case.log
-	@for fault in "slack -" "unconstrained in the delivered"; do \
+	@for fault in "slack -" "unconstrained in the delivered" "larger with the delivered"; do \
 	  grep -q -- "$$fault" $(COMPARE)-case.log || { echo "missed: $$fault"; exit 1; }; done
 	@echo "the comparison fails on tests/cases/sdc_compare, as it must"

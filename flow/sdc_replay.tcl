@@ -186,6 +186,8 @@ proc sdc_replay::port_delay {arguments} {
 proc sdc_replay::resolved {file arrivals note} {
   set lines {}
   set propagated 0
+  set mean_outputs {}
+  set unlatched {}
   foreach record [run $file $arrivals] {
     lassign $record name arguments variable comments
     if {[llength $lines]} { lappend lines {*}$comments } else { lappend lines {*}[lsearch -all -inline -not -exact $comments ""] }
@@ -218,6 +220,7 @@ proc sdc_replay::resolved {file arrivals note} {
           set launch [expr {$side eq "-max" ? $late : $early}]
           set capture [expr {$side eq "-max" ? $early : $late}]
           set delay [expr {$name eq "set_input_delay" ? $delay + $launch : $delay - $capture}]
+          if {$name eq "set_output_delay"} { lappend mean_outputs [list $side $capture [dict get $parts ports]] }
         }
         set words [list $name {*}[concat $side $flags]]
         if {[dict get $parts clock] ne ""} { lappend words -clock [format_word [dict get $parts clock]] }
@@ -229,6 +232,28 @@ proc sdc_replay::resolved {file arrivals note} {
     set words [list $name]
     foreach argument $arguments { lappend words [format_word $argument] }
     lappend lines [join $words]
+    if {$name in {set_max_delay set_min_delay} && "-ignore_clock_latency" in $arguments && "-from" in $arguments
+        && "-to" ni $arguments} {
+      lappend unlatched $record
+    }
+  }
+
+  # a path delay that ignores clock latency also ignores the reference register's arrival behind
+  # an output delay, which a number cannot, so each such output gets the path delay less the
+  # arrival
+  foreach record $unlatched {
+    lassign $record name arguments
+    set side [expr {$name eq "set_max_delay" ? "-max" : "-min"}]
+    set from [format_word [lindex $arguments [expr {[lsearch -exact $arguments -from] + 1}]]]
+    set value [lindex $arguments [lsearch -regexp $arguments {^-?[0-9.]+$}]]
+    set corrected {}
+    foreach output $mean_outputs {
+      lassign $output output_side capture ports
+      if {$output_side ne $side} continue
+      lappend corrected "$name [number [expr {$value - $capture}]] -ignore_clock_latency -from $from -to [format_word $ports]"
+    }
+    if {![llength $corrected]} continue
+    lappend lines "" "# $name from $from to each output counted from the mean clock arrival" {*}$corrected
   }
   join $lines \n
 }

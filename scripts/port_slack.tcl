@@ -2,8 +2,11 @@ source [file join [file dirname [file normalize [info script]]] .. flow common.t
 read_db $build/final.odb
 source $::env(RC_FILE)
 set ::clock_tree_built 1
-read_sdc $::env(COMPARE_SDC)
+
+# parasitics first, so that a constraint counted from the mean clock arrival takes its register
+# on the routed tree, as the delivered numbers do
 read_spef $build/final.spef
+read_sdc $::env(COMPARE_SDC)
 
 # the clock ports carry no data
 set clock_ports {}

@@ -3,6 +3,10 @@
 import argparse
 import sys
 
+# the delivered numbers are rounded to the femtosecond, and a register picked on another
+# rounding of the same tree may differ by a little
+LOOSER_PS = 0.5
+
 
 def read_rows(path):
     rows = {}
@@ -44,6 +48,8 @@ def main():
             if own_slack is None:
                 faults.append(f"{name}: {key[0]} {key[2]} is unconstrained in the level's own constraints")
                 continue
+            if delivered_slack > own_slack + LOOSER_PS:
+                faults.append(f"{name}: {key[2]} slack at {key[0]} is {delivered_slack - own_slack:.1f} ps larger with the delivered constraints")
             if delivered_slack < 0:
                 faults.append(f"{name}: {key[2]} slack {delivered_slack:.1f} ps at {port} with the delivered constraints")
             ranges.setdefault((key[1], key[2]), []).append(delivered_slack - own_slack)
