@@ -653,8 +653,8 @@ one clock, and no chain ends on the first stage of a synchronizer. Clock gates t
      - 11:4
    * - rfc_top, clk
      - 3
-     - 3,300
-     - 1,100
+     - 3,303
+     - 1,101
      - 2:0
    * - rfc_top, hclk
      - 1
@@ -662,8 +662,9 @@ one clock, and no chain ends on the first stage of a synchronizer. Clock gates t
      - 695
      - 3
 
-The counts are those of the chains stitched in the placements of the present RTL, with the bank
-at its default MISS_DEPTH of 16. The crossbar's count is set by its four six-entry response
+The counts are those of the chains stitched in the final netlists of the layout of afb714c, as
+``make check-scan-shift`` shifted them in the clean-checkout sign-off of ddaf13c, with the bank at
+its default MISS_DEPTH of 16. The crossbar's count is set by its four six-entry response
 queues of 266 bits (6,384 flops) and four 264-bit core response registers (1,056). The bank's
 is set by the miss table (about 70 flops an entry), the pseudo-LRU (768 flops), the fill buffer
 and the port registers. The top's ``clk`` flops are mostly the four 16-entry miss queues and the
