@@ -10,10 +10,10 @@ clock, reset and test logic in the top's own cells. What the block does at its p
 specified in Namchi-RFC interfaces, and how it is built in Namchi-RFC specification. This
 document gives what the SoC needs to place, connect, time and power it.
 
-The figures below are those of the layout of afb714c for the crossbar and the bank, and of the
-top built at afb714c, and each result names the run that measured it. Every level has passed
-its whole sign-off on these layouts. The block is released only after one ``make signoff`` of a
-clean checkout, which has not yet been run. Items still open are listed at the end.
+The figures below come from one ``make signoff`` of a clean checkout of ddaf13c, which rebuilt
+the layout of afb714c for all three levels to the last digit and gave SIGNOFF PASS at every level
+with the project's checks passing. Each result names the run that measured it. This is release
+1.0. Items still open are listed at the end.
 
 Outline
 =======
@@ -197,16 +197,16 @@ so the memory side needs no crossing of the block's own. A port budget counts fr
 clock arrival at the block's port registers, which the clock tree of the top aligns with those
 of every partition to within 30 ps.
 
-On the top built at afb714c the mean clock arrival of every partition lies within 13.6 ps of
-the top's own at SS and within 5.1 ps at FF, by the layout flow's timer on the final database.
+In the clean-checkout sign-off of ddaf13c the mean clock arrivals at the port registers of the
+three levels spread by 17.2 ps at SS and 12.8 ps at FF (``make check-clock-skew``).
 
 The delivered constraints carry the clock arrivals as numbers. For each level and corner they
 hold the clock arrival at the register nearest the mean clock arrival of the level's
 registers, early and late, from the clock pin with its driving cell, on extracted wires. The
 project's constraints take that register as the reference of the level's port budgets.
 ``make handoff`` measures these arrivals on the final databases and writes them into each
-level's constraints. On the layout of afb714c and the top built at it they are, early and late
-in ps:
+level's constraints. After the clean-checkout sign-off of ddaf13c they are, early and late in
+ps:
 
 .. list-table::
    :header-rows: 1
@@ -485,10 +485,9 @@ Views
 ``make handoff`` builds the views of rfc_top and of both partitions from a clean checkout and
 the installed tools. It takes each level's final database from the layout flow, building it
 first where it is missing or out of date, and writes the views into ``build/handoff/LEVEL/``.
-Nothing that it writes is kept in the repository. On the databases of the layout of 1bdfb1d,
-already in place, it took 11 minutes on one core and wrote 477 MB, most of it layout and
-parasitics. On the layout of afb714c and the top built at it, already in place, it took 8
-minutes on two cores. Its path from a clean checkout through the whole flow has not been run.
+Nothing that it writes is kept in the repository. After the clean-checkout sign-off of ddaf13c,
+with the layouts in place, it took 1 min 31 s on two cores and wrote 425 MB, most of it layout
+and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -541,13 +540,13 @@ reference pin also earns the common part of its clock path and that of the launc
 back, which a number cannot, so the delivered output delays are stricter than the project's own
 by up to that part of the tree.
 
-Each level was timed in func mode on its database of the layout of 1bdfb1d with its own
-constraints and with the delivered ones. The table gives how much the worst slack of each port
-group moved, from the least to the most over the groups, where a negative value means that the
-delivered constraints are stricter. Every port path kept a positive slack with the delivered
-constraints, the least being 5.1 ps of hold at ``core3_rsp_data[39]`` of rfc_top at FF. The
-shift mode and the TT corner were not compared, and the comparison has not been repeated on
-the layout of afb714c or the top built at afb714c.
+``make handoff-compare`` times every port bus of each level with its own constraints and with
+the delivered ones, in both modes at SS, TT and FF, on the final database with its parasitics
+read first. It fails where a delivered set leaves a port negative or unconstrained, or gives a
+port more than 0.5 ps more slack than the level's own constraints. The table gives how much the
+worst slack of each port bus moved in func mode, from the least to the most over the buses,
+where a negative value means that the delivered constraints are stricter (run record Clean-checkout
+sign-off and release 1.0). Shift mode moved by the same or less.
 
 .. list-table::
    :header-rows: 1
@@ -561,44 +560,48 @@ the layout of afb714c or the top built at afb714c.
      - Output hold (ps)
    * - rfc_bank
      - SS
-     - -5.8
-     - +3.0
-     - -23.2 to -12.3
-     - -32.0 to -21.1
+     - 0.0
+     - 0.0
+     - -33.0 to -14.3
+     - -33.0 to -14.3
    * - rfc_bank
      - FF
-     - +0.8
-     - -0.9
-     - -14.4 to -9.9
-     - -12.8 to -8.3
+     - 0.0
+     - 0.0
+     - -16.6 to -8.1
+     - -14.5 to -8.1
    * - rfc_xbar
      - SS
-     - -1.8
-     - +1.5
-     - -4.6 to -0.3
-     - -8.8 to -0.3
+     - 0.0
+     - -0.1 to 0.0
+     - -13.4 to 0.0
+     - -13.4 to 0.0
    * - rfc_xbar
      - FF
-     - -2.6
-     - -0.2
-     - -10.0 to -2.8
-     - -7.1 to -2.8
+     - 0.0
+     - 0.0 to +0.1
+     - -8.8 to 0.0
+     - -8.8 to 0.0
    * - rfc_top
      - SS
-     - -2.3 to -1.5
-     - +0.6 to +1.3
-     - -23.9 to -7.4
-     - -37.2 to -11.1
+     - 0.0
+     - 0.0 to +0.1
+     - -61.1 to -17.2
+     - -53.0 to -8.3
    * - rfc_top
      - FF
-     - -4.1 to +0.2
-     - +0.4 to +3.7
-     - -26.3 to -5.9
-     - -18.8 to -7.7
+     - 0.0
+     - 0.0
+     - -32.1 to -10.3
+     - -32.2 to -4.8
 
-Inputs differ by a few picoseconds in either direction, because the project's constraints, as
-the layout flow reads them, pick their reference register before the parasitics are read, and
-the delivered ones after.
+Every port keeps a positive slack with the delivered constraints, the least being 4.6 ps of hold
+at ``bank2_rsp_data[112]`` of rfc_xbar at FF and 7.8 ps of hold at ``ahb_hwdata[0]`` of rfc_top
+at FF. The top's ``rst_n`` has a path delay of 900 ps that ignores clock latency, and so ignores
+the reference register's arrival behind an output delay as well. The delivered constraints
+therefore add a path delay from ``rst_n`` to each output group of 900 ps less that group's
+arrival (432.527 ps to the ``clk`` outputs at SS), without which they gave that path 467.5 ps
+more slack than the level's own.
 
 Estimates
 =========
@@ -618,8 +621,7 @@ Open items
 ==========
 
 The sign-off configuration lists no pending item. The following items are open against the
-specification's targets or have not been measured on the layout of afb714c and the top built at
-afb714c.
+specification's targets or leave little margin in the release.
 
 .. list-table::
    :header-rows: 1
@@ -630,12 +632,13 @@ afb714c.
    * - crossbar utilization
      - The crossbar is 54.00 um wide, so that the top's M5 strap pairs keep 1.0 um from its
        east edge, and its whole sign-off measured 49.5% against the specification's 52%.
-   * - release run
-     - Every level passed its whole sign-off, but not yet within one ``make signoff`` of a clean
-       checkout.
-   * - views
-     - The comparison of the delivered constraints with the project's own was made on the
-       layout of 1bdfb1d and has not been repeated on these databases.
+   * - hold margins
+     - The least hold slack at FF is 4.3 ps in the crossbar, alone and in flat timing, and
+       5.1 ps in the bank. Both meet sign-off, with little to spare for the SoC's own
+       extraction.
+   * - testbench
+     - Four mutants survive the mutation check within its bars (one in each partition, two
+       at the top), and two reset cases are not tested (see Namchi-RFC design review, row 22).
 
 Two faults of Namchi-RFC design review, section Open faults, are open and reach the SoC.
 

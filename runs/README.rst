@@ -832,3 +832,36 @@ commit at the time of the run.
      - 1 track, no edge short
      - 0
      - die 138,455 (372.096 um square), 24,278 cells placed, 5,273 hold buffers
+   * - `Bank whole sign-off, clean checkout <release.rst>`__
+     - 2026-12-21 10:48 to 11:02
+     - rfc_bank
+     - ddaf13c, clean checkout
+     - final database and GDS; whole sign-off with --record: SIGNOFF PASS, 27 checks passed, figures equal to the run of afb714c
+     - +57.1
+     - 0
+     - +5.1 FF
+     - 1,279 tracks on 1,259 edges, no edge short
+     - 0
+     - 17,155 cells placed, 2,959 hold buffers
+   * - `Crossbar whole sign-off, clean checkout <release.rst>`__
+     - 2026-12-21 11:02 to 11:26
+     - rfc_xbar
+     - ddaf13c, clean checkout
+     - final database and GDS; whole sign-off with --record: SIGNOFF PASS, 26 checks passed, figures equal to the run of afb714c
+     - +44.6
+     - 0
+     - +4.3 FF
+     - 2 tracks, no edge short
+     - 0
+     - 28,143 cells placed, 9,398 hold buffers, core 9,972.7 (49.5% routed)
+   * - `Top whole sign-off and checks, clean checkout <release.rst>`__
+     - 2026-12-21 11:26 to 12:13
+     - rfc_top
+     - ddaf13c, clean checkout
+     - final database and GDS; whole sign-off with --record: SIGNOFF PASS, 29 checks passed; the project's checks pass
+     - +37.2
+     - 0
+     - +6.9 FF
+     - 1 track, no edge short
+     - 0
+     - die 138,455 (372.096 um square), 24,278 cells placed, 5,273 hold buffers

@@ -135,3 +135,5 @@ minutes (crossbar, 7 cores) and 41 minutes (top, 12 cores).
 
 Not run on this layout: ``make handoff``. These runs were made in a working tree whose build
 folder held earlier stages, not from a clean checkout.
+One ``make signoff`` of a clean checkout of ddaf13c later rebuilt these layouts and repeated
+every figure above exactly (run record Clean-checkout sign-off and release 1.0).
