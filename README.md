@@ -8,13 +8,10 @@ geometry, reference bases and per-tile quotas, and flushes reference slots, thro
 slave. The design is built in ASAP7 at 1,066 MHz as the top level `rfc_top` with a crossbar
 partition `rfc_xbar` and four instances of one bank partition `rfc_bank`, 36 SRAM macros in all.
 
-<img src="doc/pictures/rfc_top.png" width="300" alt="rfc_top routed at afb714c: the crossbar on the west beside banks 1 and 2, banks 0 and 3 further west at the north and south, the top's own logic in the east strip, notch at the north-east">
+<img src="doc/pictures/rfc_top.png" width="300" alt="rfc_top as routed by the clean-checkout sign-off of ddaf13c: the crossbar on the west beside banks 1 and 2, banks 0 and 3 further west at the north and south, the top's own logic in the east strip, notch at the north-east">
 
-Every level gives SIGNOFF PASS in its whole sign-off run with `--record`, and the project's own
-checks pass on the same layouts (runs of afb714c, `runs/closure-signoff.rst`); `make signoff`
-then took the three runs again and passed its checks. The runs were made level by level from the
-committed scripts in a build folder that held earlier stages. One `make signoff` from a clean
-checkout has not yet been run, so the design is not yet released.
+Every level gives SIGNOFF PASS, and the project's own checks pass, in one `make signoff` of a
+clean checkout of ddaf13c (`runs/release.rst`). This is release 1.0 (see below).
 The RTL is frozen at c384dbd, with one change since for review row 22 (specification, RTL
 freeze).
 
@@ -22,10 +19,10 @@ freeze).
 
 Timing is sign-off's, on extracted wires with 5% derates and 28 ps (setup) and 8 ps (hold) of
 uncertainty, setup at SS (0.63 V, 100 C) and hold at FF. The top is timed by the partitions'
-Liberty views; flat timing links all three routed netlists. The layouts are those of afb714c
-(crossbar and bank) and of the top built from it, and the checks ran on them. Each figure names
-the run that made it; the runs are recorded in `runs/`, and short excerpts of the whole
-sign-off reports are in `runs/signoff/`.
+Liberty views; flat timing links all three routed netlists. Every figure comes from the one
+`make signoff` of a clean checkout of ddaf13c, which rebuilt the layout of afb714c to the last
+digit, and the Run column names the check or the whole sign-off run that gave it. The runs are
+recorded in `runs/`, and short excerpts of the whole sign-off reports are in `runs/signoff/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -53,11 +50,44 @@ sign-off reports are in `runs/signoff/`.
 | Reset, four-state | no control output unknown after reset | 0 unknown in 822 clk and 308 hclk samples, RTL and final netlists | `make check-reset` |
 | Port buffers | a buffer at every switching port | pass at every level; the top buffers each core port in a column at its west edge | whole sign-off of each level |
 | Power | for the record | bank 58.1 mW, crossbar 11.6 mW, top 248.8 mW in all, at TT in the workload | whole sign-off of each level |
+| Delivered constraints | never looser than each level's own | inputs equal, outputs up to 61.1 ps stricter, every port positive (least 4.6 ps, crossbar hold at FF) | `make handoff-compare`, after the clean-checkout sign-off |
 
 `signoff/pending` is empty. The thinnest margins are the hold slack at FF (4.3 ps in the
 crossbar, flat and alone) and the top's IR drop on VSS (1.63% against 2.0%). The project's own
 checks run with `make checks`; each fails on its bad case in `tests/cases/` (`make
 checks-cases`).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its RTL, testbench, constraints, layout scripts and
+sign-off configuration are those of ddaf13c, on which one `make signoff` of a clean checkout
+gave SIGNOFF PASS at every level, with the project's checks passing, in 88 minutes on fifteen
+cores. The later commits change only documents, run records, the writer of the delivered
+constraints and the new comparison of them (`make handoff-compare`, with its bad case in
+`make checks-cases`), none of which the layout or sign-off reads. `signoff run --release` then gave SIGNOFF PASS at every level (rfc_bank 28, rfc_xbar 27 and
+rfc_top 30 checks passed), and the record of each run is in `runs/release.rst`.
+
+The release holds the RTL of the three levels, the cluster testbench with its reference model,
+the two protocol models, the constraints of both modes, the layout flow from synthesis to GDS
+with its ECO stage, the sign-off configuration, the project's checks, and `make handoff`, which
+builds the views that chip integration receives (`doc/integration.rst`).
+
+Closed: every target in the table above, with `signoff/pending` empty, and every fault of the
+design review but rows 23 and 24.
+
+Open:
+
+- Crossbar utilization is 49.5% against the specification's 52%. The crossbar is 54.00 um wide
+  so that the top's M5 strap pairs keep 1.0 um from its east edge, and hold repair now pads only
+  the endpoints that miss their margin.
+- Review rows 23 (stale waiters on an AXI ID that is not outstanding) and 24 (`ahb_hreadyout`
+  held low for a whole flush) stay open; the integration notes say what the SoC must do.
+- The hold slack at FF is thin: 4.3 ps in the crossbar and 5.1 ps in the bank.
+- Four mutants survive the mutation check within its bars (rfc_bank 1, rfc_xbar 1, rfc_top 2).
+  A FLUSH cut short by `hresetn`, and a core reset that overlaps `hresetn` by one or two `hclk`
+  cycles, are not tested (design review, row 22).
+- The SRAM macros have typical timing views only, so the figures that rest on them are estimates
+  (integration notes, Estimates).
 
 ## Building and testing
 
@@ -81,8 +111,9 @@ then of the top with `--record` (a level's passed run is taken again while its i
 configuration are unchanged), and then the project's own checks (`make checks`): flat timing,
 clock arrival across levels, scan shift, the four-state reset check, utilization, SLVT share, pin
 sides, channels, layers, the IR split and the top's power sources against the bumps of its
-power grid. Each check fails on its bad case in `tests/cases/` (`make checks-cases`). It takes
-about two hours on twelve cores, most of it in the three whole sign-off runs.
+power grid. Each check fails on its bad case in `tests/cases/` (`make checks-cases`). From a
+clean checkout it took 88 minutes on fifteen cores, 83 of them in the three whole sign-off runs
+(`runs/release.rst`).
 
 Other targets: `make bank-detail`, `make xbar-detail` and `make top-detail` take a level through
 detailed placement, and `make bank-gds`, `make xbar-gds` and `make top-gds` to GDS (each stage
