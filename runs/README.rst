@@ -865,3 +865,14 @@ commit at the time of the run.
      - 1 track, no edge short
      - 0
      - die 138,455 (372.096 um square), 24,278 cells placed, 5,273 hold buffers
+   * - `Whole sign-off with the bench cases for the survivors <bench-survivors.rst>`__
+     - 2026-12-21 13:36 to 15:04
+     - all
+     - 246e263, clean checkout
+     - make signoff: SIGNOFF PASS at every level (27, 26 and 29 checks passed), checks pass; survivors 3 (4 in 1.0)
+     - +37.2 (top)
+     - 0
+     - +4.3 FF (crossbar)
+     - 1 track at the top
+     - 0
+     - as the release

@@ -171,5 +171,5 @@ Not run
 A second clean clone of the release commit was not built. The release commit differs from
 ddaf13c only in documents, run records, the writer of the delivered constraints and the
 comparison above with its bad case, none of which is an input of a layout stage or of sign-off.
-CI ran on a clean clone of 0c3ea8d (12 passed, 0 failed, 12 min 45 s); the release commit was
-not put through CI again.
+CI ran on a clean clone of 0c3ea8d (12 passed, 0 failed, 12 min 45 s) and on one of the
+release commit, 0598a82, tagged v1.0 (12 passed, 0 failed, 9 min 10 s).

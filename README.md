@@ -11,7 +11,10 @@ partition `rfc_xbar` and four instances of one bank partition `rfc_bank`, 36 SRA
 <img src="doc/pictures/rfc_top.png" width="300" alt="rfc_top as routed by the clean-checkout sign-off of ddaf13c: the crossbar on the west beside banks 1 and 2, banks 0 and 3 further west at the north and south, the top's own logic in the east strip, notch at the north-east">
 
 Every level gives SIGNOFF PASS, and the project's own checks pass, in one `make signoff` of a
-clean checkout of ddaf13c (`runs/release.rst`). This is release 1.0 (see below).
+clean checkout of ddaf13c (`runs/release.rst`). This is release 1.0 (see below). Since then
+the bench has two more cases, aimed at the mutants that survived 1.0 (`runs/bench-survivors.rst`),
+and one `make signoff` of a clean checkout of 246e263 again gave SIGNOFF PASS at every level,
+with the checks passing and every figure of the table unchanged.
 The RTL is frozen at c384dbd, with one change since for review row 22 (specification, RTL
 freeze).
 
@@ -84,6 +87,8 @@ Open:
   held low for a whole flush) stay open; the integration notes say what the SoC must do.
 - The hold slack at FF is thin: 4.3 ps in the crossbar and 5.1 ps in the bank.
 - Four mutants survive the mutation check within its bars (rfc_bank 1, rfc_xbar 1, rfc_top 2).
+  Since 1.0 a new case of the latency run catches the bank's, and the other three are shown from
+  the documents to have no effect that legal stimulus reaches (`runs/bench-survivors.rst`).
   A FLUSH cut short by `hresetn`, and a core reset that overlaps `hresetn` by one or two `hclk`
   cycles, are not tested (design review, row 22).
 - The SRAM macros have typical timing views only, so the figures that rest on them are estimates
