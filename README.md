@@ -67,8 +67,9 @@ sign-off configuration are those of ddaf13c, on which one `make signoff` of a cl
 gave SIGNOFF PASS at every level, with the project's checks passing, in 88 minutes on fifteen
 cores. The later commits change only documents, run records, the writer of the delivered
 constraints and the new comparison of them (`make handoff-compare`, with its bad case in
-`make checks-cases`), none of which the layout or sign-off reads. `signoff run --release` then gave SIGNOFF PASS at every level (rfc_bank 28, rfc_xbar 27 and
-rfc_top 30 checks passed), and the record of each run is in `runs/release.rst`.
+`make checks-cases`), none of which the layout or sign-off reads. `signoff run --release` then
+gave SIGNOFF PASS at every level (rfc_bank 28, rfc_xbar 27 and rfc_top 30 checks passed), and
+the record of each run is in `runs/release.rst`.
 
 The release holds the RTL of the three levels, the cluster testbench with its reference model,
 the two protocol models, the constraints of both modes, the layout flow from synthesis to GDS
@@ -87,8 +88,9 @@ Open:
   held low for a whole flush) stay open; the integration notes say what the SoC must do.
 - The hold slack at FF is thin: 4.3 ps in the crossbar and 5.1 ps in the bank.
 - Four mutants survive the mutation check within its bars (rfc_bank 1, rfc_xbar 1, rfc_top 2).
-  Since 1.0 a new case of the latency run catches the bank's, and the other three are shown from
-  the documents to have no effect that legal stimulus reaches (`runs/bench-survivors.rst`).
+  Since 1.0 a new case of the latency run catches the bank's. The other three are argued from
+  the documents to make no difference at the ports under legal stimulus, which is reasoning and
+  not a proof (`runs/bench-survivors.rst`).
   A FLUSH cut short by `hresetn`, and a core reset that overlaps `hresetn` by one or two `hclk`
   cycles, are not tested (design review, row 22).
 - The SRAM macros have typical timing views only, so the figures that rest on them are estimates
