@@ -46,6 +46,7 @@ input_antenna := route.odb
 input_fill := antenna.odb
 input_eco := fill.odb
 input_final := eco.odb
+sourced_cts := flow/scan_reorder.tcl
 route_inputs = flow/corners.tcl flow/modes.tcl constraints/$(1)/shift.sdc $(LAYOUT_HOOK)
 
 # partitions hand their abstracts and timing views, a corner each, to the top
@@ -97,7 +98,7 @@ endef
 
 define stage_rules
 $(call inputs_of,$(1),$(2),$(call stage_script,$(1),$(2)) $(call stage_hook,$(1),$(2)) $(call flow_inputs,$(1)) \
-  $(BUILD)/$(1)/$(input_$(2)) $(block_inputs_$(1)) \
+  $(BUILD)/$(1)/$(input_$(2)) $(sourced_$(2)) $(block_inputs_$(1)) \
   $(if $(filter $(2),$(ROUTE_STAGES)),$(call route_inputs,$(1))),$(settings))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).inputs

@@ -40,12 +40,32 @@ if {[info exists clock_sink_slew]} { set sink_slew $clock_sink_slew }
 build_clock_tree 30 $sink_slew
 detailed_placement
 check_placement -verbose
+source $flow_dir/scan_reorder.tcl
+
+proc behind_gate {buffer} {
+  global gated
+  set name [$buffer getName]
+  if {[info exists gated($name)]} { return $gated($name) }
+  set driver $buffer
+  set result 0
+  while {$driver ne ""} {
+    if {[string match ICG* [[$driver getMaster] getName]]} { set result 1; break }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set next ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set next [$iterm getInst] }
+    }
+    set driver $next
+  }
+  set gated($name) $result
+}
 
 # an SRAM's clock must hang on the register tree, from a branch that also feeds registers, so that
 # it is clocked with the flops that launch and capture its pins
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] ""]
+foreach inst $macros {
   set leaf_net [[$inst findITerm clk] getNet]
   set leaf ""
   foreach iterm [$leaf_net getITerms] {
@@ -61,8 +81,34 @@ foreach inst [$block getInsts] {
       if {[regexp {^(SDF|DFF)} [[[$sink getInst] getMaster] getName]]} { incr registers }
     }
   }
-  if {!$registers} { error "[$inst getName] is clocked from a branch of its own" }
-  puts "[$inst getName]: leaf [$leaf getName], its branch also clocks $registers registers"
+  if {$registers} {
+    puts "[$inst getName]: leaf [$leaf getName], its branch also clocks $registers registers"
+    continue
+  }
+
+  # a branch of its own, beside clock gates, would clock the SRAM a gate and two buffers early:
+  # it moves to the leaf of the nearest ungated register
+  set centre [[$inst findITerm clk] getBBox]
+  set best ""
+  set best_distance Inf
+  foreach other [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$other getMaster] getName]]} continue
+    set other_leaf ""
+    foreach iterm [[[$other findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set other_leaf [$iterm getInst] }
+    }
+    if {$other_leaf eq "" || ![string match BUF* [[$other_leaf getMaster] getName]] || [behind_gate $other_leaf]} continue
+    set box [$other getBBox]
+    set distance [expr {abs([$box xMin] - [$centre xMin]) + abs([$box yMin] - [$centre yMin])}]
+    if {$distance < $best_distance} { set best $other_leaf; set best_distance $distance }
+  }
+  if {$best eq ""} { error "[$inst getName] is clocked from a branch of its own, with no register leaf beside it" }
+  [$inst findITerm clk] connect [[$best findITerm Y] getNet]
+  if {[llength [$leaf_net getITerms]] == 1} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+  puts "[$inst getName]: moved from a branch of its own to leaf [$best getName]"
 }
 
 # the constraints again, against the built tree

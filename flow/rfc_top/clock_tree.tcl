@@ -40,6 +40,7 @@ add_clock_trim_reserve
 build_clock_tree $clock_skew
 detailed_placement
 check_placement -verbose
+source $flow_dir/scan_reorder.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
