@@ -10,9 +10,13 @@ define_scene FF -liberty $::env(LIB_FAST)
 
 # margins that the repairs keep for extraction and for the parent's flat timing
 set setup_margin 15
-set hold_margin 10
 
-# on extracted wires, which sign-off extracts again the same way, less is kept in hand
+# Hold is judged on estimates at the repair and global-route stages and repaired again on
+# extracted wires. On the released layouts sign-off read at most 2.0 ps less hold than the flow's
+# extraction at the ends within 12 ps of the bar, and the global-route estimate drifted by up to
+# 4.1 ps (first percentile) from sign-off's figure, so 5 ps on extracted wires keeps 3 ps at
+# sign-off and 7 ps before leaves little for the routed repair (runs/hold-margin-correlation.rst).
+set hold_margin 7
 set routed_margin 5
 
 # skew limit of the tree, well inside the 30 ps that the port registers may lie from their mean

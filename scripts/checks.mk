@@ -279,6 +279,23 @@ report-hold-buffers:
 	  echo;) \
 	exit $$failed
 
+# hold slack of every routed level, end by end, against its sign-off run; a comparison without a
+# limit, which still fails where a file is missing or too few of sign-off's ends are matched
+.PHONY: report-hold-correlation
+
+report-hold-correlation:
+	@mkdir -p $(CHECKS)/hold_correlation
+	@failed=0; \
+	$(foreach level,$(LEVELS),\
+	  rm -f $(CHECKS)/hold_correlation/$(level).tsv; \
+	  $(call stage_env,$(level)) STAGE=final OUT=$(CHECKS)/hold_correlation/$(level).tsv \
+	    $(call layout,scripts/hold_correlation.tcl,$(CHECKS)/hold_correlation/$(level).log) \
+	    && python3 scripts/hold_correlation.py --level $(level) --signoff $(signoff_run_$(level)) \
+	      $(CHECKS)/hold_correlation/$(level).tsv \
+	    || { failed=1; grep -E "^(Error|\[ERROR)" $(CHECKS)/hold_correlation/$(level).log || true; }; \
+	  echo;) \
+	exit $$failed
+
 # the top's sign-off takes its power sources from its configuration, which must hold the bumps
 # that the power grid stage placed
 .PHONY: power-sources check-power-sources check-power-sources-case

@@ -82,6 +82,7 @@ set classes {"port input" scan SRAM "partition pin" "register to register" other
 foreach class $classes {
   dict set census $class 0
   dict set slacks $class {}
+  dict set areas $class 0.0
 }
 set ends {}
 set unpadded 0
@@ -112,6 +113,7 @@ foreach inst $holds {
   if {$worst eq ""} {
     incr unpadded
     dict incr census other
+    dict set areas other [expr {[dict get $areas other] + [master_area [$inst getMaster]]}]
     dict incr ends "no path"
     continue
   }
@@ -137,6 +139,7 @@ foreach inst $holds {
   }
   dict incr census $class
   dict lappend slacks $class $slack
+  dict set areas $class [expr {[dict get $areas $class] + [master_area [$inst getMaster]]}]
   dict incr ends "$start_kind to $end_kind, $mode"
 
   if {$end_kind in {register scan}} {
@@ -210,14 +213,14 @@ say "hold buffers of $level in $build/final.odb"
 say [format "cells %d, hold buffers %d (%.1f%% of the cells), clock gates %d, unannotated drivers %d" \
   $cells $count [expr {100.0 * $count / max(1, $cells)}] [dict size $gate_registers] $unannotated]
 say ""
-say [format "%-22s %8s %7s %10s" class buffers share "slack ps"]
+say [format "%-22s %8s %7s %10s %9s" class buffers share "slack ps" "area um2"]
 foreach class $classes {
   set values [dict get $slacks $class]
   set mean [expr {[llength $values] ? [format %.1f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]] : "-"}]
-  say [format "%-22s %8d %6.1f%% %10s" $class [dict get $census $class] \
-    [expr {100.0 * [dict get $census $class] / max(1, $count)}] $mean]
+  say [format "%-22s %8d %6.1f%% %10s %9.1f" $class [dict get $census $class] \
+    [expr {100.0 * [dict get $census $class] / max(1, $count)}] $mean [dict get $areas $class]]
 }
-say [format "%-22s %8d" total $count]
+say [format "%-22s %8d %18s %9.1f" total $count "" [tcl::mathop::+ {*}[dict values $areas]]]
 say "buffers without a hold path: $unpadded (in other); fanout reaching more than one kind of end: $mixed"
 say ""
 say [format "%-36s %8s" "worst path, start to end, mode" buffers]
