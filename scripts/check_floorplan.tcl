@@ -21,7 +21,9 @@ set targets {
   }
 }
 set target [dict get $targets $level]
-set tolerance 3.0
+# a target given as a whole percent holds to within a point; one row or site column of either
+# partition's outline moves its utilization by far less
+set tolerance 1.0
 set faults {}
 proc fault {text} { lappend ::faults $text }
 
@@ -64,7 +66,7 @@ if {$judged && [dict exists $target utilization_stage] && !$fillers} {
   set judged 0
 }
 if {$judged && abs($measured - [dict get $target utilization]) > $tolerance} {
-  fault [format "utilization %.1f%% is more than %.0f points from %s%%" $measured $tolerance [dict get $target utilization]]
+  fault [format "utilization %.1f%% is more than %.1f point from %s%%" $measured $tolerance [dict get $target utilization]]
 }
 
 # keep-outs: no row piece narrower than the tap reach, no cell in a narrow piece

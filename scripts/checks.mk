@@ -152,12 +152,20 @@ check-utilization:
 	@CHECKS=$(CHECKS) $(PIN) scripts/utilization.sh $(foreach level,$(PARTITIONS),$(level)=$(call final_def,$(level)))
 
 check-utilization-case:
+	@mkdir -p $(CHECKS)/cases
 	@if CHECKS=$(CHECKS)/cases SETTINGS=tests/cases/bank_bad_settings.tcl \
 	  scripts/utilization.sh rfc_bank=tests/cases/bank_bad_floorplan.def > $(CHECKS)/cases/utilization.log 2>&1; then \
 	  echo "the utilization check passed tests/cases/bank_bad_floorplan.def"; exit 1; fi
 	@cat $(CHECKS)/cases/utilization.log
 	@grep -q "^FAULT utilization 47.2%" $(CHECKS)/cases/utilization.log || { echo "missed: the utilization of 47.2%"; exit 1; }
 	@echo "the utilization check fails on tests/cases/bank_bad_floorplan.def, as it must"
+	@if CHECKS=$(CHECKS)/cases scripts/utilization.sh rfc_xbar=tests/cases/xbar_released_utilization.def \
+	  > $(CHECKS)/cases/utilization_xbar.log 2>&1; then \
+	  echo "the utilization check passed tests/cases/xbar_released_utilization.def"; exit 1; fi
+	@cat $(CHECKS)/cases/utilization_xbar.log
+	@grep -q "^FAULT utilization 49.5% is more than 1.0 point from 52%" $(CHECKS)/cases/utilization_xbar.log \
+	  || { echo "missed: the crossbar's released 49.5%"; exit 1; }
+	@echo "the utilization check fails on tests/cases/xbar_released_utilization.def, as it must"
 
 # share of super-low threshold cells in each level's own cells
 .PHONY: check-slvt check-slvt-case
