@@ -27,9 +27,9 @@ set core_in [get_ports {core*_req_valid core*_req_data*}]
 set core_out [get_ports {core*_req_ready core*_rsp_valid core*_rsp_data*}]
 set_input_delay -max $core_budget {*}$outside $core_in
 
-# the core inputs are straight wires from the top's ports, so their hold can come only from inside
-# the crossbar; 20 ps more is kept here because the top and flat timing read about 10 ps less hold
-# at these pins than this level does
+# the core inputs come from the top's column of port buffers, one buffer a port with no room for
+# more, so their hold can come only from inside the crossbar; 20 ps more is kept here because the
+# top and flat timing read about 10 ps less hold at these pins than this level does
 set_input_delay -min -20 {*}$outside $core_in
 set_output_delay -max $core_budget {*}$outside $core_out
 

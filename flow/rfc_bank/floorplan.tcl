@@ -79,7 +79,7 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $least_row_width
 
 # crossbar group on the west edge, fill group on the east edge
-place_edge_pins [crossbar_group ""] west $pin_margin [expr {$height - $pin_margin}]
+place_edge_pins [crossbar_group ""] west $pin_margin [expr {$pin_margin + $group_window}]
 
 set fill_pins [concat [port_bits fill_valid] [port_bits fill_entry*] [port_bits fill_error] [port_bits fill_data*] \
   [port_bits fill_credit] [port_bits miss_valid] [port_bits miss_entry*] [port_bits miss_ref*] [port_bits miss_x*] \

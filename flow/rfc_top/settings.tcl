@@ -11,16 +11,17 @@ set channel_limit 12.0
 set channel_row_width 10.0
 
 # the east strip carries the wires from the east pins to the middle channel and to the banks' fill
-# pins. Beside u_bank0 and u_bank3, which stand 47 um further west, it holds the top's own logic
-# (3,715 um2 at global route) in about 9,800 um2 of rows, so the strip beside u_bank1 and u_bank2
-# needs only its wiring, 17 um (about 800 tracks on M3 and M5)
+# pins. Beside u_bank0 and u_bank3, which stand 41.7 um further west, it holds the top's own logic
+# (3,160 um2 at global route), so the strip beside u_bank1 and u_bank2 needs only its wiring, 17 um
+# (about 800 tracks on M3 and M5)
 set east_strip_least 17.0
 
 # u_bank0's fill group pins face the notch over the bank's upper 38 um (165 pins), and reach the
 # east strip only through the gap between the bank and the notch, which must hold their wires
 set notch_clearance 8.0
 
-# the column of banks stands two grid steps off the north and south edges
+# the die is as tall as the column of banks and two grid steps at each end; the column itself
+# starts on a whole number of M6 strap pitches, which puts it on the south edge
 set edge_gap 0.384
 set block_halo 1.0
 
@@ -38,9 +39,11 @@ set port_column_clearance 0.384
 # the top's M5 strap pairs keep at least this far from the partitions' east edges
 set strap_clearance 1.0
 
-# rows in the channels between banks keep clear of the banks, so that the stacks from their rails to
-# M7 keep their spacing to the banks' closed M5 and M6
-set channel_halo 0.15
+# rows in the channels keep clear of the partitions, so that the stacks from their rails to M7 keep
+# their spacing to the partitions' closed M5 and M6. At 0.15 um a stack on the last row under the
+# crossbar stood 0.135 um from scan_out[0] at its south edge and left a spacing marker on M5; at
+# 0.2 um that row goes, and no other channel loses one.
+set channel_halo 0.2
 
 # supply above the partitions, with M7 on their M6 pins and the bumps on M9
 set strap_m7 {width 0.544 pitch 10.368 centre_pitch 1.6 centre_pairs 5}

@@ -16,7 +16,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set cell_area [expr {$cell_area * (1 + $placement_growth)}]
 
-# as tall as u_bank1 and u_bank2 with the gap between them, as wide as the utilization asks,
+# as wide as the utilization asks at the height of u_bank1 and u_bank2 with the gap between them,
 # taps included, and no narrower than the middle cut needs
 set bank_height [expr {$bank_rows * $row_height}]
 set rows [expr {int(ceil(($bank_pitch + $bank_height) / $row_height))}]
@@ -43,7 +43,16 @@ proc strap_distance {x} {
   return $distance
 }
 while {[strap_distance $width] < $strap_clearance} { set width [expr {$width + $site_width}] }
-puts [format "cells %.1f um2, core %.2f x %.2f um" $cell_area $width $height]
+
+# Each strap pitch bars 2.3 um of widths, which at this height is about 2.5 points of
+# utilization. What the straps add to the width is taken back in height: the crossbar then ends
+# below u_bank1's top edge, though never below the top of that bank's crossbar group.
+set least_rows [expr {int(ceil(($bank_pitch + $pin_margin + $group_window + $pin_margin) / $row_height))}]
+set row_taps [expr {ceil($width / $tap_distance) + 1}]
+set fitting_rows [expr {int(round($cell_area / ($utilization * $width * $row_height - $row_taps * $tap_area)))}]
+set rows [expr {max($least_rows, min($rows, $fitting_rows))}]
+set height [expr {$rows * $row_height}]
+puts [format "cells %.1f um2, core %.2f x %.2f um, %d rows (%d at least)" $cell_area $width $height $rows $least_rows]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -62,7 +71,7 @@ place_edge_pins $core_pins west [expr {$middle - $core_window / 2}] [expr {$midd
 # u_bank2 and u_bank1 face the east edge with their crossbar groups, on the same tracks
 foreach bank {2 1} {
   set base [expr {(2 - $bank) * $bank_pitch}]
-  place_edge_pins [crossbar_group bank${bank}_] east [expr {$base + $pin_margin}] [expr {$base + $bank_height - $pin_margin}]
+  place_edge_pins [crossbar_group bank${bank}_] east [expr {$base + $pin_margin}] [expr {$base + $pin_margin + $group_window}]
 }
 
 # pin slots on the north or south edge: every second M3 track and every M5 track 0.1 um clear of
