@@ -87,7 +87,8 @@ foreach inst $macros {
   }
 
   # a branch of its own, beside clock gates, would clock the SRAM a gate and two buffers early:
-  # it moves to the leaf of the nearest ungated register
+  # its buffer moves beside the leaf of the nearest ungated register, since the SRAM's clock pin
+  # on that leaf itself took the leaf's slew over the 60 ps limit
   set centre [[$inst findITerm clk] getBBox]
   set best ""
   set best_distance Inf
@@ -103,12 +104,8 @@ foreach inst $macros {
     if {$distance < $best_distance} { set best $other_leaf; set best_distance $distance }
   }
   if {$best eq ""} { error "[$inst getName] is clocked from a branch of its own, with no register leaf beside it" }
-  [$inst findITerm clk] connect [[$best findITerm Y] getNet]
-  if {[llength [$leaf_net getITerms]] == 1} {
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy $leaf_net
-  }
-  puts "[$inst getName]: moved from a branch of its own to leaf [$best getName]"
+  [$leaf findITerm A] connect [[$best findITerm A] getNet]
+  puts "[$inst getName]: its leaf [$leaf getName] moved from a branch of its own to beside [$best getName]"
 }
 
 # the constraints again, against the built tree

@@ -33,5 +33,5 @@ set scan_strip 6.0
 set pin_margin 0.5
 
 # a bank's crossbar group takes the lower 84 um of its west edge, so that the crossbar beside
-# u_bank1 and u_bank2 may end up to 6.4 um below u_bank1's top edge and still face every pin
+# u_bank1 and u_bank2 may end up to 6.1 um below u_bank1's top edge and still face every pin
 set group_window 84.0
