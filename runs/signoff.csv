@@ -4,50 +4,50 @@ rfc_bank,bench_hit_gbps,136.46
 rfc_bank,bench_hit_latency_cycles,10
 rfc_bank,bench_hit_window_end_ns,3668.6
 rfc_bank,bench_hit_window_start_ns,1492.5
-rfc_bank,cell_area_um2,2598.75
+rfc_bank,cell_area_um2,2573.08
 rfc_bank,core_area_um2,26808.5
 rfc_bank,die_area_um2,26808.5
 rfc_bank,excepted_endpoints,0
 rfc_bank,exceptions,2
-rfc_bank,hold_slack_ns,0.005083
+rfc_bank,hold_slack_ns,0.004675
 rfc_bank,period_ns,0.938
-rfc_bank,power_mw,58.1139
-rfc_bank,setup_slack_ns,0.057133
+rfc_bank,power_mw,58.1019
+rfc_bank,setup_slack_ns,0.036607
 rfc_bank,synth_cells,10812
 rfc_bank,timed_endpoints,16880
-rfc_bank,wire_length_um,418165
+rfc_bank,wire_length_um,425525
 rfc_top,bench_cycles,4546
 rfc_top,bench_hit_gbps,136.46
 rfc_top,bench_hit_latency_cycles,10
 rfc_top,bench_hit_window_end_ns,3668.6
 rfc_top,bench_hit_window_start_ns,1492.5
-rfc_top,cell_area_um2,3285.49
+rfc_top,cell_area_um2,3078.22
 rfc_top,core_area_um2,138429
 rfc_top,die_area_um2,138455
 rfc_top,excepted_endpoints,1682
 rfc_top,exceptions,14
-rfc_top,hold_slack_ns,0.006929
+rfc_top,hold_slack_ns,0.006975
 rfc_top,max_delays_ns,0.9
 rfc_top,period_ns,0.938
-rfc_top,power_mw,248.826
-rfc_top,setup_slack_ns,0.037173
+rfc_top,power_mw,248.82
+rfc_top,setup_slack_ns,0.056366
 rfc_top,synth_cells,8419
 rfc_top,timed_endpoints,23841
-rfc_top,wire_length_um,321819
+rfc_top,wire_length_um,320596
 rfc_xbar,bench_cycles,4546
 rfc_xbar,bench_hit_gbps,136.46
 rfc_xbar,bench_hit_latency_cycles,10
 rfc_xbar,bench_hit_window_end_ns,3668.6
 rfc_xbar,bench_hit_window_start_ns,1492.5
-rfc_xbar,cell_area_um2,4874.59
-rfc_xbar,core_area_um2,9972.72
-rfc_xbar,die_area_um2,9972.72
+rfc_xbar,cell_area_um2,4588.12
+rfc_xbar,core_area_um2,8804.86
+rfc_xbar,die_area_um2,8804.86
 rfc_xbar,excepted_endpoints,0
 rfc_xbar,exceptions,2
-rfc_xbar,hold_slack_ns,0.004293
+rfc_xbar,hold_slack_ns,0.004422
 rfc_xbar,period_ns,0.938
-rfc_xbar,power_mw,11.6225
-rfc_xbar,setup_slack_ns,0.044557
+rfc_xbar,power_mw,11.5959
+rfc_xbar,setup_slack_ns,0.024345
 rfc_xbar,synth_cells,17049
 rfc_xbar,timed_endpoints,34668
-rfc_xbar,wire_length_um,257717
+rfc_xbar,wire_length_um,259005
