@@ -281,6 +281,7 @@ report-hold-buffers:
 	$(foreach level,$(LEVELS),\
 	  rm -f $(CHECKS)/hold_buffers/$(level).txt; \
 	  $(call stage_env,$(level)) OUT=$(CHECKS)/hold_buffers/$(level).txt \
+	    POWER_TSV=$(signoff_run_$(level))/power/instances.tsv \
 	    $(call layout,scripts/hold_buffers.tcl,$(CHECKS)/hold_buffers/$(level).log) \
 	    && cat $(CHECKS)/hold_buffers/$(level).txt \
 	    || { failed=1; grep -E "^(Error|\[ERROR)" $(CHECKS)/hold_buffers/$(level).log || echo "no census of $(level)"; }; \

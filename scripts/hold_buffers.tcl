@@ -32,6 +32,19 @@ foreach inst [$block getInsts] {
   if {[string match hold* [$inst getName]]} { lappend holds $inst }
 }
 
+# each buffer's power in sign-off's workload, where that run is at hand
+set power {}
+set power_file [expr {[info exists ::env(POWER_TSV)] ? $::env(POWER_TSV) : ""}]
+if {$power_file ne "" && [file exists $power_file]} {
+  set channel [open $power_file]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[string match hold* [lindex $fields 0]]} { dict set power [lindex $fields 0] [lindex $fields 5] }
+  }
+  close $channel
+}
+
 # kind of a pin that a path starts or ends at
 proc pin_kind {name} {
   if {[string first / $name] < 0} { return port }
@@ -83,6 +96,7 @@ foreach class $classes {
   dict set census $class 0
   dict set slacks $class {}
   dict set areas $class 0.0
+  dict set powers $class 0.0
 }
 set ends {}
 set unpadded 0
@@ -114,6 +128,7 @@ foreach inst $holds {
     incr unpadded
     dict incr census other
     dict set areas other [expr {[dict get $areas other] + [master_area [$inst getMaster]]}]
+    if {[dict exists $power $name]} { dict set powers other [expr {[dict get $powers other] + [dict get $power $name]}] }
     dict incr ends "no path"
     continue
   }
@@ -140,6 +155,7 @@ foreach inst $holds {
   dict incr census $class
   dict lappend slacks $class $slack
   dict set areas $class [expr {[dict get $areas $class] + [master_area [$inst getMaster]]}]
+  if {[dict exists $power $name]} { dict set powers $class [expr {[dict get $powers $class] + [dict get $power $name]}] }
   dict incr ends "$start_kind to $end_kind, $mode"
 
   if {$end_kind in {register scan}} {
@@ -213,14 +229,31 @@ say "hold buffers of $level in $build/final.odb"
 say [format "cells %d, hold buffers %d (%.1f%% of the cells), clock gates %d, unannotated drivers %d" \
   $cells $count [expr {100.0 * $count / max(1, $cells)}] [dict size $gate_registers] $unannotated]
 say ""
-say [format "%-22s %8s %7s %10s %9s" class buffers share "slack ps" "area um2"]
+# power is sign-off's, at TT in the bench's workload, and only where every buffer has a figure
+set priced [expr {[dict size $power] == $count && $count > 0}]
+proc milliwatts {watts} {
+  if {!$::priced} { return "-" }
+  format %.3f [expr {1000.0 * $watts}]
+}
+say [format "%-22s %8s %7s %10s %9s %9s" class buffers share "slack ps" "area um2" "power mW"]
 foreach class $classes {
   set values [dict get $slacks $class]
   set mean [expr {[llength $values] ? [format %.1f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]] : "-"}]
-  say [format "%-22s %8d %6.1f%% %10s %9.1f" $class [dict get $census $class] \
-    [expr {100.0 * [dict get $census $class] / max(1, $count)}] $mean [dict get $areas $class]]
+  say [format "%-22s %8d %6.1f%% %10s %9.1f %9s" $class [dict get $census $class] \
+    [expr {100.0 * [dict get $census $class] / max(1, $count)}] $mean [dict get $areas $class] \
+    [milliwatts [dict get $powers $class]]]
 }
-say [format "%-22s %8d %18s %9.1f" total $count "" [tcl::mathop::+ {*}[dict values $areas]]]
+say [format "%-22s %8d %18s %9.1f %9s" total $count "" [tcl::mathop::+ {*}[dict values $areas]] \
+  [milliwatts [tcl::mathop::+ {*}[dict values $powers]]]]
+if {!$priced} {
+  if {$power_file eq ""} {
+    say "power not given: no sign-off power report named"
+  } elseif {![file exists $power_file]} {
+    say "power not given: no $power_file"
+  } else {
+    say "power not given: $power_file gives [dict size $power] of $count buffers"
+  }
+}
 say "buffers without a hold path: $unpadded (in other); fanout reaching more than one kind of end: $mixed"
 say ""
 say [format "%-36s %8s" "worst path, start to end, mode" buffers]
