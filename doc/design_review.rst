@@ -135,7 +135,7 @@ Plan
      - Gaps of about 2 um between partitions.
      - scripts/check_floorplan.tcl (partition pins on their own edges, on M4 and M6, and on M3
        and M5 at the crossbar's north and south ends). The top's floorplan leaves 2.052 um
-       between banks, 3.360 um from the crossbar to u_bank1 and u_bank2, and 1.944 and
+       between banks, 3.384 um from the crossbar to u_bank1 and u_bank2, and 5.454 and
        2.052 um from the crossbar's ends to u_bank0 and u_bank3 (specification, Channels).
    * - 13
      - minor

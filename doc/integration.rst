@@ -10,10 +10,9 @@ clock, reset and test logic in the top's own cells. What the block does at its p
 specified in Namchi-RFC interfaces, and how it is built in Namchi-RFC specification. This
 document gives what the SoC needs to place, connect, time and power it.
 
-The figures below come from one ``make signoff`` of a clean checkout of ddaf13c, which rebuilt
-the layout of afb714c for all three levels to the last digit and gave SIGNOFF PASS at every level
-with the project's checks passing. Each result names the run that measured it. This is release
-1.0. Items still open are listed at the end.
+The figures below come from one ``make signoff`` of a clean checkout of 5347979, which gave
+SIGNOFF PASS at every level with the project's checks passing. Each result names the run that
+measured it. This is release 1.1. Items still open are listed at the end.
 
 Outline
 =======
@@ -27,12 +26,12 @@ The crossbar stands beside u_bank1 and u_bank2 only. u_bank0 and u_bank3 stand n
 of it and further west, and the rows of the top between them and the die's west edge carry the
 wires and repeaters of their crossbar groups. A column of rows between the west edge
 and the crossbar holds the top's own buffer for every core port. The top's own logic fills a
-strip along the east edge, which is 17.28 um wide beside u_bank1 and u_bank2 and reaches west
+strip along the east edge, which is 22.66 um wide beside u_bank1 and u_bank2 and reaches west
 to about 1 um from the east edges of u_bank0 and u_bank3.
 
 Coordinates are in um from the south-west corner of the block, with the block placed R0. The
-partitions are placed R0, and their positions are those of the final database of the top built
-at afb714c.
+partitions are placed R0, and their positions are those of the final database of the top of
+release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -51,37 +50,37 @@ at afb714c.
      - 372.096, 372.096
      - 45 x 45
    * - port column
-     - 0, 135.54
-     - 1.188, 235.71
+     - 0, 133.65
+     - 1.188, 233.82
      - 1.188 x 100.17
    * - u_xbar
      - 1.584, 93.312
-     - 55.584, 277.992
-     - 54.00 x 184.68
+     - 50.184, 274.482
+     - 48.60 x 181.17
    * - u_bank0 (north)
      - 11.904, 279.936
      - 305.664, 371.196
      - 293.76 x 91.26
    * - u_bank1
-     - 58.944, 186.624
-     - 352.704, 277.884
+     - 53.568, 186.624
+     - 347.328, 277.884
      - 293.76 x 91.26
    * - u_bank2
-     - 58.944, 93.312
-     - 352.704, 184.572
+     - 53.568, 93.312
+     - 347.328, 184.572
      - 293.76 x 91.26
    * - u_bank3 (south)
      - 11.904, 0
      - 305.664, 91.26
      - 293.76 x 91.26
    * - east strip beside u_bank1 and u_bank2
-     - 354.816, 93.312
+     - 349.440, 93.312
      - 372.096, 277.884
-     - 17.28 wide
+     - 22.656 wide
    * - core port window, west edge
-     - 0, 135.660
-     - 0, 235.536
-     - 99.876 long
+     - 0, 133.904
+     - 0, 233.772
+     - 99.868 long
 
 The channels west of u_bank0 and u_bank3 are 11.904 um wide and hold rows 10.854 um long. The
 derivation of these figures is given in Namchi-RFC specification, sections Partition outlines,
@@ -108,23 +107,23 @@ north to south, with the span of their pin centres.
      - ``core0_rsp_data``, ``core0_rsp_valid``, ``core0_req_data``, ``core0_req_ready``,
        ``core0_req_valid``
      - 307
-     - 235.536
-     - 210.576
+     - 233.772
+     - 209.100
    * - west
      - the same ports of core 1
      - 307
-     - 210.448
-     - 185.488
+     - 209.004
+     - 184.044
    * - west
      - the same ports of core 2
      - 307
-     - 185.388
-     - 160.428
+     - 183.948
+     - 158.988
    * - west
      - the same ports of core 3
      - 307
-     - 160.332
-     - 135.660
+     - 158.864
+     - 133.904
    * - east
      - ``scan_out`` and then ``scan_in``, bits 19:8 and 3:0 of each
      - 32
@@ -197,16 +196,15 @@ so the memory side needs no crossing of the block's own. A port budget counts fr
 clock arrival at the block's port registers, which the clock tree of the top aligns with those
 of every partition to within 30 ps.
 
-In the clean-checkout sign-off of ddaf13c the mean clock arrivals at the port registers of the
-three levels spread by 17.2 ps at SS and 12.8 ps at FF (``make check-clock-skew``).
+In the clean-checkout sign-off of 5347979 the mean clock arrivals at the port registers of the
+three levels spread by 10.1 ps at SS and 15.3 ps at FF (``make check-clock-skew``).
 
 The delivered constraints carry the clock arrivals as numbers. For each level and corner they
 hold the clock arrival at the register nearest the mean clock arrival of the level's
 registers, early and late, from the clock pin with its driving cell, on extracted wires. The
 project's constraints take that register as the reference of the level's port budgets.
 ``make handoff`` measures these arrivals on the final databases and writes them into each
-level's constraints. After the clean-checkout sign-off of ddaf13c they are, early and late in
-ps:
+level's constraints. On the layouts of release 1.1 they are, early and late in ps:
 
 .. list-table::
    :header-rows: 1
@@ -217,21 +215,21 @@ ps:
      - TT
      - FF
    * - rfc_top, ``clk``
-     - 467.5, 537.5
-     - 347.2, 403.2
-     - 280.6, 323.4
+     - 513.2, 585.9
+     - 383.3, 436.7
+     - 309.0, 351.2
    * - rfc_top, ``hclk``
-     - 228.5, 266.6
-     - 173.4, 198.8
-     - 140.6, 162.2
+     - 238.8, 282.9
+     - 182.5, 210.3
+     - 148.9, 170.8
    * - rfc_xbar, ``clk``
-     - 185.8, 221.8
-     - 134.7, 160.7
-     - 107.2, 126.8
+     - 178.0, 213.9
+     - 131.1, 156.6
+     - 105.5, 124.8
    * - rfc_bank, ``clk``
-     - 269.6, 312.1
-     - 198.0, 229.4
-     - 157.7, 182.3
+     - 268.3, 311.0
+     - 202.8, 234.9
+     - 165.5, 192.3
 
 Resets
 ======
@@ -286,7 +284,7 @@ Scan
 
 The block brings out 28 chains, which are not joined inside it. ``scan_in[n]`` feeds chain n
 and ``scan_out[n]`` ends it. Each chain holds flops of one clock only and at most 1,500 of
-them. The lengths are those of the layout of afb714c and the top built at afb714c, with the
+them. The lengths are those of the layouts of release 1.1, the same as in release 1.0, with the
 bank at its default miss-table depth.
 
 .. list-table::
@@ -404,19 +402,19 @@ full activity, which is 25.5 mW in each bank and 102 mW in the block.
      - Run
    * - IR drop inside rfc_bank
      - 1.0%
-     - 0.29%
+     - 0.35%
      - whole sign-off of rfc_bank
    * - IR drop inside rfc_xbar
      - 1.0%
-     - 0.24%
+     - 0.22%
      - whole sign-off of rfc_xbar
    * - IR drop of the top's grid
      - 2.0%
-     - 1.63% (VSS), 1.31% (VDD)
+     - 1.45% (VSS), 1.32% (VDD)
      - whole sign-off of rfc_top
    * - IR drop, partition and top added
      - 3.0%
-     - 1.93%
+     - 1.80%
      - ``make check-ir-split``
    * - power at TT in the sustained hit workload, each bank
      - none given
@@ -485,9 +483,8 @@ Views
 ``make handoff`` builds the views of rfc_top and of both partitions from a clean checkout and
 the installed tools. It takes each level's final database from the layout flow, building it
 first where it is missing or out of date, and writes the views into ``build/handoff/LEVEL/``.
-Nothing that it writes is kept in the repository. After the clean-checkout sign-off of ddaf13c,
-with the layouts in place, it took 1 min 31 s on two cores and wrote 425 MB, most of it layout
-and parasitics.
+Nothing that it writes is kept in the repository. With the layouts of release 1.1 in place, it
+took 1 min 7 s on two cores and wrote 421 MB, most of it layout and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +543,7 @@ read first. It fails where a delivered set leaves a port negative or unconstrain
 port more than 0.5 ps more slack than the level's own constraints. The table gives how much the
 worst slack of each port bus moved in func mode, from the least to the most over the buses,
 where a negative value means that the delivered constraints are stricter (run record Clean-checkout
-sign-off and release 1.0). Shift mode moved by the same or less.
+sign-off and release 1.1). Shift mode moved by the same or less.
 
 .. list-table::
    :header-rows: 1
@@ -562,46 +559,47 @@ sign-off and release 1.0). Shift mode moved by the same or less.
      - SS
      - 0.0
      - 0.0
-     - -33.0 to -14.3
-     - -33.0 to -14.3
+     - -25.4 to -14.2
+     - -25.4 to -14.2
    * - rfc_bank
      - FF
      - 0.0
      - 0.0
-     - -16.6 to -8.1
-     - -14.5 to -8.1
+     - -17.4 to -8.6
+     - -17.4 to -8.6
    * - rfc_xbar
      - SS
      - 0.0
-     - -0.1 to 0.0
-     - -13.4 to 0.0
-     - -13.4 to 0.0
+     - 0.0
+     - -14.3 to 0.0
+     - -14.2 to 0.0
    * - rfc_xbar
      - FF
      - 0.0
-     - 0.0 to +0.1
-     - -8.8 to 0.0
-     - -8.8 to 0.0
+     - 0.0
+     - -7.8 to 0.0
+     - -7.8 to 0.0
    * - rfc_top
      - SS
      - 0.0
-     - 0.0 to +0.1
-     - -61.1 to -17.2
-     - -53.0 to -8.3
+     - 0.0
+     - -39.4 to -10.3
+     - -39.4 to -10.4
    * - rfc_top
      - FF
      - 0.0
      - 0.0
-     - -32.1 to -10.3
-     - -32.2 to -4.8
+     - -24.3 to -10.5
+     - -34.6 to -10.5
 
-Every port keeps a positive slack with the delivered constraints, the least being 4.6 ps of hold
-at ``bank2_rsp_data[112]`` of rfc_xbar at FF and 7.8 ps of hold at ``ahb_hwdata[0]`` of rfc_top
-at FF. The top's ``rst_n`` has a path delay of 900 ps that ignores clock latency, and so ignores
-the reference register's arrival behind an output delay as well. The delivered constraints
-therefore add a path delay from ``rst_n`` to each output group of 900 ps less that group's
-arrival (432.527 ps to the ``clk`` outputs at SS), without which they gave that path 467.5 ps
-more slack than the level's own.
+Every port keeps a positive slack with the delivered constraints. The least is 0.7 ps of hold at
+``rsp_data[259]`` of rfc_bank at FF, where the delivered output delay is 17.4 ps stricter than
+the bank's own, then 4.7 ps of hold at ``scan_out[2]`` of rfc_top and 5.5 ps at
+``bank2_rsp_data[15]`` of rfc_xbar, both at FF. The top's ``rst_n`` has a path delay of 900 ps
+that ignores clock latency, and so ignores the reference register's arrival behind an output
+delay as well. The delivered constraints therefore add a path delay from ``rst_n`` to each output
+group of 900 ps less that group's arrival, without which they gave that path more slack than the
+level's own.
 
 Estimates
 =========
@@ -629,16 +627,13 @@ specification's targets or leave little margin in the release.
 
    * - Item
      - State
-   * - crossbar utilization
-     - The crossbar is 54.00 um wide, so that the top's M5 strap pairs keep 1.0 um from its
-       east edge, and its whole sign-off measured 49.5% against the specification's 52%.
    * - hold margins
-     - The least hold slack at FF is 4.3 ps in the crossbar, alone and in flat timing, and
-       5.1 ps in the bank. Both meet sign-off, with little to spare for the SoC's own
-       extraction.
+     - The least hold slack at FF is 4.4 ps in the crossbar, 4.7 ps in the bank and 4.7 ps in
+       flat timing. All meet sign-off, with little to spare for the SoC's own extraction. The
+       delivered constraints leave the bank's ``rsp_data[259]`` 0.7 ps of hold at FF.
    * - testbench
-     - Four mutants survive the mutation check within its bars (one in each partition, two
-       at the top), and two reset cases are not tested (see Namchi-RFC design review, row 22).
+     - Three mutants survive the mutation check within its bars (one in the crossbar, two at
+       the top), and two reset cases are not tested (see Namchi-RFC design review, row 22).
 
 Two faults of Namchi-RFC design review, section Open faults, are open and reach the SoC.
 

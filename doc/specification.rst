@@ -508,13 +508,16 @@ slew of 55 ps, under the 60 ps limit. A port input counts from the early arrival
 register while its capturing register is timed late, with no credit for the shared part of the
 tree, so every level of insertion costs hold buffers at the ports. The limit of 30 ps gives the
 bank a tree of 9 levels and the crossbar one of 7, where a limit of 20 ps had given 10 and 9 (run
-record Hold buffers and the clock tree). The top builds its own tree with a skew limit of 20 ps
+record Hold buffers and the clock tree). An SRAM's clock pin must hang from a branch that also
+clocks registers. Where the tree builder hangs it beside clock gates, which would clock it a gate
+and two buffers before its registers, the clock tree stage moves the SRAM's leaf buffer beside
+the leaf of the nearest ungated register. The top builds its own tree with a skew limit of 20 ps
 and takes each partition's clock pin as a sink with the insertion delay of the partition's view,
 behind two trim buffers. On extracted wires the route stage adds, removes and sizes trim buffers
 to bring each partition's mean arrival, taken midway between SS and FF, within about 10 ps of
-the top's own. In the layout of afb714c the mean arrivals at the port registers of the three
-levels spread by 17.2 ps at SS and 12.8 ps at FF (run record Whole sign-off of the short
-crossbar's layout).
+the top's own. In the layouts of release 1.1 the mean arrivals at the port registers of the three
+levels spread by 10.1 ps at SS and 15.3 ps at FF (run record Clean-checkout sign-off and release
+1.1).
 
 Resets
 ======
@@ -670,7 +673,11 @@ is set by the miss table (about 70 flops an entry), the pseudo-LRU (768 flops), 
 and the port registers. The top's ``clk`` flops are mostly the four 16-entry miss queues and the
 AXI and fill bus registers, and its ``hclk`` flops are the registers, the held copy of the set
 and the occupancy mirror. In the RTL each level's scan outputs are tied to 0 and its scan inputs
-are unread. The flow stitches the chains after placement.
+are unread. The flow stitches the chains after placement, by location, and orders each chain
+again once the clock tree is built: its first and last flops stay, and the flops between them
+follow a depth-first walk of the tree, so that a shift hop joins flops of different leaf buffers
+only where the walk passes from one leaf to the next (run record Scan chains reordered after the
+tree).
 
 Power
 =====
@@ -805,28 +812,27 @@ database.
      - Utilization, target and measured
    * - rfc_bank
      - 20,000
-     - 17,155
+     - 16,480
      - 8 x 256x128, 1 x 256x64, 11,938 um2
      - 293.76 x 91.26 um
-     - 54%, 54.6% routed
+     - 54%, 54.5% routed
    * - rfc_xbar
      - 20,000
-     - 28,143
+     - 24,393
      - none
-     - 54.00 x 184.68 um
-     - 52%, 49.5% routed
+     - 48.60 x 181.17 um
+     - 52%, 52.7% routed
    * - rfc_top
      - 11,000 of its own
-     - 24,278 of its own
+     - 21,541 of its own
      - the five partitions
      - 372.096 um square
      - derived
 
 Utilization is cell, tap and macro area over core area. The routed cells and the measured
-utilization are those of the whole sign-off of the layout of afb714c (run record Whole sign-off
-of the short crossbar's layout). The cell counts leave out taps and fillers and include the
-hold buffers (2,959 in the bank, 9,398 in the crossbar and 5,273 in the top) and the top's 1,228
-port buffers.
+utilization are those of the whole sign-off of release 1.1 (run record Clean-checkout sign-off
+and release 1.1). The cell counts leave out taps and fillers and include the hold buffers (1,925
+in the bank, 5,702 in the crossbar and 3,065 in the top) and the top's 1,228 port buffers.
 
 The plan sized the levels as follows. A 256x128 macro is 16.72 x 84.0 um and the 256x64 macro 16.72
 x 42.0 um, so a bank holds 8 x 1,404.5 + 702.2 = 11,938 um2 of macros. Taking a mean bank cell of
@@ -842,12 +848,15 @@ Partition outlines
 The floorplan scripts derive every outline from the netlist and the partitions' views, so the
 outlines follow the RTL. The area to place is the synthesized cell area with each flop at the size
 of its scan twin, plus an allowance for the buffers and sizing that the flow adds. The bank allows
-19% for placement. The crossbar allows 28%, up to its routed layout, and its utilization is judged
-on the routed layout. The 28% was set when hold repair padded every input from a bank or a core
-port with about 11,000 buffers (run 2a, run record Crossbar outline attempts). Hold repair now pads
-only the endpoints that miss their margin, and the crossbar of afb714c carries 9,398 hold buffers.
-Tap cells are 0.108 x 0.27 um, one at each row end and one every 25 um. Widths are rounded up to
-whole sites of 0.054 um.
+19% for placement. The crossbar allows 15%, up to its routed layout, and its utilization is judged
+on the routed layout. The 15% is the growth from the scan netlist to global route once the scan
+chains follow the clock tree and hold is repaired to 7 ps before routing (run record Crossbar
+outline at 52%). Tap cells are 0.108 x 0.27 um, one at each row end and one every 25 um. Widths
+are rounded up to whole sites of 0.054 um.
+
+A utilization target given as a whole percent holds to within 1 point. The outline's grid is far
+finer: one row (0.27 um) of the crossbar's 181.17 um height moves its utilization by 0.08 points,
+and one site column (0.054 um) of the bank's 293.76 um width moves the bank's by 0.01 points.
 
 .. list-table::
    :header-rows: 1
@@ -865,36 +874,45 @@ whole sites of 0.054 um.
    * - bank width at 54%
      - 14,475.6 / (0.54 x 91.26) = 293.74, rounded to 5,440 sites
      - 293.76 um
-   * - crossbar height
+   * - crossbar height for the width
      - 93.312 + 91.26 = 184.572, beside u_bank1 and u_bank2, rounded to 684 rows
      - 184.68 um
    * - crossbar area to route
-     - 3,927.5 x 1.28 = 5,027.4 cells + 79.8 taps (4 in each row)
-     - 5,107.2 um2
+     - 3,927.6 x 1.15 = 4,516.8 cells + 59.8 taps (3 in each row)
+     - 4,576.6 um2
    * - crossbar width at 52%
-     - 5,107.2 / (0.52 x 184.68) = 53.18, rounded to 985 sites
-     - 53.190 um
+     - 4,576.6 / (0.52 x 184.68) = 47.66, rounded to 883 sites
+     - 47.682 um
    * - crossbar width for the middle cut
      - 1,400 nets / (47 tracks per um x 0.72) = 41.37
      - 41.37 um
    * - crossbar width used
-     - max(53.190, 41.37), widened by whole sites until the top's M5 strap pairs keep 1.0 um
+     - max(47.682, 41.37), widened by whole sites until the top's M5 strap pairs keep 1.0 um
        from its east edge
-     - 54.000 um
+     - 48.600 um
+   * - crossbar rows at that width
+     - 4,516.8 / (0.52 x 48.60 x 0.27 - 3 x 0.0292) = 670.5, rounded to 671, and at least
+       (93.312 + 0.5 + 84.0 + 0.5) / 0.27 = 661
+     - 181.17 um
 
 About 1,400 nets cross the middle of the hub on the vertical layers M3 and M5 whatever the outline
 (see `Crossbar routing`_). Of the 47 vertical tracks per um, 72% are left to them after the router's
-reserve, the straps and the hub's own wiring, so the middle cut needs 41.37 um. The crossbar's
-height is that of the two middle banks, so the width for the 52% target is the larger and sets the
-outline. The crossbar's east edge faces the channel rows between banks, whose M6 straps reach the
-top's M5 strap pairs, and a pair 0.1 um from a partition's edge once left 35 router markers at its
-pins (run record Port buffers of the top at the west edge). The width therefore grows by 15 sites,
-to 54.0 um, at which the nearest pair lies 1.032 um east of the edge. In the whole sign-off of the
-layout of afb714c the bank is at 54.6% and the crossbar at 49.5%, both routed (run record Whole
-sign-off of the short crossbar's layout). The crossbar stays under its 52% because of the wider
-outline and the smaller hold repair, and Namchi-RFC integration notes list this under Open items.
-The crossbar of the first integration build, with the same outline, placed at 40.8% (run record
-Integration of the short crossbar).
+reserve, the straps and the hub's own wiring, so the middle cut needs 41.37 um, and the width for
+the 52% target is the larger. The crossbar's east edge faces the channel rows between banks, whose
+M6 straps reach the top's M5 strap pairs, and a pair 0.1 um from a partition's edge once left 35
+router markers at its pins (run record Port buffers of the top at the west edge). With the
+crossbar at x 1.584 um, every width from 46.26 to 48.57 um brings a pair within 1.0 um of the
+edge, so the width grows by 17 sites, to 48.60 um, at which the nearest pair lies 1.032 um east
+of the edge.
+
+At the height of u_bank1 and u_bank2 that width would leave the crossbar at about 51%, and the
+barred widths span the whole band of 51 to 53%. The crossbar therefore takes back in height what
+the straps add to its width: it gets the rows that the target asks for at 48.60 um, 181.17 um,
+and ends 3.4 um below u_bank1's top edge. It may end up to 6.1 um below it, since each bank's
+crossbar group (see `Pins and placement`_) takes only the lower 84 um of the bank's west edge, in
+the bank and in the crossbar alike, and every pin still faces its partner. The rows of the top
+between the crossbar and u_bank0 are plain channel rows. The routed utilization of each level is
+in the table above.
 
 Die outline
 -----------
@@ -923,7 +941,8 @@ of three needs:
 * The east strip beside u_bank1 and u_bank2 is at least 17 um wide. It carries the wires from
   the east pins to the middle channel and the banks' fill pins, about 800 vertical tracks on M3
   and M5. The top's own cells and repeaters, 3,715 um2 at global route when the strip was sized
-  and 3,285 um2 routed in the layout of afb714c (sign-off's cell area in the top's whole
+  and 3,160 um2 at global route in the layout of release 1.1, and 3,285 um2 routed in the layout
+  of afb714c (sign-off's cell area in the top's whole
   sign-off), stand mostly beside u_bank0 and u_bank3, where the strip is 47 um wider and holds
   about 9,800 um2 of rows.
 * u_bank0 keeps 8.0 um clear of the notch. Its fill group pins face the notch over the bank's
@@ -937,7 +956,7 @@ The function grid() rounds up to the block grid, and w is the crossbar's width.
 
    * - Quantity
      - Arithmetic
-     - w = 54.000 um
+     - w = 48.600 um
    * - port column
      - 0.108 + 4 x 0.270
      - 1.188
@@ -948,23 +967,23 @@ The function grid() rounds up to the block grid, and w is the crossbar's width.
      - grid(1.584 + 9.78 end-pin window + 0.5)
      - 11.904
    * - u_bank1 and u_bank2 x
-     - grid(1.584 + w + 2.052) = 57.792, six grid steps east for the M5 pairs
-     - 58.944
+     - grid(1.584 + w + 2.052) = 52.416, six grid steps east for the M5 pairs
+     - 53.568
    * - crossbar to u_bank1 and u_bank2
-     - 58.944 - 1.584 - w
-     - 3.360
+     - 53.568 - 1.584 - w
+     - 3.384
    * - u_bank0 east edge
      - 11.904 + 293.760
      - 305.664
    * - u_bank1 east edge
-     - 58.944 + 293.760
-     - 352.704
+     - 53.568 + 293.760
+     - 347.328
    * - east strip x
-     - grid(352.704 + 2.052)
-     - 354.816
+     - grid(347.328 + 2.052)
+     - 349.440
    * - width for the east strip
      - east strip x + 17
-     - 371.816
+     - 366.440
    * - width for the notch clearance
      - 305.664 + 8.0 + 45
      - 358.664
@@ -976,7 +995,7 @@ The function grid() rounds up to the block grid, and w is the crossbar's width.
      - 372.096
    * - east strip beside u_bank1 and u_bank2
      - side - east strip x
-     - 17.280
+     - 22.656
    * - u_bank0 clear of the notch
      - side - 45 - 305.664
      - 21.432
@@ -984,7 +1003,7 @@ The function grid() rounds up to the block grid, and w is the crossbar's width.
      - 5.184 x round((side - 371.196) / 10.368)
      - 0
    * - crossbar y
-     - column y + 93.312, to 277.992
+     - column y + 93.312, to 274.482
      - 93.312
    * - die area (um2)
      - side x side
@@ -992,8 +1011,9 @@ The function grid() rounds up to the block grid, and w is the crossbar's width.
 
 All values are in um except the area. The height sets the die at 372.096 um square, and the port
 column and the strap clearance are paid for by the east strip, which was 20.544 um in runs 2b to 2d
-without them (run record Crossbar outline attempts) and is 17.280 um. At the crossbar's east edge
-the nearest M5 pair lies 1.032 um away, at u_bank1's and u_bank2's 1.152 um and at u_bank0's and
+without them (run record Crossbar outline attempts), 17.280 um in release 1.0 and is 22.656 um
+since the crossbar was narrowed (run record Crossbar outline at 52%). At the crossbar's east edge
+the nearest M5 pair lies 1.032 um away, at u_bank1's and u_bank2's 1.176 um and at u_bank0's and
 u_bank3's 2.376 um. The crossbar strip along the whole column, 41.418 um wide, had set the die at
 390.912 um through u_bank0's clearance of the notch, 14,357 um2 more (run record Crossbar outline
 attempts). The column starts on a whole number of pitches of the M6 straps (5.184 um), so that the
@@ -1015,10 +1035,10 @@ and within the limit of 12 um. They leave the boundary tracks to the top.
      - Use
    * - west edge to crossbar
      - 1.584
-     - the port column, rows 1.188 um long beside the core window (y 135.54 to 235.71), each with
+     - the port column, rows 1.188 um long beside the core window (y 133.65 to 233.82), each with
        a tap at its west end and up to four fixed buffers, one for each core port
    * - crossbar to u_bank1 and u_bank2
-     - 3.360
+     - 3.384
      - no rows. Facing pins are joined by straight wires on M4 and M6.
    * - west edge to u_bank0 and u_bank3
      - 11.904
@@ -1026,11 +1046,11 @@ and within the limit of 12 um. They leave the boundary tracks to the top.
        The 301 wires of each outer bank's crossbar group run about 93 um north or south here,
        with their repeaters in the rows.
    * - crossbar ends to u_bank0 and u_bank3
-     - 1.944 and 2.052
+     - 5.454 and 2.052
      - rows as between banks. The top's wires to the crossbar's scan pins turn in here.
    * - between banks (three)
      - 2.052
-     - five or six rows, 0.15 um clear of the banks, for the repeaters of the nets from the
+     - five or six rows, 0.2 um clear of the banks, for the repeaters of the nets from the
        east strip to the crossbar (clock, resets, register set, scan)
    * - banks to the east strip
      - 1.0 without rows
@@ -1040,8 +1060,8 @@ and within the limit of 12 um. They leave the boundary tracks to the top.
      - no rows over u_bank0
 
 Every channel in the table, the die-edge ones included, is measured on the routed top by
-``make check-channels``, which passes on the layout of afb714c with 11.904 um at most (run record
-Whole sign-off of the short crossbar's layout). The channels west of u_bank0 and u_bank3 first
+``make check-channels``, which passes on the layouts of release 1.1 with 11.904 um at most (run
+record Clean-checkout sign-off and release 1.1). The channels west of u_bank0 and u_bank3 first
 had no blockage, and global placement put 71 cells of the register set's crossing there, whose
 wires then ran east under the crossbar and overflowed the gap between u_bank3 and the crossbar
 on their way to the middle channel (design review, row 29).
@@ -1098,8 +1118,9 @@ partition's pin counts as logic, because the partition is timed by its view, whi
 buffer behind the pin.
 
 Every bank instance is R0 with the same pins. Its crossbar group (lookup, response and their
-credits) is placed on the west edge and its fill group (miss, fill, flush, quota, occupancy,
-clock, reset and scan) on the east edge, on M4 and M6 tracks that the bank owns.
+credits) is placed on the lower 84 um of the west edge and its fill group (miss, fill, flush,
+quota, occupancy, clock, reset and scan) along the east edge, on M4 and M6 tracks that the bank
+owns.
 
 The core ports sit in a window of 100 um at the middle of the crossbar's west edge, core 0
 northmost. They are 4 x 307 = 1,228 pins. At one pin on every second track of M4 (48 nm) and M6
@@ -1146,8 +1167,8 @@ banks' queue heads, 532 wires, and left out this redistribution in the hub. The 
 only at the hub, since away from the core window each cut carries a single bank's group.
 
 The crossbar therefore stands beside u_bank1 and u_bank2 alone, and its width comes from the 52%
-target at that height, which asks for more than the middle cut needs, and grows by 15 sites for the
-strap clearance (see `Partition outlines`_). A crossbar strip along the whole column routed only at
+target at that height, which asks for more than the middle cut needs, and grows by 17 sites for the
+strap clearance, which its height then gives back (see `Partition outlines`_). A crossbar strip along the whole column routed only at
 41.418 um, far under the target, and one that was wide only beside the middle banks was sized at
 its cut width and stayed under the target in its narrow arms.
 
@@ -1191,6 +1212,18 @@ its cut width and stayed under the target in its narrow arms.
      - 49.5% routed
      - overflow not recorded, 0 markers
      - Whole sign-off of the short crossbar's layout
+   * - 48.60 x 184.68 um, scan chains ordered by the tree, 10 ps hold margins
+     - 51.3% routed
+     - 6 tracks, 0 markers
+     - Crossbar outline at 52%, attempt 1
+   * - the same outline, 7 ps hold margins
+     - 50.9% routed
+     - 1 track, 0 markers
+     - Crossbar outline at 52%, attempt 2
+   * - 48.60 x 181.17 um, ending 3.4 um below u_bank1
+     - 46.2% placed, 52.7% routed
+     - 1 track, 0 markers
+     - Crossbar outline at 52%, attempt 3, and the release record of 1.1
 
 The margins are small. Changes of the scan pin windows and the placement density moved the
 global route by up to 6 tracks and the timing at global route by up to 17 ps, while every
@@ -1472,10 +1505,10 @@ The top's route stage now aims every partition's mean clock arrival at the top's
 `Clocking`_). No bank port fails in any of the four contexts, in either mode or corner, before
 or after the revision. The slack of every bank port in each context is recorded with the run
 that measured it (run records Budget revision, the top's grid and flat timing, and Integration
-of the short crossbar). In the flat timing of the layout of afb714c the least margins of the
-bank ports are +148.6 ps of setup at SS (``fill_data`` of u_bank0), and at FF +20.7 ps of hold on
-``rsp_data`` (u_bank1) and +12.5 ps on ``scan_in`` (u_bank2) (run record Whole sign-off of the
-short crossbar's layout).
+of the short crossbar). In the flat timing of release 1.1 the least margins of the bank ports
+are +134.0 ps of setup at SS (``scan_in`` of u_bank3), and at FF +13.5 ps of hold on
+``rsp_data`` (u_bank1) and +13.8 ps on ``scan_in`` (u_bank2), with the budget set unchanged (run
+record Clean-checkout sign-off and release 1.1).
 
 Size
 ====
@@ -1570,8 +1603,9 @@ and the victim choice to the pseudo-LRU enables. With the sum register, the late
 `Bypasses`_ and `Misses and fills`_), the bank places at 16 entries with +55.5 ps of worst slack
 at SS with ideal clocks, on its ``rsp_data`` ports. Its worst internal path, from the miss-table
 set compare to a tile's sum, has +73.2 ps (run record Bank placement and the decision cycle).
-The routed bank of the layout of afb714c signs off with +57.1 ps of setup at SS, on a ``quota``
-input (run record Whole sign-off of the short crossbar's layout), so the fallback of
+The routed bank of release 1.1 signs off with +36.6 ps of setup at SS, on its ``fill_error``
+input, and release 1.0's with +57.1 ps on a ``quota`` input (run records Clean-checkout sign-off
+and release 1.1, and Whole sign-off of the short crossbar's layout), so the fallback of
 registering the set-equal vector of the entries one stage earlier was not needed. The synthesis
 and placement figures rest on the SRAM macros' typical-only timing views and are estimates.
 

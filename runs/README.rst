@@ -876,3 +876,146 @@ commit at the time of the run.
      - 1 track at the top
      - 0
      - as the release
+   * - `Scan chains reordered after the tree <scan-reorder.rst>`__
+     - 2026-12-21
+     - rfc_bank
+     - working tree of a732e07, 10 ps hold margins
+     - final database
+     - +31.7 (flow)
+     - 0
+     - +5.9 FF (flow)
+     - not recorded
+     - 0
+     - 16,144 cells, 1,676 hold buffers (scan class 61)
+   * - `Scan chains reordered after the tree <scan-reorder.rst>`__
+     - 2026-12-21
+     - rfc_xbar
+     - working tree of a732e07, 10 ps hold margins, 1.0 outline
+     - final database
+     - +19.3 (flow)
+     - 0
+     - +5.2 FF (flow)
+     - not recorded
+     - 0
+     - 23,790 cells, 4,996 hold buffers (scan class 99), 46.0% routed
+   * - `Crossbar outline at 52%, attempt 1 <crossbar-utilization.rst>`__
+     - 2026-12-21
+     - rfc_xbar
+     - working tree, growth 15.8%, 10 ps hold margins
+     - final database
+     - +4.1 (flow)
+     - 0
+     - +6.0 FF (flow)
+     - 6 tracks, no edge short
+     - 0
+     - 48.60 x 184.68 core, 24,123 cells, 5,230 hold buffers, 51.3% routed
+   * - `Hold margins from the correlation <hold-margin-correlation.rst>`__, crossbar attempt 2
+     - 2026-12-21
+     - rfc_bank
+     - working tree of 4dcd6be
+     - final database
+     - +35.1 (flow)
+     - 0
+     - +5.4 FF (flow)
+     - 2,355 tracks, no edge short
+     - 0
+     - 16,828 cells, 1,615 hold buffers
+   * - `Hold margins from the correlation <hold-margin-correlation.rst>`__, crossbar attempt 2
+     - 2026-12-21
+     - rfc_xbar
+     - working tree of 4dcd6be, 48.60 x 184.68 um
+     - final database
+     - +5.3 (flow)
+     - 0
+     - +5.3 FF (flow)
+     - 1 track
+     - 0
+     - 23,757 cells, 4,829 hold buffers, 50.9% routed (out of band)
+   * - `Crossbar outline at 52%, attempt 3 <crossbar-utilization.rst>`__
+     - 2026-12-21
+     - rfc_bank
+     - working tree, crossbar group in the lower 84 um
+     - clock tree stage stopped: a data SRAM hung beside clock gates; after the fix, final database
+     - +33.4 (flow)
+     - 0
+     - +5.2 FF (flow)
+     - 2,101 tracks, no edge short
+     - 0
+     - 16,512 cells, 1,872 hold buffers, 54.4% routed
+   * - `Crossbar outline at 52%, attempt 3 <crossbar-utilization.rst>`__
+     - 2026-12-21
+     - rfc_xbar
+     - working tree, 48.60 x 181.17 um
+     - final database
+     - +5.6 (flow)
+     - 0
+     - +5.2 FF (flow)
+     - 1 track
+     - 0
+     - 24,393 cells, 5,702 hold buffers, 52.7% routed
+   * - `Crossbar outline at 52%, attempt 3 <crossbar-utilization.rst>`__
+     - 2026-12-21
+     - rfc_top
+     - working tree, on attempt 3's views
+     - route stage stopped on 1 router marker (M5 spacing at scan_out[0]); with rows 0.2 um from the partitions, final database
+     - +42.4 (flow)
+     - 0
+     - +5.9 FF (flow)
+     - not recorded
+     - 0
+     - 20,829 cells, 2,548 hold buffers
+   * - `Bank global-route overflow <bank-global-route.rst>`__
+     - 2026-12-21
+     - rfc_bank
+     - released repair database, scripts of 40c2063
+     - global route, eight trials
+     - +11.3 to -160.7 (flow)
+     - not recorded
+     - -7.6 to +8.1 FF (flow)
+     - 1 to 1,287 tracks
+     - not run
+     - no change kept
+   * - `Clean-checkout sign-off of 7960c46 <crossbar-utilization.rst>`__
+     - 2026-12-21 17:28 to 18:10
+     - rfc_bank, rfc_xbar
+     - 7960c46, clean checkout
+     - make signoff: rfc_bank FAIL (clocks: slew 68.2 ps at TT on 20 pins of the leaf that took the moved SRAM), rfc_xbar SIGNOFF PASS (26 checks); stopped before the top
+     - +48.3 (bank), +24.3 (crossbar)
+     - 0
+     - +4.2 FF (bank), +4.4 FF (crossbar)
+     - 2,101 tracks (bank), 1 track (crossbar)
+     - 0
+     - bank 26 checks passed; crossbar 8,804.9 core
+   * - `Bank whole sign-off, release 1.1 <release-1.1.rst>`__
+     - 2026-12-21 18:14 to 18:28
+     - rfc_bank
+     - 5347979, clean checkout
+     - final database and GDS; whole sign-off with --record: SIGNOFF PASS, 27 checks passed
+     - +36.6
+     - 0
+     - +4.7 FF
+     - 2,101 tracks on 2,060 edges, no edge short
+     - 0
+     - 16,480 cells placed, 1,925 hold buffers, 54.5% routed
+   * - `Crossbar whole sign-off, release 1.1 <release-1.1.rst>`__
+     - 2026-12-21 18:28 to 18:47
+     - rfc_xbar
+     - 5347979, clean checkout
+     - final database and GDS; whole sign-off with --record: SIGNOFF PASS, 26 checks passed
+     - +24.3
+     - 0
+     - +4.4 FF
+     - 1 track, no edge short
+     - 0
+     - 24,393 cells placed, 5,702 hold buffers, core 8,804.9 (52.7% routed)
+   * - `Top whole sign-off and checks, release 1.1 <release-1.1.rst>`__
+     - 2026-12-21 18:47 to 19:31
+     - rfc_top
+     - 5347979, clean checkout
+     - final database and GDS; whole sign-off with --record: SIGNOFF PASS, 29 checks passed; the project's checks pass
+     - +56.4
+     - 0
+     - +7.0 FF
+     - 3 tracks, no edge short
+     - 0
+     - die 138,455 (372.096 um square), 21,541 cells placed, 3,065 hold buffers
