@@ -511,7 +511,13 @@ bank a tree of 9 levels and the crossbar one of 7, where a limit of 20 ps had gi
 record Hold buffers and the clock tree). An SRAM's clock pin must hang from a branch that also
 clocks registers. Where the tree builder hangs it beside clock gates, which would clock it a gate
 and two buffers before its registers, the clock tree stage moves the SRAM's leaf buffer beside
-the leaf of the nearest ungated register. The top builds its own tree with a skew limit of 20 ps
+the leaf of the nearest ungated register.
+
+Hold is repaired to 7 ps above the bar on placement and global-route estimates and to 5 ps on
+extracted wires. On the layouts of release 1.0, sign-off read at most 2.0 ps less hold than the
+flow's extraction at the ends within 12 ps of the bar, so 5 ps leaves 3 ps at sign-off, and the
+global-route estimate drifted by 4.1 ps at its first percentile, so 3 + 4.1 ps before routing
+leaves little to the routed repair (run record Hold margins from the flow's correlation). The top builds its own tree with a skew limit of 20 ps
 and takes each partition's clock pin as a sink with the insertion delay of the partition's view,
 behind two trim buffers. On extracted wires the route stage adds, removes and sizes trim buffers
 to bring each partition's mean arrival, taken midway between SS and FF, within about 10 ps of

@@ -1019,3 +1019,14 @@ commit at the time of the run.
      - 3 tracks, no edge short
      - 0
      - die 138,455 (372.096 um square), 21,541 cells placed, 3,065 hold buffers
+   * - `Release runs of 1.1 <release-1.1.rst>`__
+     - 2026-12-21 19:34 to 20:41
+     - all
+     - fc94dd5 (5347979 with its recorded figures), clean checkout
+     - signoff run --release at each level: SIGNOFF PASS, 28, 27 and 30 checks passed, record compared; hand-off views and their comparison (18 comparisons, 0 faults)
+     - +24.3 (crossbar)
+     - 0
+     - +4.4 FF (crossbar)
+     - as the whole runs
+     - 0
+     - as the whole runs

@@ -8,93 +8,127 @@ geometry, reference bases and per-tile quotas, and flushes reference slots, thro
 slave. The design is built in ASAP7 at 1,066 MHz as the top level `rfc_top` with a crossbar
 partition `rfc_xbar` and four instances of one bank partition `rfc_bank`, 36 SRAM macros in all.
 
-<img src="doc/pictures/rfc_top.png" width="300" alt="rfc_top as routed by the clean-checkout sign-off of ddaf13c: the crossbar on the west beside banks 1 and 2, banks 0 and 3 further west at the north and south, the top's own logic in the east strip, notch at the north-east">
+<img src="doc/pictures/rfc_top.png" width="300" alt="rfc_top as routed by the clean-checkout sign-off of 5347979: the crossbar on the west beside banks 1 and 2, banks 0 and 3 further west at the north and south, the top's own logic in the east strip, notch at the north-east">
 
 Every level gives SIGNOFF PASS, and the project's own checks pass, in one `make signoff` of a
-clean checkout of ddaf13c (`runs/release.rst`). This is release 1.0 (see below). Since then
-the bench has two more cases, aimed at the mutants that survived 1.0 (`runs/bench-survivors.rst`),
-and one `make signoff` of a clean checkout of 246e263 again gave SIGNOFF PASS at every level,
-with the checks passing and every figure of the table unchanged.
-The RTL is frozen at c384dbd, with one change since for review row 22 (specification, RTL
-freeze).
+clean checkout of 5347979 (`runs/release-1.1.rst`). This is release 1.1 (see below). The RTL is
+frozen at c384dbd, with one change since for review row 22 (specification, RTL freeze), and the
+testbench is that of 246e263.
 
 ## Targets and results
 
 Timing is sign-off's, on extracted wires with 5% derates and 28 ps (setup) and 8 ps (hold) of
 uncertainty, setup at SS (0.63 V, 100 C) and hold at FF. The top is timed by the partitions'
 Liberty views; flat timing links all three routed netlists. Every figure comes from the one
-`make signoff` of a clean checkout of ddaf13c, which rebuilt the layout of afb714c to the last
-digit, and the Run column names the check or the whole sign-off run that gave it. The runs are
-recorded in `runs/`, and short excerpts of the whole sign-off reports are in `runs/signoff/`.
+`make signoff` of a clean checkout of 5347979, and the Run column names the check or the whole
+sign-off run that gave it. The runs are recorded in `runs/`, and short excerpts of the whole
+sign-off reports are in `runs/signoff/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, rfc_bank | 0.938 ns | setup +57.1 ps, hold +5.1 ps; SIGNOFF PASS | bank whole sign-off, recorded |
-| Clock, rfc_xbar | 0.938 ns | setup +44.6 ps, hold +4.3 ps; SIGNOFF PASS | crossbar whole sign-off, recorded |
-| Clock, rfc_top | 0.938 ns and hclk 2.5 ns | setup +37.2 ps, hold +6.9 ps; clock skew 29.0 ps, port skew 13.7 ps; SIGNOFF PASS | top whole sign-off, recorded |
-| Flat timing, both modes | met at SS and FF | setup +36.8 ps, hold +4.3 ps (a crossbar scan input at FF); every bank port positive in all four contexts | `make check-flat-timing` |
-| Clock arrival across levels | mean at the port registers of every level within 30 ps | 17.2 ps at SS, 12.8 ps at FF | `make check-clock-skew` |
+| Clock, rfc_bank | 0.938 ns | setup +36.6 ps, hold +4.7 ps; SIGNOFF PASS | bank whole sign-off, recorded |
+| Clock, rfc_xbar | 0.938 ns | setup +24.3 ps, hold +4.4 ps; SIGNOFF PASS | crossbar whole sign-off, recorded |
+| Clock, rfc_top | 0.938 ns and hclk 2.5 ns | setup +56.4 ps, hold +7.0 ps; clock skew 38.4 ps, port skew 19.9 ps; SIGNOFF PASS | top whole sign-off, recorded |
+| Flat timing, both modes | met at SS and FF | setup +27.5 ps, hold +4.7 ps (a bank SRAM input at FF); every bank port positive in all four contexts | `make check-flat-timing` |
+| Clock arrival across levels | mean at the port registers of every level within 30 ps | 10.1 ps at SS, 15.3 ps at FF | `make check-clock-skew` |
 | Sustained hit bandwidth | at least 136 GB/s | 136.46 GB/s | bench run workload, every level's sign-off |
 | Hit latency, worst bank | at most 10 cycles | 10 cycles | bench run latency, every level's sign-off |
 | Bench runs | all pass | every run passes on the RTL and on the final netlists at every level | whole sign-off of each level |
 | Coverage and mutants | sign-off's bars | pass at every level | whole sign-off of each level |
-| Utilization, rfc_bank | 54% | 54.6% routed (293.76 x 91.26 um core) | `make check-utilization` |
-| Utilization, rfc_xbar | 52% | 49.5% routed (54.00 x 184.68 um core, beside u_bank1 and u_bank2 only) | `make check-utilization` |
+| Utilization, rfc_bank | 54%, within 1 point | 54.5% routed (293.76 x 91.26 um core) | `make check-utilization` |
+| Utilization, rfc_xbar | 52%, within 1 point | 52.7% routed (48.60 x 181.17 um core, beside u_bank1 and u_bank2 only) | `make check-utilization` |
 | Outline | square, 45 x 45 um notch at the north-east; 138,456 um2 at most | 372.096 um square (138,455 um2), notch free of cells and of M1 to M7 (specification, Die outline) | top whole sign-off, goals |
 | Channels between partitions | at most 12 um | 11.904 um at most (the outer banks' channel at the west edge) | `make check-channels` |
-| SLVT share | at most 28% of cells | bank 2.2%, crossbar 0.6%, top 16.9% | `make check-slvt` |
-| Cells, placed | estimates 20,000, 20,000 and 11,000 | bank 17,155, crossbar 28,143, top's own 24,278 (10,812, 17,049 and 8,419 synthesized) | whole sign-off of each level |
-| Hold buffers | for the record | bank 2,959, crossbar 9,398, top 5,273 (4,363, 12,850 and 8,160 before the one flow and the missed-only hold repair) | `make report-hold-buffers` |
+| SLVT share | at most 28% of cells | bank 2.4%, crossbar 0.7%, top 17.4% | `make check-slvt` |
+| Cells, placed | estimates 20,000, 20,000 and 11,000 | bank 16,480, crossbar 24,393, top's own 21,541 (10,812, 17,049 and 8,419 synthesized) | whole sign-off of each level |
+| Hold buffers | for the record; crossbar at most 6,000, every level under release 1.0 | bank 1,925, crossbar 5,702, top 3,065 (2,959, 9,398 and 5,273 in release 1.0) | `make report-hold-buffers` |
 | Pins | core ports west, core 0 north; AXI, AHB east | as required at all three levels; the groups of u_bank0 and u_bank3 leave the crossbar by its north and south edges | `make check-pins` |
 | Layers | partitions to M6, top to M7; M8, M9 power | as required | `make check-layers` |
-| Static IR drop | 1.0% in a partition, 2.0% at the top, 3% in all | bank 0.29%, crossbar 0.24%, top 1.63% (VSS; VDD 1.31%) | whole sign-off of each level; `make check-ir-split` |
+| Static IR drop | 1.0% in a partition, 2.0% at the top, 3% in all | bank 0.35%, crossbar 0.22%, top 1.45% (VSS; VDD 1.32%), 1.80% added | whole sign-off of each level; `make check-ir-split` |
 | DRC and LVS | no class of error beyond a stock block's | 0 markers judged, LVS passes at every level | whole sign-off of each level |
 | Scan | every chain shifts | bank 4, crossbar 8 and top 28 chains shift through their lengths on the final netlists | `make check-scan-shift` |
 | Reset, four-state | no control output unknown after reset | 0 unknown in 822 clk and 308 hclk samples, RTL and final netlists | `make check-reset` |
 | Port buffers | a buffer at every switching port | pass at every level; the top buffers each core port in a column at its west edge | whole sign-off of each level |
 | Power | for the record | bank 58.1 mW, crossbar 11.6 mW, top 248.8 mW in all, at TT in the workload | whole sign-off of each level |
-| Delivered constraints | never looser than each level's own | inputs equal, outputs up to 61.1 ps stricter, every port positive (least 4.6 ps, crossbar hold at FF) | `make handoff-compare`, after the clean-checkout sign-off |
+| Delivered constraints | never looser than each level's own | inputs equal, outputs up to 39.4 ps stricter, every port positive (least 0.7 ps, a bank output's hold at FF) | `make handoff-compare`, after the clean-checkout sign-off |
 
-`signoff/pending` is empty. The thinnest margins are the hold slack at FF (4.3 ps in the
-crossbar, flat and alone) and the top's IR drop on VSS (1.63% against 2.0%). The project's own
-checks run with `make checks`; each fails on its bad case in `tests/cases/` (`make
-checks-cases`).
+`signoff/pending` is empty. The thinnest margins are the hold slack at FF (4.4 ps in the crossbar, 4.7 ps in the bank and in flat timing) and the
+top's IR drop (1.45% on VSS against 2.0%). The project's own checks run with `make checks`; each fails on its bad
+case in `tests/cases/` (`make checks-cases`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, testbench, constraints, layout scripts and
-sign-off configuration are those of ddaf13c, on which one `make signoff` of a clean checkout
-gave SIGNOFF PASS at every level, with the project's checks passing, in 88 minutes on fifteen
-cores. The later commits change only documents, run records, the writer of the delivered
-constraints and the new comparison of them (`make handoff-compare`, with its bad case in
-`make checks-cases`), none of which the layout or sign-off reads. `signoff run --release` then
-gave SIGNOFF PASS at every level (rfc_bank 28, rfc_xbar 27 and rfc_top 30 checks passed), and
-the record of each run is in `runs/release.rst`.
+Release 1.1 is the commit that brings this section. Its RTL, testbench, constraints, layout
+scripts and sign-off configuration are those of 5347979, and the commits after it change only
+documents, run records, the committed sign-off figures and a power column of the hold buffer
+census. One `make signoff` of a clean checkout of 5347979 gave SIGNOFF PASS at every level with
+the project's checks passing, and `signoff run --release` then gave SIGNOFF PASS at every level
+(rfc_bank 28, rfc_xbar 27 and rfc_top 30 checks passed, record compared), in the same working
+tree (`runs/release-1.1.rst`). The release recovers area and power in the layout: the RTL, the
+testbench, the budget set and the die are those of release 1.0.
 
-The release holds the RTL of the three levels, the cluster testbench with its reference model,
-the two protocol models, the constraints of both modes, the layout flow from synthesis to GDS
-with its ECO stage, the sign-off configuration, the project's checks, and `make handoff`, which
-builds the views that chip integration receives (`doc/integration.rst`).
+What changed from 1.0:
 
-Closed: every target in the table above, with `signoff/pending` empty, and every fault of the
-design review but rows 23 and 24.
+- Each scan chain is ordered again once the clock tree is built, so that its shift hops stay
+  under one leaf buffer (`runs/scan-reorder.rst`). The scan class of hold buffers fell from
+  1,276, 4,544 and 2,384 to 34, 62 and 50 (bank, crossbar, top).
+- The hold margins of the repair and global-route stages are 7 ps instead of 10, set from an
+  end-by-end correlation of the flow's hold against sign-off's (`runs/hold-margin-correlation.rst`,
+  `make report-hold-correlation`). The routed margin stays at 5 ps.
+- The crossbar's outline follows the present flow's growth (15%, not 28%). The top's M5 straps
+  bar every width in the utilization band at full height, so the crossbar keeps its width of
+  48.60 um and is 181.17 um tall, 3.4 um short of u_bank1's top edge, and each bank's crossbar
+  group takes the lower 84 um of its west edge (`runs/crossbar-utilization.rst`).
+- The clock tree stage moves the leaf buffer of an SRAM that the tree hangs beside clock gates
+  next to the nearest ungated register leaf, and the top's channel rows keep 0.2 um from the
+  partitions.
+- `make check-utilization` holds a whole-percent target to 1 point instead of 3, and fails on
+  the released crossbar's 49.5% (its bad case is in `make checks-cases`).
+- The hold buffer census gives each class's area and its power in sign-off's workload.
+- CI installs make, Python 3 and Verilator from the distribution when the image lacks them.
+
+Hold buffers, 1.0 against 1.1: 2,959 to 1,925 in the bank, 9,398 to 5,702 in the crossbar and
+5,273 to 3,065 in the top, 511 um2 fewer, with 7,162 fewer placed cells (`runs/release-1.1.rst`).
+The bank's global-route overflow (2,101 tracks in 1.1, 1,279 in 1.0) lies over the macros of way
+1, where the router keeps 22% of the tracks in reserve and the read data crosses a macro twice.
+Detailed routing lays the same wires there with 0 markers, and no change was kept
+(`runs/bank-global-route.rst`).
+
+Closed: every target in the table above, with `signoff/pending` empty, the crossbar's 52%
+among them, and every fault of the design review but rows 23 and 24.
 
 Open:
 
-- Crossbar utilization is 49.5% against the specification's 52%. The crossbar is 54.00 um wide
-  so that the top's M5 strap pairs keep 1.0 um from its east edge, and hold repair now pads only
-  the endpoints that miss their margin.
 - Review rows 23 (stale waiters on an AXI ID that is not outstanding) and 24 (`ahb_hreadyout`
   held low for a whole flush) stay open; the integration notes say what the SoC must do.
-- The hold slack at FF is thin: 4.3 ps in the crossbar and 5.1 ps in the bank.
-- Four mutants survive the mutation check within its bars (rfc_bank 1, rfc_xbar 1, rfc_top 2).
-  Since 1.0 a new case of the latency run catches the bank's. The other three are argued from
-  the documents to make no difference at the ports under legal stimulus, which is reasoning and
-  not a proof (`runs/bench-survivors.rst`).
-  A FLUSH cut short by `hresetn`, and a core reset that overlaps `hresetn` by one or two `hclk`
-  cycles, are not tested (design review, row 22).
+- The hold slack at FF is thin (4.4 ps in the crossbar, 4.7 ps in the bank and in flat timing),
+  and the delivered constraints leave a bank output 0.7 ps of hold at FF. The bank's port
+  registers lie within 21.6 ps of their mean (14.7 ps in 1.0), against sign-off's 30 ps.
+- The top's partition-pin class of hold buffers grew from 857 to 1,211, on paths that keep 77 ps
+  of hold on average; its cause at the top's global route was not looked into again.
+- The port-input class of hold buffers was not changed: it follows from the 10% spread of early
+  and late clock arrival over the insertion delay, which the reference register's input delay
+  pays in full (`runs/hold-classes.rst`).
+- The netlist selects each bank's read data in one four-way gate for each bit rather than way by
+  way as the data passes each pair, so the read data of ways 0 and 1 crosses a macro twice
+  (`runs/bank-global-route.rst`). The RTL was not changed.
+- Three mutants survive the mutation check within its bars (rfc_xbar 1, rfc_top 2). They are
+  argued from the documents to make no difference at the ports under legal stimulus, which is
+  reasoning and not a proof (`runs/bench-survivors.rst`). A FLUSH cut short by `hresetn`, and a
+  core reset that overlaps `hresetn` by one or two `hclk` cycles, are not tested (design review,
+  row 22).
 - The SRAM macros have typical timing views only, so the figures that rest on them are estimates
   (integration notes, Estimates).
+
+## Release 1.0
+
+Release 1.0 is commit 0598a82. Its RTL, testbench, constraints, layout scripts and sign-off
+configuration are those of ddaf13c, on which one `make signoff` of a clean checkout gave SIGNOFF
+PASS at every level with the project's checks passing, and `signoff run --release` then passed
+at every level (`runs/release.rst`). To rebuild it, check out 0598a82 into a clean working tree
+and run `make signoff` there; its figures were bank setup +57.1 ps and hold +5.1 ps, crossbar
++44.6 and +4.3 ps, top +37.2 and +6.9 ps, with the crossbar at 49.5% on a 54.00 x 184.68 um
+outline, and 2,959, 9,398 and 5,273 hold buffers.
 
 ## Building and testing
 
@@ -119,8 +153,8 @@ configuration are unchanged), and then the project's own checks (`make checks`):
 clock arrival across levels, scan shift, the four-state reset check, utilization, SLVT share, pin
 sides, channels, layers, the IR split and the top's power sources against the bumps of its
 power grid. Each check fails on its bad case in `tests/cases/` (`make checks-cases`). From a
-clean checkout it took 88 minutes on fifteen cores, 83 of them in the three whole sign-off runs
-(`runs/release.rst`).
+clean checkout it took 81 minutes on fifteen cores for release 1.1, 74 of them in the three whole
+sign-off runs (`runs/release-1.1.rst`).
 
 Other targets: `make bank-detail`, `make xbar-detail` and `make top-detail` take a level through
 detailed placement, and `make bank-gds`, `make xbar-gds` and `make top-gds` to GDS (each stage
@@ -133,8 +167,9 @@ numbers, and `budgets.csv`, the partitions' port budgets read from their constra
 integration notes, `doc/integration.rst`); `make handoff-compare` times every port of each level with its own constraints and with the delivered ones, in both modes at SS, TT and FF, and fails where a delivered set leaves a port negative or unconstrained; `make signoff-excerpts` writes the excerpts of the last
 whole sign-off reports under `runs/signoff/`; `make doc-pictures` redraws the pictures; `make
 report-hold-buffers` counts each level's hold buffers by the ends that they pad; `make
-power-sources` writes the top's bump points into its sign-off configuration; `make model` runs
-the two protocol models (outside CI).
+power-sources` writes the top's bump points into its sign-off configuration; `make
+report-hold-correlation` compares each level's hold slack, end by end, with its sign-off run;
+`make model` runs the two protocol models (outside CI).
 
 The project needs:
 
