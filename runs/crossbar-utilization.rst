@@ -67,7 +67,7 @@ Attempt 3 takes back in height what the straps add to the width. The crossbar ke
 48.60 um and gets the rows that the utilization asks for at that width, 671 rows or 181.17 um, so it
 ends 3.4 um below u_bank1's top edge. Each bank's crossbar group now takes the lower 84 um of its
 west edge instead of all of it, in the bank and in the crossbar alike, so that every pin still
-faces its partner, and the crossbar may end up to 6.4 um below u_bank1's top.
+faces its partner, and the crossbar may end up to 6.1 um below u_bank1's top.
 
 Two faults followed, each fixed in the flow:
 
