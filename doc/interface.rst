@@ -379,8 +379,9 @@ Only word transfers (``ahb_hsize`` 010) are supported. Any other size gets the t
 response (``ahb_hreadyout`` 0 and ``ahb_hresp`` 1, then ``ahb_hreadyout`` 1 and ``ahb_hresp``
 1), and the transfer has no effect. A write to a read-write register has no wait state. A read
 has one wait state, and a read right after a write to the same register returns the new
-value. A write to COMMIT or FLUSH has one wait state, or more while an earlier command is in
-flight (see `Register set and commands`_). An unmapped offset reads 0 and ignores writes, with
+value. A write to COMMIT or FLUSH has one wait state, or more while a COMMIT is in flight, and
+gets the ERROR response at once while a flush is in flight (see `Commands during a flush`_).
+``ahb_hreadyout`` is never 0 for more than 7 consecutive ``hclk`` cycles. An unmapped offset reads 0 and ignores writes, with
 an OKAY response and the same timing. Writes to read-only registers and bits are ignored.
 COMMIT and FLUSH read 0, and bits that a register does not define read 0.
 
@@ -494,13 +495,47 @@ A write to FLUSH sends a flush command for the slots in its mask. The command ca
 copy again, not the values written since, so software commits before it flushes. The core side
 sends the command to all four banks and acknowledges it once every bank has finished its walk.
 COMMIT and FLUSH cross to the core side on one handshake and take effect there in the order
-they were written. A write to COMMIT or FLUSH while an earlier one is in flight is held with
-``ahb_hreadyout`` 0 until the acknowledge of the earlier one is back. A COMMIT or FLUSH written
-after a FLUSH therefore holds the bus for the whole flush, and software polls FLUSH_BUSY first.
+they were written. A write to COMMIT or FLUSH while a COMMIT, or the fetch after a core reset,
+is in flight is held with ``ahb_hreadyout`` 0 until the acknowledge of the earlier one is back.
+A write to COMMIT or FLUSH while a flush is in flight is refused (see `Commands during a flush`_).
 
 To change the reference picture in slot r, software writes REF_BASE_LO[r] and REF_BASE_HI[r],
 writes COMMIT, writes FLUSH with bit r set, and waits until STATUS.FLUSH_BUSY reads 0. From then
 on every line of slot r comes from the new base.
+
+Commands during a flush
+-----------------------
+
+A write to COMMIT or FLUSH is refused when a flush is in flight at the ``hclk`` edge that starts
+its data phase, that is when FLUSH_BUSY is 1 in its address phase or that edge completes a
+write to FLUSH. A refused write gets the two-cycle ERROR response at once (``ahb_hreadyout`` 0
+and ``ahb_hresp`` 1 in the first cycle of its data phase, then ``ahb_hreadyout`` 1 and
+``ahb_hresp`` 1), and it has no effect. Nothing is sent to the core side, the held copy and the
+command in flight are unchanged, and the flush runs to its end with its own mask. STATUS shows
+no trace of the refused write. FLUSH_BUSY and COMMIT_BUSY stay 1 until the flush is
+acknowledged, as they would without it.
+
+The decision is taken once, at the edge that starts the data phase. A write whose address phase
+falls in the last cycle in which FLUSH_BUSY is 1 is refused, also though FLUSH_BUSY is 0 during
+its data phase. A write whose address phase follows that cycle is accepted. A STATUS read
+returns FLUSH_BUSY as it is in the first cycle of its data phase, so a write that follows a
+STATUS read of FLUSH_BUSY 0 is never refused, since only a write to FLUSH can start a flush.
+
+Software that gets the ERROR response polls STATUS until FLUSH_BUSY reads 0 and writes the same
+register again. The sequence under `Register set and commands`_, which waits for FLUSH_BUSY 0
+before the next command, never gets the ERROR response.
+
+A write to COMMIT or FLUSH that is accepted while a COMMIT or the fetch after a core reset is in
+flight waits for its acknowledge. The earlier write completes at edge 0 and the request leaves
+for the core side at edge 3. The core side takes it through two synchronizer stages and
+acknowledges it at the next ``clk`` edge, within 3 ``clk`` periods (2.81 ns) of edge 3. The
+acknowledge passes two ``hclk`` synchronizer stages, and since 3 ``clk`` periods are shorter than
+2 ``hclk`` periods (5.0 ns), the first stage takes it by edge 5 and the second by edge 6. The
+waiting write sees the earlier one acknowledged in the cycle after edge 6 and ``ahb_hreadyout``
+rises at edge 7. ``ahb_hreadyout`` is therefore 0 for at most 7 consecutive ``hclk`` cycles, from
+edge 0 to edge 7, in any transfer. No other transfer has more than one wait state, and a write
+behind a flush is refused, so the bound holds for every transfer and does not depend on the
+traffic at the core ports.
 
 The core side reads each value of the set at its own point. A request is clamped with the
 picture size in force in the cycle it leaves its port buffer. A miss is checked against the
@@ -593,17 +628,27 @@ its reset at its port.
        the held copy of the last committed set, and ``core{c}_req_ready`` rises about 22
        ``clk`` cycles after ``rst_n``. A request accepted before its bank's walk has ended waits
        in the bank's lookup queue. The AHB registers keep their values, and STATUS.SET_VALID
-       reads 0 until the set has arrived.
+       reads 0 until the set has arrived. A flush in flight is acknowledged, so FLUSH_BUSY falls
+       within 3 ``hclk`` cycles of ``rst_n`` falling, or 6 after the write to FLUSH if that is
+       later, and until then a write to COMMIT or FLUSH is refused. After release, a write to COMMIT or FLUSH waits behind the fetch, within
+       the bound of `Commands during a flush`_.
    * - ``hresetn`` alone
      - While ``hresetn`` is 0 no AHB transfer is accepted, and ``ahb_hreadyout`` is 1. The AHB
        registers and AXI_ERROR return to their reset values, and OCC reads 0 until the next
        snapshot, about 4 ``hclk`` cycles after release. The core side keeps its set and its
        traffic. It gets no new set until the next COMMIT, except the set of a COMMIT that was
-       complete before ``hresetn`` fell. The first transfer after release is accepted.
+       complete before ``hresetn`` fell. The first transfer after release is accepted. A flush
+       in flight runs on through the AHB reset, so a write to COMMIT or FLUSH in the first cycle
+       after release is refused while FLUSH_BUSY is 1.
    * - both
      - When ``hresetn`` is 0 for at least 3 ``hclk`` cycles while the core side is in reset,
        the reset values of the register set become the last committed set, and the core side
-       gets them at its fetch.
+       gets them at its fetch. The handshake is cleared, so FLUSH_BUSY and COMMIT_BUSY read 0
+       after release and the first write to COMMIT or FLUSH is accepted. When the two resets
+       overlap by fewer than 3 ``hclk`` cycles, the last committed set is either the old one or
+       the reset values, whole, and which of the two is free. Each reset then acts as it does
+       alone, and a write in the first cycle after both have ended is accepted, or refused by
+       the rule above while a flush is still in flight.
 
 A write to COMMIT is complete when ``hresetn`` is 1 at the ``hclk`` edge of its address phase
 and at every edge of its data phase at which ``ahb_hreadyout`` is 0. Since a COMMIT has at least
@@ -687,8 +732,11 @@ testbench must accept either.
        the new values. Software changes the base or geometry of a slot only with a COMMIT and a
        flush of that slot.
    * - COMMIT and FLUSH in sequence
-     - They take effect in the order written. A second one waits with ``ahb_hreadyout`` 0
-       until the first has been acknowledged, which for a FLUSH is after the walks.
+     - They take effect in the order written. A second one written behind a COMMIT waits with
+       ``ahb_hreadyout`` 0 until the COMMIT has been acknowledged, at most 7 ``hclk`` cycles.
+   * - COMMIT or FLUSH during a flush
+     - The write gets the ERROR response at once and has no effect. The flush runs to its end,
+       and the same write is accepted once FLUSH_BUSY reads 0 (see `Commands during a flush`_).
    * - Clearing AXI_ERROR as an error arrives
      - The error wins and the bit stays 1.
    * - Core-domain reset during traffic
@@ -704,8 +752,9 @@ testbench must accept either.
    * - Core reset while ``hresetn`` is 0
      - The fetch waits until ``hresetn`` is 1, and the core ports stay closed until then.
    * - Access in the first cycle after a reset
-     - After ``hresetn`` rises, the first AHB transfer is accepted. After ``rst_n`` is
-       released, a core request is accepted in the first cycle that ``core{c}_req_ready`` is 1.
+     - After ``hresetn`` rises, the first AHB transfer is accepted, and a write to COMMIT or
+       FLUSH is refused while a flush is in flight. After ``rst_n`` is released, a core request
+       is accepted in the first cycle that ``core{c}_req_ready`` is 1.
 
 Scan chains
 ===========
