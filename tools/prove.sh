@@ -11,9 +11,11 @@ folder=$(realpath "$folder")
 root=$(pwd)
 libs=""
 for lib in $LIB_SLOW; do libs="$libs --lib $lib"; done
+boxes=""
+for box in $EQUIV_BLACKBOXES; do boxes="$boxes --blackbox $box"; done
 
 # the reference and the netlist both lose the scan outputs
-gatesyn ref --top "$level" $libs --remove-port scan_out --findings "$folder/inputs/ref.findings" \
+gatesyn ref --top "$level" $libs $boxes --remove-port scan_out --findings "$folder/inputs/ref.findings" \
   -o "$folder/inputs/ref.v" "$@"
 awk '
   header { text = text $0 "\n"; if ($0 ~ /\);/) { header = 0; gsub(/,[ \n]*scan_out\)/, ")", text); gsub(/scan_out,[ \n]*/, "", text); printf "%s", text }; next }

@@ -29,6 +29,10 @@ layout = LAYOUT_HOOK=$(LAYOUT_HOOK) $(PIN) $(PNR) -no_init -no_splash -threads $
 # equivalence of a layout's netlist with the RTL: $(call prove,level netlist stages folder rtl..,log)
 prove = $(PIN) tools/prove.sh $(1) > $(2) 2>&1
 
+# the registers whose next state a changed RTL alters: the proof of the frozen netlist against it
+# must end in a difference (exit 1), and its report names them: $(call derive_change,level netlist stages folder rtl..,log,list)
+derive_change = $(PIN) tools/prove.sh $(1) > $(2) 2>&1; test $$? -eq 1 && python3 tools/derived_points.py $(word 4,$(1))/report.json $(3)
+
 TOOL_VERSIONS := $(shell $(SYNTH) --version) | $(shell $(PNR) --version 2>&1 | head -1) | $(shell $(EQUIV) --version)
 
 .PHONY: tools-present
