@@ -1154,12 +1154,18 @@ synchronizer and stages and the clock root.
 
 Inside a bank, from west to east, lie the decision logic and the response register (about
 56 um), the tag SRAM, the four pairs of data macros and the fill buffer (21.6 um). The tag SRAM
-is R0 with its pins towards the decision logic. Way w is pair w, whose even macro is mirrored
-(MY) and odd macro R0, so that their pins face a shared channel of 4 um. Rows of 14.4 um
-between the pairs hold the way select. Read data is selected way by way as the bus passes each
-pair westward on M6 over the macros, which block M1 to M4 only, and write data runs from the
-east end the same way. Rows narrower than 14 um beside a macro are removed, because they would
-get no tap cells, and a strip of full-length rows about 6 um high stays above the macros.
+is R0 with its pins towards the decision logic. Way w is pair w. Its macro of bits 255:128
+stands on the west side of the pair and is mirrored (MY), and its macro of bits 127:0 stands on
+the east side in R0, so that their pins face a shared channel of 4 um. Rows of 14.4 um between
+the pairs hold the way select, which takes the read line of all four ways at once. For each bit
+it is one AND-OR of five terms, built as two cells in series. Four terms take the read outputs
+of the four ways, each enabled by a decode of the registered hit way, and the fifth takes the
+fill buffer's line when a waiter is delivered. Nearly all of these cells stand in the rows
+between pairs 0 and 1 and between pairs 1 and 2, so the read data of every way crosses at least
+one macro to reach them, and the selected line runs west on M6 over the macros, which block M1
+to M4 only, to the response register. Write data runs from the fill buffer at the east end to
+every pair. Rows narrower than 14 um beside a macro are removed, because they would get no tap
+cells, and a strip of full-length rows about 6 um high stays above the macros.
 
 Crossbar routing
 ----------------
@@ -1639,6 +1645,143 @@ records (runs/). The changes since the freeze are listed below.
 
 CI measures the testbench's coverage of the RTL from the freeze on. The partition budgets that
 hold at the freeze are given under `Partition budgets at RTL freeze`_.
+
+Release 1.2 ECO
+===============
+
+Release 1.2 refuses a write to COMMIT or FLUSH while a flush is in flight, with the ERROR
+response, where release 1.1 held ``ahb_hreadyout`` at 0 until the flush ended (interface
+document, Commands during a flush). The change is made as an ECO on the routed top of release
+1.1. The RTL, testbench, constraints, layout scripts and sign-off configurations of release 1.1
+stay as they are, so the build still gives release 1.1, and the bank and the crossbar are not
+touched. The RTL and testbench changes are patches that the build applies to copies. Release 1.2
+is the top of this ECO with the partitions of release 1.1.
+
+Logic change
+------------
+
+Only rfc_ahb_regs changes, and no register is added. A write to COMMIT or FLUSH is refused in
+its address phase when the crossing's flush_busy is 1, or when flush_start is 1, which is the
+last data cycle of an accepted FLUSH. flush_busy is held_flush while the send control is
+waiting or a request is in flight, and flush_start is a completing command (data_command,
+hreadyout_q and command_idle) to offset 0x008. The refusal changes the next state of two
+registers, taken only when ``ahb_hready`` is 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Next state in release 1.2
+   * - data_command
+     - as in release 1.1, and 0 for a refused write
+   * - hresp_q
+     - as in release 1.1, and 1 for a refused write, which gives the two-cycle ERROR response
+       through the existing response logic
+
+hreadyout_q already goes to 0 for a command write, and returns to 1 one cycle later when
+hresp_q is 1, so it needs no change.
+
+Derivation
+----------
+
+The patched RTL is synthesized with the top's own script. The frozen top's synthesized netlist
+is then proved against the patched RTL, register by register. The proof fails at exactly two
+points, the data inputs of u_ahb_regs.data_command and u_ahb_regs.hresp_q, and proves every
+other register, output and macro input equal. This list is the derived change. The ECO script
+rewires these two registers and no others, and stops when its list and the derived one differ.
+
+In the routed netlist each register keeps its 1.1 next-state net for its other loads, and the
+new next state is built from it:
+
+* data_command takes the 1.1 next state AND NOT refused,
+* hresp_q takes the 1.1 next state OR (the 1.1 next state of data_command AND refused),
+
+where refused is ``ahb_hready`` AND (flush_busy OR flush_start). In the 1.1 next state of
+data_command, ``ahb_hready`` 1 already implies a word write to COMMIT or FLUSH with ``hresetn``
+1, so no address decode is repeated. flush_busy and flush_start are rebuilt from the register
+outputs, since the flat netlist keeps no net of either. Every register output is inverted (QN).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Cell
+     - Kind
+     - Function
+   * - eco_not_in_flight
+     - XNOR2x1
+     - no request in flight (request toggle equals the synchronized acknowledge)
+   * - eco_command_idle
+     - AND2x2
+     - command_idle: not waiting and no request in flight
+   * - eco_flush_busy
+     - NOR2x1
+     - held_flush and not command_idle
+   * - eco_address_high_zero
+     - AND5x1
+     - data_address bits 9 to 5 are 0
+   * - eco_address_low_zero
+     - AND4x1
+     - data_address bits 4, 3, 2 and 0 are 0
+   * - eco_flush_ready
+     - NOR3x1
+     - data_command, hreadyout_q and data_address bit 1 are 1
+   * - eco_flush_start
+     - AND4x1
+     - flush_start
+   * - eco_hready_late
+     - BUFx2
+     - ``ahb_hready`` one buffer later, for hold
+   * - eco_refused
+     - OA21x2
+     - refused
+   * - eco_not_refused
+     - OAI21x1
+     - NOT refused
+   * - eco_command_next
+     - AND2x2
+     - new next state of data_command
+   * - eco_response_next
+     - AO21x1
+     - new next state of hresp_q
+
+All are LVT, as the top's own logic, and none is an excluded cell of the flow. Straight from the
+port buffer of ``ahb_hready``, the new path to data_command kept 4.7 ps of hold at FF on the
+flow's extraction, under the routed margin of 5 ps (`Clocking`_), so ``ahb_hready``
+passes one buffer first. Setup on the new paths keeps over 0.8 ns at SS.
+
+Layout
+------
+
+The script starts from the routed, filled top of release 1.1. It removes the filler cells,
+creates the 12 cells, and places each at the centre of the cells that drive it. The detailed
+placer then legalizes the new cells with every other cell locked, so no cell of release 1.1
+moves. The wires of every net whose pins changed are removed, which are the 12 new nets, the
+19 register outputs, port-buffer output and 1.1 next-state nets that gain a pin, 31 in all, and
+those nets are routed again by incremental global routing and detailed routing. Filler cells
+are placed again, and the top is extracted and timed in both modes at SS and FF. The final
+stage, the GDS merge and the hand-off views are those of release 1.1.
+
+The design has no spare cells, so the new cells need free sites and change the base layers.
+This is an all-layer ECO, and every mask of the top changes. A metal-only version of the next
+change of this size would need spare cells placed in release 1.1: about 100 in the top's own
+logic (0.5% of its 21,541 cells, about 10 um2), in groups of 12, each of two NAND2, two NOR2,
+one AND2, one OR2, one AOI21, one OAI21, one XNOR2, one inverter, one buffer and one scan flop,
+with inputs tied and the flop on the tree of its clock. Four groups would stand beside the AHB
+registers and the crossing in the south of the east strip, two beside the fill engine and two
+in the channels beside the crossbar's pins. This change needed eight kinds of gate, five of
+them in these groups, and an AND4 or AND5 would be built from two of them.
+
+Frozen and target figures
+-------------------------
+
+The ECO's sign-off configuration keeps the top's locked limits and compares the ECO's top with
+the routed top of release 1.1. The ports, pin shapes, pin order, outline, clock tree and
+placement of every cell of release 1.1 must be unchanged. Its goals, set from the derived
+change before the layout run, are 12 cells added, none removed and at most 31 nets routed again.
+It also proves the ECO's netlist equal to the patched RTL's synthesis and to the patched RTL, and
+runs the patched testbench on the patched RTL and on the netlists.
 
 Protocol models
 ===============
