@@ -97,7 +97,7 @@ layouts of the clean-checkout make signoff of 5347979 (crossbar 48.60 x 181.17 u
      - 12,841
      - 15,158
 
-The wire of the bank's chains 2 and 3 grows nearly threefold, and why was not looked into. The
+The wire of the bank's chains 2 and 3 grows nearly threefold (see `Chain wire of the bank`_). The
 bank still routes with 0 markers.
 
 Hold buffers of the scan class (``make report-hold-buffers``):
@@ -125,3 +125,115 @@ Hold buffers of the scan class (``make report-hold-buffers``):
 The last column is that of the release's layouts, from the clean-checkout make signoff of
 5347979, whose scan shift check (``make check-scan-shift``) shifted every chain of the final
 netlists through its length.
+
+Chain wire of the bank
+======================
+
+The chains below were traced on the routed banks of 246e263 (1.0) and 5347979 (1.1) with openroad,
+from each scan input through the SI pins and any buffers or inverters between the flops. The clock
+leaves, the hop nets and the congestion report were read from the same final DEF files and reports.
+Each hop is taken as the half-perimeter from one flop to the next. Most hops share the flop's
+output net with its logic, so their routed length cannot be separated from that logic. A hop across
+a macro is one whose span covers the whole width of a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Wire (um), 1.0
+     - Wire (um), 1.1
+     - Hops over 50 um, 1.0
+     - 1.1
+     - Hops across a macro, 1.0
+     - 1.1
+   * - 0
+     - 856
+     - 2,675
+     - 3,423
+     - 3
+     - 12
+     - 6
+     - 14
+   * - 1
+     - 856
+     - 2,158
+     - 3,471
+     - 4
+     - 13
+     - 8
+     - 16
+   * - 2
+     - 856
+     - 2,273
+     - 6,152
+     - 2
+     - 39
+     - 8
+     - 48
+   * - 3
+     - 854
+     - 2,282
+     - 7,695
+     - 0
+     - 49
+     - 3
+     - 56
+   * - all
+     - 3,422
+     - 9,388
+     - 20,741
+     - 9
+     - 113
+     - 25
+     - 134
+
+Stitching splits the flops into four bands by height, and chains 2 and 3 take the upper two, above
+about 57 um. North of the tag SRAM the rows run without a break from the west edge to the first
+data pair, and above 84 um a strip of rows runs north of all the data macros. In this part of the
+bank the clock tree gathers registers from several columns under one leaf or one branch. Of the 203
+leaves of the bank's tree, 29 have registers on both sides of a macro (12 of 208 in 1.0). 16 of
+these reach into the top strip and 10 more lie above 43 um. Chains 2 and 3 take flops from 19 and
+22 of these leaves, and chains 0 and 1 from 4 each.
+
+The walk finishes a subtree before it leaves it, so a subtree that spans a macro takes its chain
+across and back again. The stitched order crossed each macro once on the way out along the band and
+once on the way back. Chains 2 and 3 now have 39 and 49 hops over 50 um, which carry 3,469 and
+4,862 um, more than half of their wire. Only 2 and 4 of these hops stay within one leaf. 18 and 26
+join two leaves of one buffer, and 19 in each chain join subtrees higher up, where one subtree ends
+in one column and the next begins in another. Ordering the subtrees by the mean stitched rank of
+their flops does not help here. A subtree with flops on both legs of the band's U-turn gets a rank
+near the turn, wherever it stands, and in chain 3 such a leaf is at one end of 31 of the 45 long
+hops between leaves. Below 57 um the columns between the macros mostly keep their own leaves, and
+the other two chains grow by 28% and 61%.
+
+Routing. Most long hops run east and west over pairs 0 and 1. That is the column where the bank's
+global route overflows (run record Bank global-route overflow). At the cut x = 154.5 um through the
+low macro of way 1, 66 hops cross (10 in 1.0), 34 of them from chain 3 and 16 from chain 2. The
+global route of this bank ends with 2,401 tracks of overflow, and its congestion report lists 2,144
+edges, with 1,877 of the tracks in x 140 to 170 um. 501 of these edges name among their nets one
+that carries only a shift hop, 434 of them in that column (50 edges in 1.0). The shift hops
+therefore add demand where the bank is fullest. How much of the overflow they cause was not
+separated from the other changes of 1.1. The nets that carry only a hop have 8,935 um of routed
+wire (1,387 um in 1.0), and the repairs put 160 buffers and inverters on such nets (48 in 1.0).
+Detailed routing ends with 0 markers.
+
+Hold. The reorder keeps its saving. Of the bank's 1,925 hold buffers, 34 (2.7 um2) are in the scan
+class, against 1,276 (98.6 um2) in 1.0, and tracing the chains finds the same 34 on the hops (8, 6,
+9 and 11 on chains 0 to 3). Only 3 hops of chain 2 and 5 of chain 3 carry one, because a long hop's
+own wire delays the data. Shift setup at SS has 2,299 ps of slack.
+
+Power at shift. In the worst case shift toggles every scan net in every cycle. The added 11,353 um
+of hop wire adds about 2.0 pF. That figure takes the kit's per-um capacitance of each layer,
+weighted by the layers of the nets that carry only a hop (M6 35%, M2 22%, M4 22%, M3 12%, M5 9%),
+which gives 0.178 fF per um. With the 10 ns shift clock of the shift constraints, 0.7 V and an
+activity of 0.5, ``P = a C V^2 f`` gives about 50 uW more than in 1.0. The hop wire takes about
+90 uW in all, against 41 uW in 1.0. This is an estimate from wire length alone. It leaves out the SI
+pins, which are the same in both releases, and the added repeaters. No power run was made in the
+shift mode.
+
+A better order would keep each column's registers together before the walk moves on, for example by
+taking a subtree's flops column by column in the order of the band, or by building the tree so that
+no leaf at the top of the bank spans a macro. Either choice changes the layout, so it waits for a
+layout release. Until then the bank keeps its 20,741 um of chain wire, and the release's scan shift
+check passes on it.
