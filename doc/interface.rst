@@ -379,8 +379,8 @@ Only word transfers (``ahb_hsize`` 010) are supported. Any other size gets the t
 response (``ahb_hreadyout`` 0 and ``ahb_hresp`` 1, then ``ahb_hreadyout`` 1 and ``ahb_hresp``
 1), and the transfer has no effect. A write to a read-write register has no wait state. A read
 has one wait state, and a read right after a write to the same register returns the new
-value. A write to COMMIT or FLUSH has one wait state, or more while a COMMIT is in flight, and
-gets the ERROR response at once while a flush is in flight (see `Commands during a flush`_).
+value. A write to COMMIT or FLUSH has one wait state, or more while a COMMIT or the fetch after
+a core reset is in flight, and gets the ERROR response at once while a flush is in flight (see `Commands during a flush`_).
 ``ahb_hreadyout`` is never 0 for more than 7 consecutive ``hclk`` cycles. An unmapped offset reads 0 and ignores writes, with
 an OKAY response and the same timing. Writes to read-only registers and bits are ignored.
 COMMIT and FLUSH read 0, and bits that a register does not define read 0.
@@ -488,7 +488,8 @@ The writable registers (PIC_WIDTH, PIC_HEIGHT, PITCH, REF_BASE and QUOTA) form t
 set. A write to one of them changes only the AHB side. The core side works with the last
 committed set, which a write to COMMIT sends across. The edge that completes the COMMIT write
 copies the set into a held copy, and the core side loads the whole held copy at one ``clk`` edge
-about 4 ``hclk`` cycles later. COMMIT_BUSY falls 6 to 7 ``hclk`` edges after the write. A COMMIT
+about 4 ``hclk`` cycles later. COMMIT_BUSY falls 5 to 6 ``hclk`` edges after the edge that
+completes the write. A COMMIT
 or FLUSH that ``hresetn`` cuts short has no effect (see `Resets`_).
 
 A write to FLUSH sends a flush command for the slots in its mask. The command carries the held
@@ -521,18 +522,24 @@ its data phase. A write whose address phase follows that cycle is accepted. A ST
 returns FLUSH_BUSY as it is in the first cycle of its data phase, so a write that follows a
 STATUS read of FLUSH_BUSY 0 is never refused, since only a write to FLUSH can start a flush.
 
-Software that gets the ERROR response polls STATUS until FLUSH_BUSY reads 0 and writes the same
-register again. The sequence under `Register set and commands`_, which waits for FLUSH_BUSY 0
-before the next command, never gets the ERROR response.
+The ERROR response is a safeguard for the bus, and a driver follows the sequence under `Register
+set and commands`_, which waits for FLUSH_BUSY 0 before the next command and never gets it.
+Behind a bridge that posts writes, the ERROR reaches the processor as a write error some time
+after the write, possibly as an imprecise bus error. Software that gets it polls STATUS until
+FLUSH_BUSY reads 0 and writes again every COMMIT and FLUSH that was refused, in the order
+written, from the first one refused. Register writes in between took effect on the AHB side, so
+a COMMIT written again sends them.
 
 A write to COMMIT or FLUSH that is accepted while a COMMIT or the fetch after a core reset is in
 flight waits for its acknowledge. The earlier write completes at edge 0 and the request leaves
-for the core side at edge 3. The core side takes it through two synchronizer stages and
-acknowledges it at the next ``clk`` edge, within 3 ``clk`` periods (2.81 ns) of edge 3. The
-acknowledge passes two ``hclk`` synchronizer stages, and since 3 ``clk`` periods are shorter than
-2 ``hclk`` periods (5.0 ns), the first stage takes it by edge 5 and the second by edge 6. The
-waiting write sees the earlier one acknowledged in the cycle after edge 6 and ``ahb_hreadyout``
-rises at edge 7. ``ahb_hreadyout`` is therefore 0 for at most 7 consecutive ``hclk`` cycles, from
+for the core side at edge 3. Each path of the crossing is bounded to 0.9 ns (specification,
+Clocking). The request reaches the core side's first synchronizer stage within 0.9 ns, the two
+stages and the acknowledge flop take at most 3 ``clk`` periods (2.81 ns), and the acknowledge
+reaches the first ``hclk`` stage within 0.9 ns more, 4.61 ns after edge 3 at the latest. This is
+less than 2 ``hclk`` periods (5.0 ns), so the first stage takes it by edge 5 and the second by
+edge 6. The waiting write sees the earlier one acknowledged in the cycle after edge 6 and
+``ahb_hreadyout`` rises at edge 7. The bound rests on 2 x 0.9 ns + 3 ``clk`` periods being less
+than 2 ``hclk`` periods, with 0.39 ns to spare. ``ahb_hreadyout`` is therefore 0 for at most 7 consecutive ``hclk`` cycles, from
 edge 0 to edge 7, in any transfer. No other transfer has more than one wait state, and a write
 behind a flush is refused, so the bound holds for every transfer and does not depend on the
 traffic at the core ports.
@@ -629,9 +636,10 @@ its reset at its port.
        ``clk`` cycles after ``rst_n``. A request accepted before its bank's walk has ended waits
        in the bank's lookup queue. The AHB registers keep their values, and STATUS.SET_VALID
        reads 0 until the set has arrived. A flush in flight is acknowledged, so FLUSH_BUSY falls
-       within 3 ``hclk`` cycles of ``rst_n`` falling, or 6 after the write to FLUSH if that is
-       later, and until then a write to COMMIT or FLUSH is refused. After release, a write to COMMIT or FLUSH waits behind the fetch, within
-       the bound of `Commands during a flush`_.
+       by the fourth ``hclk`` edge after ``rst_n`` falls (within 10 ns), or the sixth after the
+       edge that completed the write to FLUSH if that is later, and until then a write to COMMIT
+       or FLUSH is refused. After release, a write to COMMIT or FLUSH waits behind the fetch,
+       within the bound of `Commands during a flush`_. The fetch never shows FLUSH_BUSY.
    * - ``hresetn`` alone
      - While ``hresetn`` is 0 no AHB transfer is accepted, and ``ahb_hreadyout`` is 1. The AHB
        registers and AXI_ERROR return to their reset values, and OCC reads 0 until the next
@@ -743,8 +751,13 @@ testbench must accept either.
      - See `Resets`_. No response or AXI transfer completes from the moment ``rst_n`` falls
        until every unit has been reset.
    * - COMMIT or FLUSH while ``rst_n`` is 0
-     - The write completes. A COMMIT takes effect through the fetch after release. A FLUSH
-       has no effect, since the reset clears the cache.
+     - The write completes, or is refused while FLUSH_BUSY is 1. A COMMIT takes effect through
+       the fetch after release. A FLUSH has no effect, since the reset clears the cache.
+   * - COMMIT or FLUSH as the core side leaves reset
+     - The fetch after a core reset starts only when no write to COMMIT or FLUSH is in its data
+       phase. A write whose data phase has begun completes first and sends the held copy with
+       its own command, and the core side then needs no fetch. A write that comes after the
+       fetch has started waits behind it.
    * - AHB reset during a COMMIT
      - The COMMIT takes effect if it is complete, and has no effect otherwise (see `Resets`_).
        The core side, a later FLUSH and the fetch after a core reset use the old set or the
@@ -789,6 +802,12 @@ Scan chains
    * - [27:24]
      - u_bank3
      - clk
+
+Shift leaves every flop of the chains, the crossing's toggles, send control and flush flag
+among them, at the values shifted in. A reset of both domains, with ``hresetn`` 0 for at least
+3 ``hclk`` cycles while ``rst_n`` is 0, returns the design to its reset state after shift.
+``hresetn`` alone does not clear the crossing, so a flush flag and an unanswered request left
+by shift would refuse every COMMIT and FLUSH.
 
 Partition ports
 ===============

@@ -472,7 +472,10 @@ two handshakes, each a request toggle and an acknowledge toggle through two-flop
 The first carries the register set (223 bits) and the commands from ``hclk`` to ``clk``. Its
 data is a held copy of the set on the AHB side, with a flush flag and the 4-bit mask, which
 changes only while no send is in flight. The edge that completes a COMMIT write loads the whole
-held copy at once, and a FLUSH write sets the flush flag and the mask. Three ``hclk`` edges
+held copy at once, and a FLUSH write sets the flush flag and the mask. Every send that is not a
+flush (a COMMIT or the fetch after a core reset) and a reset of both domains clear the flush
+flag, so it marks only a flush. The fetch starts only when no write to COMMIT or FLUSH is in its
+data phase, so a write never meets the fetch start. Three ``hclk`` edges
 later the request toggle flips. A COMMIT or FLUSH that has completed is always sent, also when
 ``hresetn`` falls after it (see `Resets`_). The core side sees the request after its
 synchronizer, and at the next edge it loads the whole set, raises ``ports_open`` and flips the
@@ -1746,7 +1749,7 @@ outputs, since the flat netlist keeps no net of either. Every register output is
      - AO21x1
      - new next state of hresp_q
 
-All are LVT, as the top's own logic, and none is an excluded cell of the flow. Straight from the
+All are LVT, as most of the top's own logic, and none is an excluded cell of the flow. Straight from the
 port buffer of ``ahb_hready``, the new path to data_command kept 4.7 ps of hold at FF on the
 flow's extraction, under the routed margin of 5 ps (`Clocking`_), so ``ahb_hready``
 passes one buffer first. Setup on the new paths keeps over 0.8 ns at SS.
@@ -1764,14 +1767,19 @@ are placed again, and the top is extracted and timed in both modes at SS and FF.
 stage, the GDS merge and the hand-off views are those of release 1.1.
 
 The design has no spare cells, so the new cells need free sites and change the base layers.
-This is an all-layer ECO, and every mask of the top changes. A metal-only version of the next
+This is an all-layer ECO. The masks of the top's base layers and of its routing layers up to M7
+change, and M8 and M9, which carry only the power straps and bumps, do not. The sign-off
+comparison with release 1.1 leaves the filler cells out, so the fillers that the new cells
+displace count as neither removed nor moved. A metal-only version of the next
 change of this size would need spare cells placed in release 1.1: about 100 in the top's own
 logic (0.5% of its 21,541 cells, about 10 um2), in groups of 12, each of two NAND2, two NOR2,
 one AND2, one OR2, one AOI21, one OAI21, one XNOR2, one inverter, one buffer and one scan flop,
 with inputs tied and the flop on the tree of its clock. Four groups would stand beside the AHB
 registers and the crossing in the south of the east strip, two beside the fill engine and two
-in the channels beside the crossbar's pins. This change needed eight kinds of gate, five of
-them in these groups, and an AND4 or AND5 would be built from two of them.
+in the channels beside the crossbar's pins. This change needed ten kinds of cell, five of them
+(XNOR2, AND2, NOR2, OAI21 and the buffer) in these groups, and an AND4 or AND5 would take three
+or more of the group's gates. Spare cells serve no function until a change connects them, so
+placing them needs the written reason that the requirements ask of every cell.
 
 Frozen and target figures
 -------------------------
@@ -1946,9 +1954,15 @@ before the second walk had started. The model holds a FLUSH write while FLUSH_BU
 design holds more. Its core side acknowledges a flush only when every bank has reported done,
 and every COMMIT or FLUSH waits for the previous acknowledge, so a COMMIT written during a flush
 waits as well (see `Flush`_). This only delays software writes, which the model may delay
-anyway, and the model's result therefore covers the design. The flush run of the testbench
-writes FLUSH 1 and FLUSH 2 in back-to-back transfers and checks that the second is held for the
-first walk and that both slots are gone afterwards.
+anyway, and the model's result therefore covers the design of release 1.1. In release 1.2 the
+design refuses a COMMIT or FLUSH written while a flush is in flight, and the write has no effect
+(see `Release 1.2 ECO`_). The models were not changed or run again for it. A refused write is a
+write that software did not make, so the refusal adds no order of commands that the model's
+software could not send, but this rests on that reasoning, not on a run. The flush run of the
+testbench of release 1.1 writes FLUSH 1 and FLUSH 2 in back-to-back transfers and checks that
+the second is held for the first walk and that both slots are gone afterwards. The patched
+testbench of release 1.2 expects the ERROR response for the second, writes it again once
+FLUSH_BUSY reads 0, and checks that both slots are gone afterwards.
 
 **Squashed hit after the last retire.** The plan reissued a lookup squashed for want of a
 response credit when a miss entry retired. In the shortest trace the last delivery of the only
@@ -1997,7 +2011,7 @@ except where the last column says otherwise.
    * - FLUSH behind a FLUSH
      - a FLUSH write waits while FLUSH_BUSY reads 1
      - every COMMIT or FLUSH waits for the previous acknowledge, which a flush gives after
-       every walk
+       every walk; from release 1.2 a COMMIT or FLUSH written during a flush is refused
    * - Old content after a flush
      - when FLUSH_BUSY reads 0, no cached line and no miss entry of a flushed slot holds
        content whose read was requested before the command reached the bank. Lookups that
