@@ -142,13 +142,15 @@ endef
 
 # the routed layout merged with the cells' own layouts; the SRAMs have none and stay abstract
 gds_script = $(firstword $(wildcard flow/$(1)/gds_merge.py) flow/gds_merge.py)
+gds_merge = $(PIN) klayout -zz -r $(call gds_script,$(1)) -rd def_file=$(2)/final.def -rd top=$(1) \
+  -rd lef_files="$(LEF_FILES)$(if $(block_gds_$(1)), $(BLOCK_LEFS))" -rd gds_files="$(CELL_GDS)" -rd tech_file=$(KLAYOUT_TECH) \
+  $(if $(block_gds_$(1)),-rd block_gds_files="$(block_gds_$(1))" )-rd allow_empty="fakeram_.*" -rd out_file=$(2)/final.gds > $(2)/logs/gds.log 2>&1 \
+  || { tail -20 $(2)/logs/gds.log; exit 1; }
+
 define gds_rules
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(call gds_script,$(1)) $(block_gds_$(1))
 	@echo "$(1) gds"
-	@$(PIN) klayout -zz -r $(call gds_script,$(1)) -rd def_file=$(BUILD)/$(1)/final.def -rd top=$(1) \
-	  -rd lef_files="$(LEF_FILES)$(if $(block_gds_$(1)), $(BLOCK_LEFS))" -rd gds_files="$(CELL_GDS)" -rd tech_file=$(KLAYOUT_TECH) \
-	  $(if $(block_gds_$(1)),-rd block_gds_files="$(block_gds_$(1))" )-rd allow_empty="fakeram_.*" -rd out_file=$$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@$(call gds_merge,$(1),$(BUILD)/$(1))
 	@tail -1 $(BUILD)/$(1)/logs/gds.log
 
 $(short_$(1))-gds: $(BUILD)/$(1)/final.gds
@@ -233,15 +235,18 @@ SIGNOFF_JOBS ?= 4
 signoff_run_rfc_bank ?= build/signoff/rfc_bank
 signoff_run_rfc_xbar ?= build/signoff/rfc_xbar
 signoff_run_rfc_top ?= build/signoff/rfc_top
+signoff_run_rfc_top_eco ?= build/signoff/rfc_top_eco
 signoff_build_rfc_bank := bank-handoff
 signoff_build_rfc_xbar := xbar-handoff
 signoff_build_rfc_top := top-gds
+signoff_build_rfc_top_eco := eco
 signoff_status := build/signoff/status
 
 # a level's last whole run is taken again while its inputs, its configuration and its rows of the
 # pending list are unchanged
 signoff_config = --level $(1) signoff/$(1).toml signoff/$(1).limits.toml signoff/pending design.json \
-  $(wildcard designs/$(1).json)
+  $(wildcard designs/$(1).json) $(signoff_extra_$(1))
+signoff_extra_rfc_top_eco = eco/rfc_top_eco.json $(ECO_PATCHES)
 
 define signoff_level
 	-@rm -f $(signoff_status)/$(1).*; $(MAKE) --no-print-directory $(signoff_build_$(1)); echo $$? > $(signoff_status)/$(1).build
@@ -258,29 +263,38 @@ define signoff_checks
 	-@$(MAKE) --no-print-directory -k checks > $(signoff_status)/checks.log 2>&1; echo $$? > $(signoff_status)/checks
 endef
 
+define eco_signoff_checks
+	-@$(MAKE) --no-print-directory -k eco-checks > $(signoff_status)/eco-checks.log 2>&1; echo $$? > $(signoff_status)/eco-checks
+endef
+
 .PHONY: signoff
 signoff:
 	@mkdir -p $(signoff_status)
 	$(call signoff_level,rfc_bank)
 	$(call signoff_level,rfc_xbar)
 	$(call signoff_level,rfc_top)
+	$(call signoff_level,rfc_top_eco)
 	$(signoff_checks)
+	$(eco_signoff_checks)
 	@failed=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) rfc_top_eco; do \
 	  verdict=$$(tail -1 $(signoff_status)/$$level.log 2>/dev/null); \
 	  echo "$$level: $${verdict:-not signed off} ($(signoff_status)/$$level.log)"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1;; esac; \
 	done; \
-	if [ "$$(cat $(signoff_status)/checks)" = 0 ]; then echo "checks: pass"; else \
-	  echo "checks: fail ($(signoff_status)/checks.log)"; grep -E "^FAULT|^make: \*\*\*" $(signoff_status)/checks.log; failed=1; fi; \
+	for checks in checks eco-checks; do \
+	  if [ "$$(cat $(signoff_status)/$$checks)" = 0 ]; then echo "$$checks: pass"; else \
+	    echo "$$checks: fail ($(signoff_status)/$$checks.log)"; grep -E "^FAULT|^make: \*\*\*" $(signoff_status)/$$checks.log; failed=1; fi; \
+	done; \
 	exit $$failed
 
 # short excerpts of the last whole sign-off reports, committed under runs/signoff/ as generated files
 .PHONY: signoff-excerpts
 signoff-excerpts:
 	@mkdir -p runs/signoff
-	@$(foreach level,$(LEVELS),python3 scripts/signoff_excerpt.py $(signoff_run_$(level))/report.json \
+	@$(foreach level,$(LEVELS) rfc_top_eco,python3 scripts/signoff_excerpt.py $(signoff_run_$(level))/report.json \
 	  $(signoff_run_$(level)) > runs/signoff/$(level).txt && echo "runs/signoff/$(level).txt";)
 
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/eco.mk

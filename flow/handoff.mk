@@ -67,7 +67,7 @@ $(HANDOFF)/budgets.csv: scripts/budget_table.tcl flow/sdc_replay.tcl $(foreach l
 
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(HANDOFF)/budgets.csv
-	@ls -l $^ | awk '{ printf "%12d  %s\n", $$5, $$9 }'
+	@ls -l $(filter $(HANDOFF)/%,$^) | awk '{ printf "%12d  %s\n", $$5, $$9 }'
 
 # worst slack of every port bus under each level's own constraints and under the delivered ones,
 # one level, mode and corner a session

@@ -1,0 +1,104 @@
+{
+  "top": "rfc_top",
+  "files": [
+    "build/eco/src/rtl/common/rfc_clock_gate.sv",
+    "build/eco/src/rtl/common/rfc_reset_sync.sv",
+    "build/eco/src/rtl/common/rfc_sram_256x128.sv",
+    "build/eco/src/rtl/common/rfc_sram_256x64.sv",
+    "build/eco/src/rtl/common/rfc_sync.sv",
+    "build/eco/src/rtl/bank/rfc_bank.sv",
+    "build/eco/src/rtl/bank/rfc_bank_out.sv",
+    "build/eco/src/rtl/bank/rfc_data_array.sv",
+    "build/eco/src/rtl/bank/rfc_decide.sv",
+    "build/eco/src/rtl/bank/rfc_fill_seq.sv",
+    "build/eco/src/rtl/bank/rfc_lookup_queue.sv",
+    "build/eco/src/rtl/bank/rfc_miss_table.sv",
+    "build/eco/src/rtl/bank/rfc_occupancy.sv",
+    "build/eco/src/rtl/bank/rfc_plru.sv",
+    "build/eco/src/rtl/bank/rfc_tag_array.sv",
+    "build/eco/src/rtl/bank/rfc_walker.sv",
+    "build/eco/src/rtl/xbar/rfc_bank_arbiter.sv",
+    "build/eco/src/rtl/xbar/rfc_core_port.sv",
+    "build/eco/src/rtl/xbar/rfc_rsp_arbiter.sv",
+    "build/eco/src/rtl/xbar/rfc_rsp_queue.sv",
+    "build/eco/src/rtl/xbar/rfc_xbar.sv",
+    "build/eco/src/rtl/top/rfc_ahb_regs.sv",
+    "build/eco/src/rtl/top/rfc_cfg_cdc.sv",
+    "build/eco/src/rtl/top/rfc_fill_engine.sv",
+    "build/eco/src/rtl/top/rfc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "rfc_tb",
+    "files": [
+      "build/eco/src/tb/rfc_ref_model.sv",
+      "build/eco/src/tb/rfc_tb.sv"
+    ],
+    "inc": [
+      "build/eco/src/tb"
+    ],
+    "data": [],
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=miss",
+      "+test=quota",
+      "+test=flush",
+      "+test=axi_error",
+      "+test=core_reset,reset_overlap +seed=3",
+      "+test=ahb_reset,commit_reset,flush_reset +seed=4",
+      "+test=credit_flush",
+      "+test=random +seed=1",
+      "+test=random_quota +seed=2",
+      "+test=regs,flush_refuse"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/tb/rfc_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "rfc_bank",
+    "rfc_xbar"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rfc_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_gbps",
+    "claimed": 136.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,2 @@
+u_ahb_regs.data_command$_SDFFE_PP0P_
+u_ahb_regs.data_read$_SDFFE_PP0P_
