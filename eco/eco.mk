@@ -79,14 +79,14 @@ eco: $(ECO_TOP)/final.gds $(ECO_TOP)/synth.v
 # the project's checks on the ECO's top with the partitions of release 1.1: flat timing, scan shift,
 # the four-state reset on the patched RTL and the ECO's netlist, the IR split from the ECO's
 # sign-off run, pins, layers and channels
-ECO_CHECKS := eco-checks-flat eco-checks-scan eco-checks-reset eco-checks-ir eco-checks-layout
+ECO_CHECKS := eco-checks-flat eco-checks-ports eco-checks-scan eco-checks-reset eco-checks-ir eco-checks-layout
 eco_make = $(MAKE) --no-print-directory ECO_BUILD_ONLY=1 BUILD=$(ECO_FLOW) CHECKS=$(ECO)/checks \
   signoff_run_rfc_top=$(signoff_run_rfc_top_eco)
 
 .PHONY: eco-checks $(ECO_CHECKS)
 eco-checks: $(ECO_CHECKS)
 
-eco-checks-flat eco-checks-scan eco-checks-reset eco-checks-ir eco-checks-layout: $(ECO_TOP)/final.odb \
+eco-checks-flat eco-checks-ports eco-checks-scan eco-checks-reset eco-checks-ir eco-checks-layout: $(ECO_TOP)/final.odb \
   $(addprefix $(ECO_FLOW)/,$(PARTITIONS))
 
 eco-checks-flat:
@@ -100,6 +100,10 @@ eco-checks-reset:
 
 eco-checks-ir:
 	@$(eco_make) check-ir-split
+
+# the slack at every bank port in all four contexts, against release 1.1's flat timing of make checks
+eco-checks-ports: eco-checks-flat
+	@python3 scripts/port_slack_change.py $(CHECKS)/flat_timing $(ECO)/checks/flat_timing
 
 eco-checks-layout:
 	@$(eco_make) check-pins check-layers check-channels
@@ -132,6 +136,9 @@ eco-cases: $(FROZEN_TOP)
 	@if $(call stage_env,rfc_top) LEVEL_DIR=$(CHECKS)/cases/eco FROZEN_DB=$(FROZEN_TOP) ECO_POINTS=tests/cases/eco/wrong_points.txt \
 	  $(call layout,eco/layout.tcl,$(CHECKS)/cases/eco/layout.log); then echo "the ECO script took tests/cases/eco/wrong_points.txt"; exit 1; fi
 	@grep -q "rewired registers .* derived change" $(CHECKS)/cases/eco/layout.log || { echo "the ECO script failed for another reason"; exit 1; }
+	@if python3 scripts/port_slack_change.py tests/cases/eco tests/cases/eco > $(CHECKS)/cases/eco/ports.log 2>&1; then \
+	  echo "the port slack comparison passed without port tables"; exit 1; fi
+	@cat $(CHECKS)/cases/eco/ports.log
 	@echo "the derived change and the ECO script fail on tests/cases/eco, as they must"
 
 # release 1.2 is handed off with release 1.1's own views

@@ -1,27 +1,27 @@
 {
   "top": "rfc_top",
   "files": [
-    "build/eco/src/rtl/common/rfc_clock_gate.sv",
-    "build/eco/src/rtl/common/rfc_reset_sync.sv",
-    "build/eco/src/rtl/common/rfc_sram_256x128.sv",
-    "build/eco/src/rtl/common/rfc_sram_256x64.sv",
-    "build/eco/src/rtl/common/rfc_sync.sv",
-    "build/eco/src/rtl/bank/rfc_bank.sv",
-    "build/eco/src/rtl/bank/rfc_bank_out.sv",
-    "build/eco/src/rtl/bank/rfc_data_array.sv",
-    "build/eco/src/rtl/bank/rfc_decide.sv",
-    "build/eco/src/rtl/bank/rfc_fill_seq.sv",
-    "build/eco/src/rtl/bank/rfc_lookup_queue.sv",
-    "build/eco/src/rtl/bank/rfc_miss_table.sv",
-    "build/eco/src/rtl/bank/rfc_occupancy.sv",
-    "build/eco/src/rtl/bank/rfc_plru.sv",
-    "build/eco/src/rtl/bank/rfc_tag_array.sv",
-    "build/eco/src/rtl/bank/rfc_walker.sv",
-    "build/eco/src/rtl/xbar/rfc_bank_arbiter.sv",
-    "build/eco/src/rtl/xbar/rfc_core_port.sv",
-    "build/eco/src/rtl/xbar/rfc_rsp_arbiter.sv",
-    "build/eco/src/rtl/xbar/rfc_rsp_queue.sv",
-    "build/eco/src/rtl/xbar/rfc_xbar.sv",
+    "rtl/common/rfc_clock_gate.sv",
+    "rtl/common/rfc_reset_sync.sv",
+    "rtl/common/rfc_sram_256x128.sv",
+    "rtl/common/rfc_sram_256x64.sv",
+    "rtl/common/rfc_sync.sv",
+    "rtl/bank/rfc_bank.sv",
+    "rtl/bank/rfc_bank_out.sv",
+    "rtl/bank/rfc_data_array.sv",
+    "rtl/bank/rfc_decide.sv",
+    "rtl/bank/rfc_fill_seq.sv",
+    "rtl/bank/rfc_lookup_queue.sv",
+    "rtl/bank/rfc_miss_table.sv",
+    "rtl/bank/rfc_occupancy.sv",
+    "rtl/bank/rfc_plru.sv",
+    "rtl/bank/rfc_tag_array.sv",
+    "rtl/bank/rfc_walker.sv",
+    "rtl/xbar/rfc_bank_arbiter.sv",
+    "rtl/xbar/rfc_core_port.sv",
+    "rtl/xbar/rfc_rsp_arbiter.sv",
+    "rtl/xbar/rfc_rsp_queue.sv",
+    "rtl/xbar/rfc_xbar.sv",
     "build/eco/src/rtl/top/rfc_ahb_regs.sv",
     "build/eco/src/rtl/top/rfc_cfg_cdc.sv",
     "build/eco/src/rtl/top/rfc_fill_engine.sv",
