@@ -994,7 +994,7 @@ commit at the time of the run.
      - +36.6
      - 0
      - +4.7 FF
-     - 2,101 tracks on 2,060 edges, no edge short
+     - 2,401 tracks on 2,357 edges, no edge short
      - 0
      - 16,480 cells placed, 1,925 hold buffers, 54.5% routed
    * - `Crossbar whole sign-off, release 1.1 <release-1.1.rst>`__

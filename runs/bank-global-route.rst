@@ -199,10 +199,13 @@ The bank of release 1.1
 =======================
 
 The bank of this release (scan chains ordered by the tree, 7 ps hold margins, crossbar group in
-the lower 84 um of the west edge) ends global routing with 2,101 tracks of overflow on 2,060 edges,
-still none short of tracks, and routes to 0 markers. Of the 2,101 tracks, 2,080 lie on horizontal
-edges, and the congestion report puts 1,678 of them over and above the macros of way 1 (x 140 to
-170 um), the same column as in 1.0. The cause is the same and was not changed.
+the lower 84 um of the west edge) ends global routing with 2,401 tracks of overflow on 2,357 edges
+in the clean-checkout build of 5347979, still none short of tracks, and routes to 0 markers. The
+congestion report puts 1,877 of the tracks in x 140 to 170 um, over and above the macros of way 1,
+the same column as in 1.0. The cause is the same and was not changed. This section gave 2,101
+tracks on 2,060 edges before, which are the figures of the clean checkout of 7960c46, whose bank
+differed in the clock leaf of one SRAM. The scan chains' share of the column is in the run record
+Scan chains reordered after the tree, section Chain wire of the bank.
 
 Not checked
 ===========

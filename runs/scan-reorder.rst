@@ -1,6 +1,6 @@
-===================================
+====================================
 Scan chains reordered after the tree
-===================================
+====================================
 
 In release 1.0 the scan class of hold buffers (a buffer whose worst hold path ends at a flop's
 scan input) was 1,276 of the bank's 2,959 hold buffers, 4,544 of the crossbar's 9,398 and 2,384 of

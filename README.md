@@ -89,7 +89,7 @@ What changed from 1.0:
 
 Hold buffers, 1.0 against 1.1: 2,959 to 1,925 in the bank, 9,398 to 5,702 in the crossbar and
 5,273 to 3,065 in the top, 511 um2 fewer, with 7,162 fewer placed cells (`runs/release-1.1.rst`).
-The bank's global-route overflow (2,101 tracks in 1.1, 1,279 in 1.0) lies over the macros of way
+The bank's global-route overflow (2,401 tracks in 1.1, 1,279 in 1.0) lies over the macros of way
 1, where the router keeps 22% of the tracks in reserve and the read data crosses a macro twice.
 Detailed routing lays the same wires there with 0 markers, and no change was kept
 (`runs/bank-global-route.rst`).
