@@ -272,9 +272,12 @@ Later changes
        checks that a FLUSH and a core reset each send exactly the last complete set (bench run
        ``ahb_reset,commit_reset``). It fails on the RTL before the fix, after the AHB reset,
        when ``hresetn`` falls 2.9 to 7.1 ns after the address phase. The RTL never sent a mixed
-       set in simulation, since a simulated flop has no metastable state. Not tested: a FLUSH
-       cut short by ``hresetn``, and a core reset that overlaps ``hresetn`` by only one or two
-       ``hclk`` cycles. ahb_reset as for row 17, which still accepts either set after a COMMIT
+       set in simulation, since a simulated flop has no metastable state. The bench of release 1.1
+       does not test a FLUSH cut short by ``hresetn``, or a core reset that overlaps ``hresetn``
+       by only one or two ``hclk`` cycles. The patched bench of release 1.2 tests both:
+       flush_reset (run ``ahb_reset,commit_reset,flush_reset``) and reset_overlap (run
+       ``core_reset,reset_overlap``), each with an access in the first cycle after each reset
+       ends. ahb_reset as for row 17, which still accepts either set after a COMMIT
        followed by ``hresetn``. The whole sign-off of every level on the layout of afb714c,
        which has the fixed RTL, ran the bench on the RTL and the final netlists, coverage,
        mutants and equivalence, and passed (run record Whole sign-off of the short crossbar's
@@ -389,6 +392,131 @@ u_bank3 further west, got the same review before it was built at both levels.
        arrivals of the levels spread by 12.8 ps at FF (run record Whole sign-off of the short
        crossbar's layout).
 
+Release 1.2 ECO
+===============
+
+The change of release 1.2, which refuses a write to COMMIT or FLUSH during a flush, got the same
+review, given the requirements, the specification with its ECO plan and the interface document.
+It closes row 24. Its findings, rows 33 to 43, fixed the documents only, because the RTL already
+held in every case that was worked (a send that is not a flush clears the flush flag, and the
+fetch waits for a command in its data phase). Row 44 was found by the patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 24
+     - minor, closed in 1.2
+     - A COMMIT or FLUSH written during a flush held ``ahb_hreadyout`` at 0 for the whole flush,
+       at least 515 ``clk`` cycles, and stalled the AHB bus with it.
+     - Release 1.2 refuses the write with the two-cycle ERROR response, and the write has no
+       effect. A write behind a COMMIT or the fetch still waits, at most 7 ``hclk`` cycles
+       (interface document, Commands during a flush).
+     - Patched bench: flush_refuse (run ``regs,flush_refuse``), flush_back_to_back and
+       flush_commit_flush (run ``flush``), and an assertion in every run that no stretch of
+       ``ahb_hreadyout`` 0 exceeds 7 cycles. They fail on the RTL of release 1.1 and pass on the
+       patched RTL and the ECO's netlist (run record Release 1.2 ECO).
+   * - 33
+     - serious
+     - No document said when the flush flag of the held copy clears. By the documents, a FLUSH
+       cut off by a core reset would leave the flag set, and a COMMIT written during the fetch
+       after the reset would be refused, although STATUS had read FLUSH_BUSY 0.
+     - The specification states the flag's life. Every send that is not a flush and a reset of
+       both domains clear it, as the RTL does, and the interface document says that the fetch
+       never shows FLUSH_BUSY.
+     - fetch_flush (run ``quota,fetch_flush``): a FLUSH cut off by a core reset alone or by
+       both resets, then a COMMIT or FLUSH at each ``hclk`` offset 0 to 12 during the fetch. Every
+       one is accepted within 7 cycles and takes effect, and STATUS reads FLUSH_BUSY 0
+       throughout. It passes on the RTL of release 1.1 as well.
+   * - 34
+     - serious
+     - No document said what happens when the fetch after a core reset starts while a COMMIT
+       or FLUSH is in its data phase. A complete COMMIT could then be dropped.
+     - The fetch starts only when no write to COMMIT or FLUSH is in its data phase, which the
+       RTL's fetch condition already required. A row of Where requests meet gives the outcome.
+     - fetch_meet (run ``credit_flush,fetch_meet``): the release of ``rst_n`` swept from 25 ns
+       before to 25 ns after that of ``hresetn``, with a COMMIT as the first transfer and a
+       FLUSH behind it (105 trials), and COMMIT then FLUSH after a core reset at 8 phases. No
+       command is lost. It passes on the RTL of release 1.1 as well.
+   * - 35
+     - minor
+     - The interface document bounded the fall of FLUSH_BUSY after ``rst_n`` falls at 3
+       ``hclk`` cycles. The reset passes three ``clk`` stages first, and the fall can come at the
+       fourth ``hclk`` edge.
+     - By the fourth ``hclk`` edge after ``rst_n`` falls (within 10 ns).
+     - reset_refuse (run ``latency,reset_refuse,reset_flush,commit_phase``): a COMMIT at each
+       ``hclk`` edge 0 to 6 after ``rst_n`` falls during a flush is refused at edges 0 to 3,
+       either way at edge 4 and accepted at edges 5 and 6, with STATUS agreeing. It fails on the
+       RTL of release 1.1, which holds the COMMIT.
+   * - 36
+     - minor
+     - The 7-cycle bound on ``ahb_hreadyout`` 0 left out the crossing's path delays.
+     - The derivation counts both 0.9 ns paths and gives the inequality it rests on, with
+       0.39 ns to spare.
+     - commit_phase (same run): 156 pairs of COMMITs over every ``clk`` alignment, the second
+       held 6 or 7 cycles and never more. The simulation has no delays, so the 0.39 ns margin
+       itself is not tested.
+   * - 37
+     - minor
+     - COMMIT_BUSY was said to fall 6 to 7 ``hclk`` edges after the write. The handshake gives 5 to
+       6 after the edge that completes it.
+     - The interface document gives 5 to 6 and names the edge.
+     - None measures the edge. regs checks that COMMIT_BUSY reads 1 right after a COMMIT.
+   * - 38
+     - minor
+     - The retry rule assumed that the processor sees each write's error at once. Behind a
+       bridge that posts writes, a refused COMMIT and FLUSH may both come back later, and
+       retrying only the last would flush without the new set.
+     - Every refused COMMIT and FLUSH is written again in the order written, and the integration
+       notes say how the error reaches the processor.
+     - flush_commit_flush (run ``flush``) writes the refused COMMITs again once FLUSH_BUSY reads 0.
+   * - 39
+     - minor
+     - The specification's protocol-model text still described the hold of release 1.1.
+     - The text says what release 1.2 does and that the models were not run again for it.
+     - flush_back_to_back (run ``flush``) expects the ERROR response for the second FLUSH.
+   * - 40
+     - minor
+     - Two rows of the interface document contradicted the refusal: a COMMIT or FLUSH while
+       ``rst_n`` is 0 always completed, and the wait states left out the fetch.
+     - Both rows say what release 1.2 does.
+     - reset_overlap (run ``core_reset,reset_overlap``) and reset_refuse
+   * - 41
+     - minor
+     - The ECO's frozen table kept the placement of every cell, but the ECO removes and places
+       again the filler cells.
+     - None needed. Sign-off's frozen comparison leaves the fillers out, and the ECO plan says
+       so.
+     - ECO sign-off: frozen passes with 12 cells added, 0 removed and 0 moved.
+   * - 42
+     - remark
+     - The ECO plan miscounted the kinds of cell, said that every mask changes and that all
+       the top's logic is LVT, and gave spare cells without their reason.
+     - The counts, the masks (M8 and M9 unchanged), the thresholds and the reason are corrected.
+     - None (documents).
+   * - 43
+     - remark
+     - No document said that leaving scan shift needs a reset of both domains. ``hresetn`` alone
+       leaves the crossing as shifted, which could refuse every command.
+     - The interface document says so under Scan chains.
+     - None. The scan shift check does not leave shift.
+   * - 44
+     - minor
+     - Found by the patched bench. A FLUSH written while ``rst_n`` is 0, with ``rst_n`` rising
+       0.3 to about 5 ns after the write, still ran its walk, and FLUSH_BUSY stayed 1 for about
+       297 ``hclk`` cycles. The interface document said that such a FLUSH has no effect and that
+       FLUSH_BUSY falls by the sixth edge. Release 1.1 behaves the same.
+     - The interface document gives both outcomes. The FLUSH has no effect when ``rst_n`` is
+       still 0 three ``hclk`` cycles after the write completes, since its request then meets
+       the core side in reset. Otherwise it may run after the reset walks.
+     - reset_flush (run ``latency,reset_refuse,reset_flush,commit_phase``), which sweeps the
+       rise of ``rst_n`` from 0.3 to 15 ns after the write and needs both outcomes below 7.5 ns.
+
 Open faults
 ===========
 
@@ -409,10 +537,3 @@ Open faults
      - None. Each ARID stays outstanding until its beat is passed on, and each entry until its
        last delivery, so only a memory that breaks the AXI ID rules can send one.
      - None. The memory model returns only outstanding IDs.
-   * - 24
-     - minor, open
-     - A COMMIT or FLUSH written during a flush holds ``ahb_hreadyout`` at 0 for the whole
-       flush, at least 515 ``clk`` cycles, and stalls the AHB bus with it.
-     - None yet. Software polls FLUSH_BUSY before it writes COMMIT or FLUSH after a FLUSH, as
-       the interface document states.
-     - regs (a held COMMIT or FLUSH takes two or more wait states).

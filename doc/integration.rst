@@ -477,6 +477,29 @@ and Budget revision after flat timing). ``make handoff`` writes them as one tabl
 ``build/handoff/budgets.csv``, read from the partitions' constraints themselves, with a row for
 each level, mode, port group and direction.
 
+AHB port in release 1.2
+=======================
+
+Release 1.2 changes only the top's register block, by an ECO on the routed top of release 1.1,
+and keeps the partitions of release 1.1. A write to COMMIT or FLUSH whose data phase starts
+while a flush is in flight gets the two-cycle ERROR response at once and has no effect. Release
+1.1 held ``ahb_hreadyout`` at 0 for such a write until the flush ended, at least 515 ``clk``
+cycles, which stalled the AHB fabric and every master on it. A write behind a COMMIT, or behind
+the fetch after a core reset, still waits for its acknowledge, and no transfer holds
+``ahb_hreadyout`` at 0 for more than 7 ``hclk`` cycles (17.5 ns). The rules are given in
+Namchi-RFC interfaces, section Commands during a flush.
+
+Software keeps the sequence of release 1.1. It writes the registers, COMMIT and FLUSH, and waits
+until STATUS.FLUSH_BUSY reads 0 before the next command, and then never gets the ERROR
+response. A refused write reaches its master as an AHB ERROR. Behind a bridge that posts writes
+it returns as a write error some time after the write, which some processors take as an
+imprecise bus error, so the SoC's error handler must be able to take it. Software that gets it
+waits for FLUSH_BUSY 0 and writes every refused COMMIT and FLUSH again, in the order written.
+
+For the SoC, the ports, pins, outline, power grid and clock tree are those of release 1.1, and so
+are the partitions' views. The top's netlist, layout, parasitics and constraints are new, and
+``make handoff`` writes them beside the partitions' views of release 1.1.
+
 Views
 =====
 
@@ -633,9 +656,11 @@ specification's targets or leave little margin in the release.
        delivered constraints leave the bank's ``rsp_data[259]`` 0.7 ps of hold at FF.
    * - testbench
      - Three mutants survive the mutation check within its bars (one in the crossbar, two at
-       the top), and two reset cases are not tested (see Namchi-RFC design review, row 22).
+       the top), as in release 1.1. The two reset cases that release 1.1 left untested are
+       tested by the bench of release 1.2 (see Namchi-RFC design review, row 22).
 
-Two faults of Namchi-RFC design review, section Open faults, are open and reach the SoC.
+One fault of Namchi-RFC design review, section Open faults, is open and reaches the SoC. Row 24,
+the stall of the AHB bus during a flush, is closed by release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -648,9 +673,5 @@ Two faults of Namchi-RFC design review, section Open faults, are open and reach 
      - A fill for an entry that is not allocated, or a read beat whose RID names no outstanding
        read, answers the stale waiters of that entry.
      - The memory system must keep to the AXI4 ID rules and return only outstanding IDs.
-   * - 24
-     - A COMMIT or FLUSH written during a flush holds ``ahb_hreadyout`` at 0 for the whole
-       flush, at least 515 ``clk`` cycles.
-     - Software polls FLUSH_BUSY before it writes COMMIT or FLUSH after a FLUSH.
 
 The figures of this document come from the runs listed in the run table.

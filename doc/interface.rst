@@ -637,8 +637,8 @@ its reset at its port.
        in the bank's lookup queue. The AHB registers keep their values, and STATUS.SET_VALID
        reads 0 until the set has arrived. A flush in flight is acknowledged, so FLUSH_BUSY falls
        by the fourth ``hclk`` edge after ``rst_n`` falls (within 10 ns), or the sixth after the
-       edge that completed the write to FLUSH if that is later, and until then a write to COMMIT
-       or FLUSH is refused. After release, a write to COMMIT or FLUSH waits behind the fetch,
+       edge that completed the write to FLUSH if that is later and ``rst_n`` is still 0 three
+       ``hclk`` cycles after that edge, and until then a write to COMMIT or FLUSH is refused. After release, a write to COMMIT or FLUSH waits behind the fetch,
        within the bound of `Commands during a flush`_. The fetch never shows FLUSH_BUSY.
    * - ``hresetn`` alone
      - While ``hresetn`` is 0 no AHB transfer is accepted, and ``ahb_hreadyout`` is 1. The AHB
@@ -752,7 +752,12 @@ testbench must accept either.
        until every unit has been reset.
    * - COMMIT or FLUSH while ``rst_n`` is 0
      - The write completes, or is refused while FLUSH_BUSY is 1. A COMMIT takes effect through
-       the fetch after release. A FLUSH has no effect, since the reset clears the cache.
+       the fetch after release. A FLUSH has no effect, since the reset clears the cache, when
+       ``rst_n`` is still 0 three ``hclk`` cycles (7.5 ns) after the edge that completes the
+       write, because its request then meets the core side in reset. When ``rst_n`` rises
+       sooner, the request may instead reach the core side after its reset, and the flush then
+       runs after each bank's reset walk, with FLUSH_BUSY 1 until the walks end. Either outcome
+       is correct, and STATUS and the refusal of later commands follow the one taken.
    * - COMMIT or FLUSH as the core side leaves reset
      - The fetch after a core reset starts only when no write to COMMIT or FLUSH is in its data
        phase. A write whose data phase has begun completes first and sends the held copy with
