@@ -504,6 +504,14 @@ To change the reference picture in slot r, software writes REF_BASE_LO[r] and RE
 writes COMMIT, writes FLUSH with bit r set, and waits until STATUS.FLUSH_BUSY reads 0. From then
 on every line of slot r comes from the new base.
 
+The core side reads each value of the set at its own point. A request is clamped with the
+picture size in force in the cycle it leaves its port buffer. A miss is checked against the
+quota in force at its decision, and it is addressed with the base and pitch in force when the
+fill engine starts its address.
+
+OCC[b][t] shows the last occupancy snapshot from the core side. The 16 values of one snapshot
+are sampled at one ``clk`` edge, and a new snapshot arrives every 3 to 4 ``hclk`` cycles.
+
 Commands during a flush
 -----------------------
 
@@ -539,18 +547,10 @@ reaches the first ``hclk`` stage within 0.9 ns more, 4.61 ns after edge 3 at the
 less than 2 ``hclk`` periods (5.0 ns), so the first stage takes it by edge 5 and the second by
 edge 6. The waiting write sees the earlier one acknowledged in the cycle after edge 6 and
 ``ahb_hreadyout`` rises at edge 7. The bound rests on 2 x 0.9 ns + 3 ``clk`` periods being less
-than 2 ``hclk`` periods, with 0.39 ns to spare. ``ahb_hreadyout`` is therefore 0 for at most 7 consecutive ``hclk`` cycles, from
-edge 0 to edge 7, in any transfer. No other transfer has more than one wait state, and a write
+than 2 ``hclk`` periods, with 0.39 ns to spare. ``ahb_hreadyout`` is therefore 0 for at most 7
+consecutive ``hclk`` cycles, from edge 0 to edge 7, in any transfer. No other transfer has more than one wait state, and a write
 behind a flush is refused, so the bound holds for every transfer and does not depend on the
 traffic at the core ports.
-
-The core side reads each value of the set at its own point. A request is clamped with the
-picture size in force in the cycle it leaves its port buffer. A miss is checked against the
-quota in force at its decision, and it is addressed with the base and pitch in force when the
-fill engine starts its address.
-
-OCC[b][t] shows the last occupancy snapshot from the core side. The 16 values of one snapshot
-are sampled at one ``clk`` edge, and a new snapshot arrives every 3 to 4 ``hclk`` cycles.
 
 Cache behaviour
 ===============
