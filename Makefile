@@ -244,9 +244,9 @@ signoff_status := build/signoff/status
 
 # a level's last whole run is taken again while its inputs, its configuration and its rows of the
 # pending list are unchanged
-signoff_config = --level $(1) signoff/$(1).toml signoff/$(1).limits.toml signoff/pending design.json \
+signoff_config = --level $(1) signoff/$(1).toml $(wildcard signoff/$(1).limits.toml) signoff/pending design.json \
   $(wildcard designs/$(1).json) $(signoff_extra_$(1))
-signoff_extra_rfc_top_eco = eco/rfc_top_eco.json $(ECO_PATCHES)
+signoff_extra_rfc_top_eco = signoff/rfc_top.limits.toml eco/rfc_top_eco.json $(ECO_PATCHES)
 
 define signoff_level
 	-@rm -f $(signoff_status)/$(1).*; $(MAKE) --no-print-directory $(signoff_build_$(1)); echo $$? > $(signoff_status)/$(1).build

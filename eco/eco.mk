@@ -69,7 +69,7 @@ $(ECO_TOP)/final.odb: $(ECO)/layout.inputs
 	@grep -E "^modes" $(ECO_TOP)/logs/final.log
 
 # the GDS merged as the frozen top's, with the partitions' layouts of release 1.1
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(call gds_script,rfc_top) $(block_gds_rfc_top) $(addprefix $(ECO_FLOW)/,$(PARTITIONS))
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(call gds_script,rfc_top) $(block_gds_rfc_top) | $(addprefix $(ECO_FLOW)/,$(PARTITIONS))
 	@echo "rfc_top eco gds"
 	@$(call gds_merge,rfc_top,$(ECO_TOP))
 	@tail -1 $(ECO_TOP)/logs/gds.log
@@ -87,7 +87,7 @@ eco_make = $(MAKE) --no-print-directory ECO_BUILD_ONLY=1 BUILD=$(ECO_FLOW) CHECK
 eco-checks: $(ECO_CHECKS)
 
 eco-checks-flat eco-checks-ports eco-checks-scan eco-checks-reset eco-checks-ir eco-checks-layout: $(ECO_TOP)/final.odb \
-  $(addprefix $(ECO_FLOW)/,$(PARTITIONS))
+  | $(addprefix $(ECO_FLOW)/,$(PARTITIONS))
 
 eco-checks-flat:
 	@$(eco_make) check-flat-timing
@@ -99,7 +99,7 @@ eco-checks-reset:
 	@$(eco_make) RTL_ALL="$(sort $(wildcard $(ECO_SRC)/rtl/*/*.sv))" check-reset
 
 eco-checks-ir:
-	@$(eco_make) check-ir-split
+	@$(eco_make) IR_SPLIT_NAMES="--name rfc_top=rfc_top_eco" check-ir-split
 
 # the slack at every bank port in all four contexts, against release 1.1's flat timing of make checks
 eco-checks-ports: eco-checks-flat
@@ -116,7 +116,7 @@ eco_handoff_make = $(eco_make) HANDOFF=$(ECO_HANDOFF) $(addprefix -o ,$(ECO_TOP)
   $(foreach level,$(PARTITIONS),$(ECO_FLOW)/$(level)/final.odb $(ECO_FLOW)/$(level)/final.gds $(ECO_FLOW)/$(level)/views/$(level).lef))
 
 .PHONY: eco-handoff eco-handoff-compare
-eco-handoff: $(ECO_TOP)/final.gds $(addprefix $(ECO_FLOW)/,$(PARTITIONS))
+eco-handoff: $(ECO_TOP)/final.gds | $(addprefix $(ECO_FLOW)/,$(PARTITIONS))
 	@rm -rf $(ECO_HANDOFF) $(ECO_FLOW)/handoff-compare
 	@$(eco_handoff_make) handoff
 

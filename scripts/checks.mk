@@ -250,7 +250,7 @@ check-layout-case:
 checks: check-ir-split
 
 check-ir-split:
-	@python3 scripts/ir_split.py $(foreach level,$(LEVELS),--run $(level)=$(signoff_run_$(level)))
+	@python3 scripts/ir_split.py $(foreach level,$(LEVELS),--run $(level)=$(signoff_run_$(level))) $(IR_SPLIT_NAMES)
 
 check-ir-split-case:
 	@mkdir -p $(CHECKS)/cases

@@ -29,9 +29,12 @@ def figure(report, name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", action="append", default=[], help="LEVEL=FOLDER of that level's whole sign-off run")
+    parser.add_argument("--name", action="append", default=[],
+                        help="LEVEL=NAME where the level's run is of another configuration, such as an ECO's")
     arguments = parser.parse_args()
 
     runs = dict(item.split("=", 1) for item in arguments.run)
+    names = dict(item.split("=", 1) for item in arguments.name)
     faults = []
     drops = {}
     print(f"{'level':<10} {'drop %':>7} {'limit %':>8}  report")
@@ -52,7 +55,7 @@ def main():
             continue
 
         # only a whole run has judged the drop
-        if report.get("name") != level:
+        if report.get("name") != names.get(level, level):
             faults.append(f"{level}: {path} is the run of {report.get('name')}")
             continue
         if report.get("early") or report.get("verdict") in ("PARTIAL", "ERROR") or "ir" in report.get("not_run", []):
