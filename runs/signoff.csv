@@ -34,6 +34,24 @@ rfc_top,setup_slack_ns,0.056366
 rfc_top,synth_cells,8419
 rfc_top,timed_endpoints,23841
 rfc_top,wire_length_um,320596
+rfc_top_eco,bench_cycles,4546
+rfc_top_eco,bench_hit_gbps,136.46
+rfc_top_eco,bench_hit_latency_cycles,10
+rfc_top_eco,bench_hit_window_end_ns,3668.6
+rfc_top_eco,bench_hit_window_start_ns,1492.5
+rfc_top_eco,cell_area_um2,3079.51
+rfc_top_eco,core_area_um2,138429
+rfc_top_eco,die_area_um2,138455
+rfc_top_eco,excepted_endpoints,1682
+rfc_top_eco,exceptions,14
+rfc_top_eco,hold_slack_ns,0.006975
+rfc_top_eco,max_delays_ns,0.9
+rfc_top_eco,period_ns,0.938
+rfc_top_eco,power_mw,248.82
+rfc_top_eco,setup_slack_ns,0.056366
+rfc_top_eco,synth_cells,8392
+rfc_top_eco,timed_endpoints,23841
+rfc_top_eco,wire_length_um,320927
 rfc_xbar,bench_cycles,4546
 rfc_xbar,bench_hit_gbps,136.46
 rfc_xbar,bench_hit_latency_cycles,10
