@@ -10,9 +10,12 @@ clock, reset and test logic in the top's own cells. What the block does at its p
 specified in Namchi-RFC interfaces, and how it is built in Namchi-RFC specification. This
 document gives what the SoC needs to place, connect, time and power it.
 
-The figures below come from one ``make signoff`` of a clean checkout of 5347979, which gave
-SIGNOFF PASS at every level with the project's checks passing. Each result names the run that
-measured it. This is release 1.1. Items still open are listed at the end.
+The figures below come from one ``make signoff`` of a clean checkout of e9f7206. It builds the
+levels of release 1.1 from their own files, whose figures equal those of release 1.1, and then the
+release 1.2 ECO on the top, and it gave SIGNOFF PASS at every level and for the ECO, with the
+project's checks passing (those of the ECO's top once one script was mended). Each result names
+the run that measured it. This is release 1.2, the top of the ECO with the partitions of release
+1.1 (see `AHB port in release 1.2`_). Items still open are listed at the end.
 
 Outline
 =======

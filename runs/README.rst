@@ -1030,3 +1030,25 @@ commit at the time of the run.
      - as the whole runs
      - 0
      - as the whole runs
+   * - `Release 1.2 ECO, first layouts <eco-1.2.rst>`__
+     - 2026-12-21 21:14 to 21:57
+     - rfc_top
+     - working tree after 2657b5b, on the routed top of 5347979
+     - ECO final database; first with ``ahb_hready`` from its port buffer (new path's hold +4.7 FF, flow), then with one buffer (+22.7 FF, flow); the first run's netlist had cells and nets of one name
+     - +47.9 (flow)
+     - 0
+     - +5.5 FF (flow)
+     - incremental, 31 nets
+     - 0 markers
+     - 12 cells added, 0 removed
+   * - `Release 1.2 ECO, whole sign-off trial <eco-1.2.rst>`__
+     - 2026-12-21 22:05 to 23:03
+     - rfc_top_eco
+     - 719140b with the design file of 689f9e3, in the build of the release 1.1 clean checkout
+     - whole sign-off: 30 checks passed; record failed, since the run table of figures had no row for the ECO yet
+     - +56.4
+     - 0
+     - +7.0 FF
+     - incremental, 31 nets
+     - 0
+     - 21,553 cells placed, 12 added
