@@ -1052,3 +1052,25 @@ commit at the time of the run.
      - incremental, 31 nets
      - 0
      - 21,553 cells placed, 12 added
+   * - `Clean-checkout sign-off, release 1.2 <release-1.2.rst>`__
+     - 2026-12-21 23:08 to 2026-12-22 01:17
+     - all, and rfc_top_eco
+     - e9f7206, clean checkout
+     - make signoff: every level and the ECO SIGNOFF PASS (27, 26, 29 and 30 checks), checks pass, the ECO's checks fail on the IR split's refusal of the ECO's run by name; at 44f68bd in the same tree every run taken again and both sets of checks pass
+     - +56.4 (ECO's top)
+     - 0
+     - +7.0 FF (ECO's top)
+     - incremental, 31 nets (ECO)
+     - 0
+     - ECO's top 21,553 cells placed, 12 added; the levels as release 1.1
+   * - `Release runs of 1.2 <release-1.2.rst>`__
+     - 2026-12-21 23:27 to 2026-12-22 02:01
+     - all, and rfc_top_eco
+     - e9f7206 with its recorded figures, the clean checkout above
+     - signoff run --release at each level and the ECO: SIGNOFF PASS, 28, 27, 30 and 31 checks passed, record compared; hand-off views of both releases and their comparison (18 comparisons, 0 faults each)
+     - +24.3 (crossbar)
+     - 0
+     - +4.4 FF (crossbar)
+     - as the whole runs
+     - 0
+     - as the whole runs

@@ -87,7 +87,9 @@ need. The ECO has its own sign-off configuration, `signoff/rfc_top_eco.toml`, wi
 locked limits, a `[frozen]` table that keeps ports, pins, pin order, outline, clock tree and
 placement of release 1.1, and the change's size as goals. `make signoff` runs it after the three
 levels, and `make eco-checks` runs the project's checks on the ECO's top (`runs/eco-1.2.rst`,
-`runs/release-1.2.rst`).
+`runs/release-1.2.rst`). After the clean-checkout `make signoff`, `signoff run --release` gave
+SIGNOFF PASS at every level and for the ECO (rfc_bank 28, rfc_xbar 27, rfc_top 30 and
+rfc_top_eco 31 checks passed, record compared), in the same working tree.
 
 The change's design review found no fault in the RTL and eleven in the documents, now corrected,
 and the patched bench found one more (design review, section Release 1.2 ECO). Also corrected in
