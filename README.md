@@ -97,10 +97,16 @@ this release: the specification describes the bank's read-data select as built, 
 AND-OR for each bit, and the scan reorder record says why the wire of bank chains 2 and 3 grew
 threefold and what it costs at shift (`runs/scan-reorder.rst`).
 
+Closed: review row 24, and the two reset cases that release 1.1 left untested (a FLUSH cut short
+by `hresetn`, and a core reset that overlaps `hresetn` by one or two `hclk` cycles), which the
+patched bench tests with an access in the first cycle after each reset.
+
 Open: review row 23; the thin hold margins, bank port skew and crossbar setup of release 1.1,
 which release 1.2 keeps; the three mutants that survive within the bars (two of them at the top,
-as in release 1.1); the shift wire of bank chains 2 and 3, whose better order waits for a layout
-release; and the SRAM figures, which are estimates.
+as in release 1.1); the 0.39 ns that the 7-cycle bound keeps on the crossing, which rests on the
+crossing's signed-off maximum delay and not on a simulation with delays; the shift wire of bank
+chains 2 and 3, whose better order waits for a layout release; and the SRAM figures, which are
+estimates.
 
 ## Release 1.1
 
