@@ -540,7 +540,12 @@ behind two trim buffers. On extracted wires the route stage adds, removes and si
 to bring each partition's mean arrival, taken midway between SS and FF, within about 10 ps of
 the top's own. In the layouts of release 1.1 the mean arrivals at the port registers of the three
 levels spread by 10.1 ps at SS and 15.3 ps at FF (run record Clean-checkout sign-off and release
-1.1).
+1.1). In those of release 1.3 they spread by 29.3 ps at SS and 13.5 ps at FF, within the limit of
+30 ps but close to it. The midway of a partition view's clock tree path, at which the trim aims,
+lies below the mean arrival at its port registers by 11 ps at SS and 5 ps at FF in the bank and
+by 16 and 8 ps in the crossbar, and the route stage's tolerance no longer hides that gap since
+the top's global-route stage trims to 5 ps (run record Clean-checkout sign-off and release 1.3,
+section Failed attempt).
 
 The dont-use list bars every fractional drive (the xp cells), because their pins crowd the rows,
 and with them the kit's hold cells HB1xp67 to HB4xp67. Every hold repair lifts the bar on these
@@ -839,38 +844,37 @@ database.
 
    * - Level
      - Planned cells
-     - Routed cells
+     - Cells, final layout
      - Macros
      - Core or die
      - Utilization, target and measured
    * - rfc_bank
      - 20,000
-     - 16,480
+     - 16,879
      - 8 x 256x128, 1 x 256x64, 11,938 um2
      - 293.76 x 91.26 um
      - 54%, 54.5% routed
    * - rfc_xbar
      - 20,000
-     - 24,393
+     - 21,960
      - none
      - 46.22 x 184.68 um
      - 52%, 51.5% routed
    * - rfc_top
      - 11,000 of its own
-     - 21,541 of its own
+     - 19,845 of its own
      - the five partitions
      - 372.096 um square
      - derived
 
-Utilization is cell, tap and macro area over core area. The routed cells and the measured
-utilization are those of the whole sign-off of release 1.1 (run record Clean-checkout sign-off
-and release 1.1), except the crossbar's utilization, which was measured on its present outline in
-a development build with the hold cells (run record Crossbar outline at 52%). Release 1.1 routed
-the crossbar at 52.7% on 48.60 x 181.17 um. The cell counts leave out taps and fillers and include
-the hold buffers (1,925 in the bank, 5,702 in the crossbar and 3,065 in the top) and the top's
-1,228 port buffers. With the kit's hold cells, and low-threshold clock gates in the crossbar,
-working builds on the outlines of release 1.1 carry 936 hold buffers in the bank, 2,816 in the
-crossbar and 1,854 in the top (run record Hold buffers in release 1.3).
+Utilization is cell, tap and macro area over core area. The cells of the final layout and the
+measured utilization are those of the clean-checkout sign-off of 7da3f39 (run record Clean-checkout
+sign-off and release 1.3); release 1.1 routed the crossbar at 52.7% on 48.60 x 181.17 um. The cell
+counts are sign-off's, without taps and fillers. They include the hold buffers (1,644 in the bank,
+2,985 in the crossbar and 1,156 in the top, against 1,925, 5,702 and 3,065 in release 1.1), the
+spare cells with their ties (160, 240 and 160) and the top's port buffers. With the kit's hold
+cells, and low-threshold clock gates in the crossbar, the hold buffers came down from release
+1.1's by the causes that the run record Hold buffers in release 1.3 gives.
 
 The plan sized the levels as follows. A 256x128 macro is 16.72 x 84.0 um and the 256x64 macro 16.72
 x 42.0 um, so a bank holds 8 x 1,404.5 + 702.2 = 11,938 um2 of macros. Taking a mean bank cell of
@@ -1446,33 +1450,35 @@ Spare cells as placed
    :widths: 16 20 16 12 18 18
 
    * - Level
-     - Cells, routed
+     - Cells, placed
      - Spare cells
      - Share
      - Area, with ties
      - Farthest from anchor
    * - rfc_bank
-     - 18,228
+     - 16,879
      - 136
-     - 0.75%
+     - 0.81%
      - 17.9 um2
-     - 2.5 um
+     - 2.08 um
    * - rfc_xbar
-     - 23,833
+     - 21,960
      - 204
-     - 0.86%
+     - 0.93%
      - 26.8 um2
-     - 2.8 um
+     - 3.42 um
    * - rfc_top (own)
-     - 24,114
+     - 19,845
      - 136
-     - 0.56%
+     - 0.69%
      - 17.9 um2
-     - 2.4 um
+     - 2.07 um
 
-The routed cells are the core cells of the final database, spares included and ties not. A group
-takes 2.1 um2 and its ties 0.13 um2. Every spare and tie of the placed layout is in the routed
-one, and none lies farther from its group's anchor than the last column gives.
+The placed cells are sign-off's count on the final database of the clean-checkout sign-off of
+7da3f39, spares and their ties included; the spares and the distances are those of ``make
+report-spares`` on the same databases. A group takes 2.1 um2 and its ties 0.13 um2. Every spare
+and tie of the placed layout is in the routed one, and none lies farther from its group's anchor
+than the last column gives, measured from the cell's centre.
 
 The floorplan and scan check (``make check-floorplan``) holds every group of each region whole
 and of its kinds against the level's settings, each input tied low, each spare flop on its
@@ -1852,9 +1858,11 @@ and the victim choice to the pseudo-LRU enables. With the sum register, the late
 `Bypasses`_ and `Misses and fills`_), the bank places at 16 entries with +55.5 ps of worst slack
 at SS with ideal clocks, on its ``rsp_data`` ports. Its worst internal path, from the miss-table
 set compare to a tile's sum, has +73.2 ps (run record Bank placement and the decision cycle).
-The routed bank of release 1.1 signs off with +36.6 ps of setup at SS, on its ``fill_error``
-input, and release 1.0's with +57.1 ps on a ``quota`` input (run records Clean-checkout sign-off
-and release 1.1, and Whole sign-off of the short crossbar's layout), so the fallback of
+The routed bank of release 1.3 signs off with +20.6 ps of setup at SS, from its ``fill_data``
+input to the fill buffer, release 1.1's with +36.6 ps on its ``fill_error`` input and release
+1.0's with +57.1 ps on a ``quota`` input (run records Clean-checkout sign-off and release 1.3,
+Clean-checkout sign-off and release 1.1, and Whole sign-off of the short crossbar's layout), so
+the fallback of
 registering the set-equal vector of the entries one stage earlier was not needed. The synthesis
 and placement figures rest on the SRAM macros' typical-only timing views and are estimates.
 
