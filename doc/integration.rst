@@ -10,7 +10,10 @@ clock, reset and test logic in the top's own cells. What the block does at its p
 specified in Namchi-RFC interfaces, and how it is built in Namchi-RFC specification. This
 document gives what the SoC needs to place, connect, time and power it.
 
-The figures below come from one ``make signoff`` of a clean checkout of the release 1.3 commit.
+The figures below come from one ``make signoff`` of a clean checkout of the release 1.3 commit,
+7da3f39, and the views and their comparison from ``make handoff`` and ``make handoff-compare`` on a
+second clean checkout whose design and flow files are those of 7da3f39 (run record Clean-checkout
+sign-off and release 1.3).
 This is release 1.3, in which every level is laid out again from the RTL (see
 `Changes in release 1.3`_). Each result names the run that measured it. Items still open are
 listed at the end.
@@ -197,15 +200,18 @@ so the memory side needs no crossing of the block's own. A port budget counts fr
 clock arrival at the block's port registers, which the clock tree of the top aligns with those
 of every partition to within 30 ps.
 
-In the clean-checkout sign-off of 5347979 the mean clock arrivals at the port registers of the
-three levels spread by 10.1 ps at SS and 15.3 ps at FF (``make check-clock-skew``).
+In the clean-checkout sign-off of 7da3f39 the mean clock arrivals at the port registers of the
+three levels spread by 29.3 ps at SS and 13.5 ps at FF (``make check-clock-skew``), against
+10.1 ps and 15.3 ps in release 1.1. The crossbar's port registers are the latest at SS. The
+budgets hold with this spread, since sign-off times every level with them, but they leave the
+SoC less room than in release 1.1 (see `Open items`_).
 
 The delivered constraints carry the clock arrivals as numbers. For each level and corner they
 hold the clock arrival at the register nearest the mean clock arrival of the level's
 registers, early and late, from the clock pin with its driving cell, on extracted wires. The
 project's constraints take that register as the reference of the level's port budgets.
 ``make handoff`` measures these arrivals on the final databases and writes them into each
-level's constraints. On the layouts of release 1.1 they are, early and late in ps:
+level's constraints. On the layouts of release 1.3 they are, early and late in ps:
 
 .. list-table::
    :header-rows: 1
@@ -216,21 +222,21 @@ level's constraints. On the layouts of release 1.1 they are, early and late in p
      - TT
      - FF
    * - rfc_top, ``clk``
-     - 513.2, 585.9
-     - 383.3, 436.7
-     - 309.0, 351.2
+     - 458.2, 524.3
+     - 345.8, 396.6
+     - 281.7, 322.0
    * - rfc_top, ``hclk``
-     - 238.8, 282.9
-     - 182.5, 210.3
-     - 148.9, 170.8
+     - 247.1, 286.6
+     - 188.3, 217.9
+     - 154.5, 178.4
    * - rfc_xbar, ``clk``
-     - 178.0, 213.9
-     - 131.1, 156.6
-     - 105.5, 124.8
+     - 169.4, 203.9
+     - 125.2, 149.3
+     - 101.1, 119.3
    * - rfc_bank, ``clk``
-     - 268.3, 311.0
-     - 202.8, 234.9
-     - 165.5, 192.3
+     - 262.4, 309.5
+     - 197.8, 228.8
+     - 160.3, 185.2
 
 Resets
 ======
@@ -637,8 +643,8 @@ Views
 ``make handoff`` builds the views of rfc_top and of both partitions from a clean checkout and
 the installed tools. It takes each level's final database from the layout flow, building it
 first where it is missing or out of date, and writes the views into ``build/handoff/LEVEL/``.
-Nothing that it writes is kept in the repository. With the layouts of release 1.1 in place, it
-took 1 min 7 s on two cores and wrote 421 MB, most of it layout and parasitics.
+Nothing that it writes is kept in the repository. With the layouts of release 1.3 in place, it
+took 41 s with four threads and wrote 417 MB, most of it layout and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -697,7 +703,7 @@ read first. It fails where a delivered set leaves a port negative or unconstrain
 port more than 0.5 ps more slack than the level's own constraints. The table gives how much the
 worst slack of each port bus moved in func mode, from the least to the most over the buses,
 where a negative value means that the delivered constraints are stricter (run record Clean-checkout
-sign-off and release 1.1). Shift mode moved by the same or less.
+sign-off and release 1.3). Shift mode moved by the same or less.
 
 .. list-table::
    :header-rows: 1
@@ -713,43 +719,44 @@ sign-off and release 1.1). Shift mode moved by the same or less.
      - SS
      - 0.0
      - 0.0
-     - -25.4 to -14.2
-     - -25.4 to -14.2
+     - -20.2 to -13.9
+     - -20.2 to -13.9
    * - rfc_bank
      - FF
      - 0.0
-     - 0.0
-     - -17.4 to -8.6
-     - -17.4 to -8.6
+     - 0.0 to +0.1
+     - -11.6 to -8.3
+     - -11.6 to -8.4
    * - rfc_xbar
      - SS
      - 0.0
      - 0.0
-     - -14.3 to 0.0
-     - -14.2 to 0.0
+     - -14.4 to 0.0
+     - -14.4 to 0.0
    * - rfc_xbar
      - FF
      - 0.0
      - 0.0
-     - -7.8 to 0.0
-     - -7.8 to 0.0
+     - -8.7 to 0.0
+     - -8.6 to 0.0
    * - rfc_top
      - SS
      - 0.0
-     - 0.0
-     - -39.4 to -10.3
-     - -39.4 to -10.4
+     - -0.1 to 0.0
+     - -19.1 to 0.0
+     - -41.0 to -5.8
    * - rfc_top
      - FF
      - 0.0
-     - 0.0
-     - -24.3 to -10.5
-     - -34.6 to -10.5
+     - 0.0 to +0.1
+     - -12.2 to -2.7
+     - -23.2 to -2.7
 
-Every port keeps a positive slack with the delivered constraints. The least is 0.7 ps of hold at
-``rsp_data[259]`` of rfc_bank at FF, where the delivered output delay is 17.4 ps stricter than
-the bank's own, then 4.7 ps of hold at ``scan_out[2]`` of rfc_top and 5.5 ps at
-``bank2_rsp_data[15]`` of rfc_xbar, both at FF. The top's ``rst_n`` has a path delay of 900 ps
+Every port keeps a positive slack with the delivered constraints. The least is 4.2 ps of hold at
+``core2_rsp_data[101]`` of rfc_top at FF, then 5.1 ps of hold at ``bank2_rsp_data[25]`` of
+rfc_xbar and 5.9 ps of hold at ``lookup_ref[1]`` of rfc_bank, both at FF. A few input buses keep
+up to 0.1 ps more hold with the delivered constraints than with the level's own, within the
+comparison's tolerance of 0.5 ps; where the 0.1 ps comes from was not traced. The top's ``rst_n`` has a path delay of 900 ps
 that ignores clock latency, and so ignores the reference register's arrival behind an output
 delay as well. The delivered constraints therefore add a path delay from ``rst_n`` to each output
 group of 900 ps less that group's arrival, without which they gave that path more slack than the

@@ -205,9 +205,45 @@ its cause in the top's trim of the partitions' clock branches. The trim aims eac
 midway of the min and max clock tree path of its view, which lies below the mean arrival at its
 port registers by 11 ps at SS and 5 ps at FF in the bank and by 16 and 8 ps in the crossbar. Since
 the top's global-route stage now trims at 5 ps, that gap is no longer hidden by the route stage's
-tolerance of 10 ps. A corrected aim (8 ps for the banks and 12 ps for the crossbar) was committed
-as 2709cd1 and reverted in f6645b3 before a sign-off of it could be run, so the release keeps the
-aim at zero.
+tolerance of 10 ps.
+
+A corrected aim, 8 ps for the banks and 12 ps for the crossbar (commit 2709cd1, reverted in
+f6645b3), was laid out on 2026-12-22 from 17:54 to 18:12 in a working tree of 0f5ebeb with 2709cd1
+applied, on the partitions of the second clean checkout below (``make top-gds THREADS=4``). The
+flow's figures of the final top, with ``make check-clock-skew`` and ``make report-hold-buffers``
+on the flow's own extraction, since the layout was not signed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Aim zero (release 1.3)
+     - Corrected aim
+   * - spread of the mean arrivals, SS and FF
+     - 29.3 and 13.5 ps (sign-off extraction)
+     - 8.8 and 10.3 ps
+   * - top setup, flow
+     - +17.3 ps
+     - +34.3 ps
+   * - top hold at FF, flow
+     - +7.0 ps
+     - -5.2 ps, 10 paths from u_xbar to ``core2_rsp_data``
+   * - top's cells
+     - 19,812
+     - 21,117
+   * - top's hold buffers, partition-pin class
+     - 1,156, 411
+     - 2,474, 1,121
+   * - top's hold-buffer area
+     - 99.4 um2
+     - 185.1 um2
+
+The trim brings the partitions' port registers to the top's, as intended, but a crossbar clocked
+earlier launches its core responses earlier into the top's output ports and into the top's own
+registers, so those paths need more delay: the partition-pin class rises above its aim of 857, the
+register-to-register class from 27 to 521, and ten core response outputs fail hold at FF after the
+repair. The corrected aim was therefore not taken, and the release keeps the aim at zero, with a
+spread within its limit. An aim between the two, or one for the crossbar alone, was not laid out.
 
 Not run
 =======
