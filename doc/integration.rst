@@ -291,8 +291,8 @@ Scan
 
 The block brings out 28 chains, which are not joined inside it. ``scan_in[n]`` feeds chain n
 and ``scan_out[n]`` ends it. Each chain holds flops of one clock only and at most 1,500 of
-them. The lengths are those of the layouts of release 1.1, the same as in release 1.0, with the
-bank at its default miss-table depth.
+them. The lengths are those of the layouts of release 1.3, the same as in releases 1.0 and 1.1,
+with the bank at its default miss-table depth; the spare flops are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -409,31 +409,31 @@ full activity, which is 25.5 mW in each bank and 102 mW in the block.
      - Run
    * - IR drop inside rfc_bank
      - 1.0%
-     - 0.35%
+     - 0.30%
      - whole sign-off of rfc_bank
    * - IR drop inside rfc_xbar
      - 1.0%
-     - 0.22%
+     - 0.29%
      - whole sign-off of rfc_xbar
    * - IR drop of the top's grid
      - 2.0%
-     - 1.45% (VSS), 1.32% (VDD)
+     - 1.44% (VSS), 1.32% (VDD)
      - whole sign-off of rfc_top
    * - IR drop, partition and top added
      - 3.0%
-     - 1.80%
+     - 1.74%
      - ``make check-ir-split``
    * - power at TT in the sustained hit workload, each bank
      - none given
-     - 58.1 mW
+     - 58.0 mW
      - whole sign-off of rfc_bank
    * - power at TT in the sustained hit workload, crossbar
      - none given
-     - 11.6 mW
+     - 10.8 mW
      - whole sign-off of rfc_xbar
    * - power at TT in the sustained hit workload, block
      - none given
-     - 248.8 mW
+     - 247.5 mW
      - whole sign-off of rfc_top
 
 Port budgets
@@ -789,9 +789,15 @@ specification's targets or leave little margin in the release.
    * - Item
      - State
    * - hold margins
-     - The least hold slack at FF in the crossbar, in the bank and in flat timing, and the least
-       hold that the delivered constraints leave at a port, leave little to spare for the SoC's
-       own extraction.
+     - The least hold slack at FF is 4.2 ps in the bank and in the crossbar, 2.0 ps in the top
+       and 1.6 ps in flat timing, and the delivered constraints leave at least 4.2 ps at a port.
+       That leaves little to spare for the SoC's own extraction.
+   * - clock arrival spread
+     - The mean clock arrivals at the port registers of the three levels spread by 29.3 ps at SS
+       against 30 ps allowed (13.5 ps at FF), so a port budget has little room for a change of
+       the top's clock tree. On the layout flow's extraction, without via resistance, the spread is
+       15.6 ps. A trim that brought that figure to 8.8 ps cost the top's output ports their
+       hold and was not taken.
 
 One fault of Namchi-RFC design review, section Open faults, is open and reaches the SoC.
 

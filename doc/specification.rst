@@ -544,8 +544,10 @@ levels spread by 10.1 ps at SS and 15.3 ps at FF (run record Clean-checkout sign
 30 ps but close to it. The midway of a partition view's clock tree path, at which the trim aims,
 lies below the mean arrival at its port registers by 11 ps at SS and 5 ps at FF in the bank and
 by 16 and 8 ps in the crossbar, and the route stage's tolerance no longer hides that gap since
-the top's global-route stage trims to 5 ps (run record Clean-checkout sign-off and release 1.3,
-section Failed attempt).
+the top's global-route stage trims to 5 ps. On the flow's extraction, which the trim works on
+and which leaves out the via resistance, the same layout spreads by 15.6 ps at SS; an aim that
+brought that to 8.8 ps cost the top's output ports their hold at FF and was not taken (run record
+Clean-checkout sign-off and release 1.3, section Failed attempt).
 
 The dont-use list bars every fractional drive (the xp cells), because their pins crowd the rows,
 and with them the kit's hold cells HB1xp67 to HB4xp67. Every hold repair lifts the bar on these

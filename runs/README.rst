@@ -1195,3 +1195,25 @@ commit at the time of the run.
      - not recorded
      - 0 markers
      - hold buffers 1,644, 2,985, 1,156; spares 136, 204, 136
+   * - `Corrected clock-trim aim <release-1.3.rst#failed-attempt>`__
+     - 2026-12-22 17:54 to 18:12
+     - rfc_top
+     - working tree of 0f5ebeb with 2709cd1 applied
+     - final database and GDS; spread 8.8 ps at SS on the flow's extraction; 10 core outputs fail hold at FF; not taken
+     - +34.3 (flow)
+     - 0
+     - -5.2 FF (flow)
+     - 7 tracks, no edge short
+     - not run
+     - 21,117 cells, 2,474 hold buffers, 1,121 on partition pins
+   * - `Second clean checkout, hand-off views <release-1.3.rst#second-clean-checkout-hand-off-views>`__
+     - 2026-12-22 17:40 to 19:02
+     - all
+     - 0f5ebeb (layout files of 7da3f39), clean checkout
+     - whole sign-off with --record: SIGNOFF PASS at every level, the same figures; checks pass; make handoff and handoff-compare, 0 faults
+     - +20.6 (bank), +15.8 (crossbar), +19.7 (top)
+     - 0
+     - +2.0 FF (top)
+     - not recorded
+     - 0 markers
+     - least delivered port slack +4.2 ps hold (top, FF)

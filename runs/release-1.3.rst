@@ -42,6 +42,10 @@ project's checks::
      - 06:23:00 to 07:53:32
      - 1 h 30 min 32 s
 
+The first row is doubtful: in the second clean checkout below the same step took 13 min 35 s,
+and the logs of the first run, which would show when its partition builds began, were not kept.
+The whole time of the second checkout, 1 h 21 min 27 s, is the one to plan with.
+
 The release runs of the bank and the crossbar started as soon as each had passed its whole run,
 beside the later levels' runs, so those runs took longer than alone.
 
@@ -219,9 +223,12 @@ on the flow's own extraction, since the layout was not signed off:
    * - Figure
      - Aim zero (release 1.3)
      - Corrected aim
-   * - spread of the mean arrivals, SS and FF
-     - 29.3 and 13.5 ps (sign-off extraction)
+   * - spread of the mean arrivals, SS and FF, flow's extraction
+     - 15.6 and 9.8 ps
      - 8.8 and 10.3 ps
+   * - the same, sign-off's extraction
+     - 29.3 and 13.5 ps
+     - not run
    * - top setup, flow
      - +17.3 ps
      - +34.3 ps
@@ -238,6 +245,12 @@ on the flow's own extraction, since the layout was not signed off:
      - 99.4 um2
      - 185.1 um2
 
+The release layout's spread on the flow's extraction was measured in the second clean checkout
+below, with ``make check-clock-skew`` pointed at no sign-off run. Sign-off's extraction, which
+adds the via resistance that the flow's leaves out, widens the spread at SS from 15.6 to 29.3 ps,
+so about half of the spread comes from the vias of the clock trees, which the trim, working on
+the flow's extraction, does not see.
+
 The trim brings the partitions' port registers to the top's, as intended, but a crossbar clocked
 earlier launches its core responses earlier into the top's output ports and into the top's own
 registers, so those paths need more delay: the partition-pin class rises above its aim of 857, the
@@ -245,11 +258,90 @@ register-to-register class from 27 to 521, and ten core response outputs fail ho
 repair. The corrected aim was therefore not taken, and the release keeps the aim at zero, with a
 spread within its limit. An aim between the two, or one for the crossbar alone, was not laid out.
 
+Second clean checkout, hand-off views
+=====================================
+
+Commit 0f5ebeb, whose design, constraint, flow and sign-off files are those of 7da3f39 (the
+commits between change documents, records and the spare-cell report script), was cloned on
+2026-12-22 into a new working tree with ``build/`` a link to an empty folder, and built and
+signed off as above: ``make bank-handoff THREADS=4`` beside ``make xbar-handoff THREADS=4`` from
+17:40:49 to 17:54:24, then ``make signoff THREADS=4 SIGNOFF_JOBS=10`` beside ``make top-gds
+THREADS=4``. The bank's whole sign-off ran from 17:54:28 to 18:08:01, the crossbar's to 18:25:56,
+the top's (its GDS built at 18:15) from 18:26:03 to 19:00:30 and the checks to 19:02:16, 1 h 21 min
+27 s from the clone in all::
+
+    rfc_bank: SIGNOFF PASS rfc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    rfc_xbar: SIGNOFF PASS rfc_xbar: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    rfc_top: SIGNOFF PASS rfc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    checks: pass
+
+The figures that the runs wrote to ``runs/signoff.csv`` and the excerpts that ``make
+signoff-excerpts`` wrote from them are the committed ones byte for byte, and the checks, ``make
+report-hold-buffers`` and ``make report-spares`` gave the figures of the sections above, so the
+layouts were rebuilt as they were signed off. The checks also gave: utilization 54.5% and 51.5%;
+SLVT share 2.2%, 0.7% and 13.6%; widest channel 11.904 um; static drop 0.25% VDD and 0.30% VSS in
+the bank, 0.29% and 0.25% in the crossbar and 1.32% and 1.44% at the top, 1.74% with the worst
+partition added; the chains of 854 to 856 (bank), 1,003 to 1,006 (crossbar), 1,101 and 695 (top's
+own) flops, as in release 1.1.
+
+In the same tree ``make handoff THREADS=4`` wrote the views of the three levels in 41 s (417 MB),
+and ``make -j4 handoff-compare THREADS=1`` timed every port bus of each level with its own and
+its delivered constraints in 26 s::
+
+    level mode corner                 input setup       input hold     output setup      output hold  least delivered slack
+    rfc_bank/func_SS                         +0.0             +0.0   -20.2 to -13.9   -20.2 to -13.9  +13.1 ps setup at rsp_data[250]
+    rfc_bank/func_TT                         +0.0             +0.0   -22.7 to -10.3   -15.3 to -10.3  +13.9 ps hold at fill_data[233]
+    rfc_bank/func_FF                         +0.0     +0.0 to +0.1    -11.6 to -8.3    -11.6 to -8.4  +5.9 ps hold at lookup_ref[1]
+    rfc_xbar/func_SS                         +0.0             +0.0    -14.4 to +0.0    -14.4 to +0.0  +13.7 ps setup at bank3_rsp_data[112]
+    rfc_xbar/func_TT                         +0.0             +0.0    -10.1 to +0.1    -10.0 to +0.0  +11.3 ps hold at bank2_rsp_data[4]
+    rfc_xbar/func_FF                         +0.0             +0.0     -8.7 to +0.0     -8.6 to +0.0  +5.1 ps hold at bank2_rsp_data[25]
+    rfc_top/func_SS                          +0.0     -0.1 to +0.0    -19.1 to +0.0    -41.0 to -5.8  +17.3 ps setup at rst_n
+    rfc_top/func_TT                          +0.0             +0.0    -14.6 to +0.0    -27.8 to -3.7  +15.9 ps hold at ahb_hwdata[16]
+    rfc_top/func_FF                          +0.0     +0.0 to +0.1    -12.2 to -2.7    -23.2 to -2.7  +4.2 ps hold at core2_rsp_data[101]
+    delivered constraints: 18 comparisons, 0 faults
+
+(the shift rows, moved by the same or less, are left out here). The least delivered slack is
+4.2 ps of hold at the top's ``core2_rsp_data[101]`` at FF, against 0.7 ps at the bank's
+``rsp_data[259]`` in release 1.1. Some input holds are up to 0.1 ps looser with the delivered
+constraints, within the comparison's tolerance of 0.5 ps; the cause of the 0.1 ps was not traced.
+
+Hold correlation
+================
+
+``make report-hold-correlation`` in the same tree compares the flow's final hold slack with
+sign-off's, end by end (d is sign-off less flow, at FF in func mode, every end matched):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ends under 10 ps at sign-off
+     - d at their first percentile
+     - d, least
+     - Worst hold, flow and sign-off
+   * - rfc_bank
+     - 82
+     - -3.06 ps
+     - -3.54 ps
+     - 5.1 and 4.2 ps
+   * - rfc_xbar
+     - 1,587
+     - -1.77 ps
+     - -2.05 ps
+     - 5.0 and 4.2 ps
+   * - rfc_top
+     - 86
+     - -7.05 ps
+     - -7.20 ps
+     - 5.5 and 2.0 ps
+
+At the top sign-off reads up to 7.2 ps less hold than the flow near the bar
+(``u_fill_engine.s1_id[3]``: 13.5 ps in the flow, 6.3 ps at sign-off), where the layouts of
+release 1.0 showed at most 2.0 ps. The routed repair's margin of 5 ps therefore leaves the top
+2.0 ps at sign-off; the cause of the larger gap at the top was not traced.
+
 Not run
 =======
 
-``make handoff``, ``make handoff-compare`` and ``make report-hold-correlation`` were not run on
-these layouts. The integration notes and the specification still give some figures of release
-1.1 (clock arrivals, IR and power, hand-off sizes and the port comparison). The bench runs without
-delays, and the SRAM figures rest on typical-only views, so they are estimates.
-
+The bench runs without delays, and the SRAM figures rest on typical-only views, so they are
+estimates. The release runs were not repeated in the second clean checkout.

@@ -12,7 +12,8 @@ partition `rfc_xbar` and four instances of one bank partition `rfc_bank`, 36 SRA
 
 This is release 1.3. Every level is laid out again from the RTL, and every level gives SIGNOFF
 PASS in one `make signoff` of a clean checkout of 7da3f39, where the project's checks pass, and
-again in `signoff run --release` (`runs/release-1.3.rst`).
+again in `signoff run --release` (`runs/release-1.3.rst`). A second clean checkout with the same
+layout files rebuilt the same figures, and `make handoff` and `make handoff-compare` ran on it.
 
 ## Targets and results
 
@@ -91,22 +92,24 @@ Open:
   `runs/scan-reorder.rst` gives.
 - The crossbar's outline changed in width, not in height: at full width no height between the
   bank's pins and the held outline brings it into its band (`runs/crossbar-utilization.rst`).
-- The hold slack at FF is thin (bank and crossbar 4.2 ps, top 2.0 ps, flat timing 1.6 ps), and setup margins are lower than in release 1.1
-  (bank +20.6 ps against +36.6, crossbar +15.8 against +24.3, top +19.7 against +56.4).
+- The hold slack at FF is thin (bank and crossbar 4.2 ps, top 2.0 ps, flat timing 1.6 ps). At
+  the top, sign-off reads up to 7.2 ps less hold than the flow near the bar, against 2.0 ps in
+  release 1.0, which the routed repair's 5 ps margin does not cover; the cause was not traced
+  (`runs/release-1.3.rst`, Hold correlation). Setup margins are lower than in release 1.1 (bank
+  +20.6 ps against +36.6, crossbar +15.8 against +24.3, top +19.7 against +56.4).
 - Review row 23 (stale waiters on an AXI ID that is not outstanding) stays open; the integration
   notes say what the SoC must do.
-- Three mutants survive the mutation check within its bars (rfc_xbar 103, rfc_top 97 and 103). They are argued from the documents to make no difference at the ports under legal
-  stimulus, which is reasoning and not a proof (`runs/bench-survivors.rst`).
+- Three mutants survive the mutation check within its bars (rfc_xbar 103, rfc_top 97 and 103).
+  They are argued from the documents to make no difference at the ports under legal stimulus, which is reasoning and not a proof (`runs/bench-survivors.rst`).
 - The 0.39 ns that the 7-cycle bound of the AHB stall keeps on the crossing rests on the
   crossing's signed-off maximum delay and not on a simulation with delays.
 - The mean clock arrivals at the port registers spread by 29.3 ps at SS against 30 ps allowed
   (10.1 ps in release 1.1). The top's trim aims each partition at the midway of its view's
   clock tree path, which lies 8 ps (bank) and 12 ps (crossbar) below the mean of its port
-  registers; the corrected aim was written but not laid out and signed off, so it is not in this
-  release.
-- `make handoff` and `make handoff-compare` were not run on the layouts of this release, and the
-  integration notes and the specification still give release 1.1's figures in their Clocks, Power,
-  Views and size sections.
+  registers, and sign-off's via resistance adds to it (15.6 ps on the flow's extraction). The
+  corrected aim, laid out, spread the arrivals by 8.8 ps on the flow's extraction but doubled
+  the top's hold buffers and failed hold at ten core outputs, so it was not taken
+  (`runs/release-1.3.rst`, Failed attempt).
 - The SRAM macros have typical timing views only, so the figures that rest on them are estimates
   (integration notes, Estimates).
 
@@ -149,8 +152,8 @@ configuration are unchanged), and then the project's own checks (`make checks`):
 the slack at every bank port against release 1.1's, clock arrival across levels, scan shift, the
 four-state reset check, utilization, SLVT share, pin sides, channels, layers, the IR split and the
 top's power sources against the bumps of its power grid. Each check fails on its bad case in
-`tests/cases/` (`make checks-cases`). From a clean checkout of 7da3f39 it took 1 h 30 min 32 s on
-fifteen cores (`runs/release-1.3.rst`).
+`tests/cases/` (`make checks-cases`). From a second clean checkout with the layout files of 7da3f39 it took 1 h
+21 min 27 s on fifteen cores, with the partitions built first (`runs/release-1.3.rst`).
 
 Other targets: `make bank-detail`, `make xbar-detail` and `make top-detail` take a level through
 detailed placement, and `make bank-gds`, `make xbar-gds` and `make top-gds` to GDS (each stage
