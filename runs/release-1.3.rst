@@ -338,7 +338,24 @@ sign-off's, end by end (d is sign-off less flow, at FF in func mode, every end m
 At the top sign-off reads up to 7.2 ps less hold than the flow near the bar
 (``u_fill_engine.s1_id[3]``: 13.5 ps in the flow, 6.3 ps at sign-off), where the layouts of
 release 1.0 showed at most 2.0 ps. The routed repair's margin of 5 ps therefore leaves the top
-2.0 ps at sign-off; the cause of the larger gap at the top was not traced.
+2.0 ps at sign-off.
+
+The worst such end was timed at FF in func mode in one session of the open timer on the top's
+final netlist with the partitions' FF views, first with the flow's parasitics and then with
+sign-off's (a diagnostic session outside the project's scripts, with the derates set by hand to
+5%; it gave 13.56 and 6.31 ps, the slacks of the table's row). The data path and the launch clock
+(270.4 and 270.7 ps) hardly move. The capture clock reaches ``u_fill_engine.s1_id[3]`` 6.9 ps
+later with sign-off's parasitics (334.3 and 341.2 ps), and common-path pessimism takes back only
+the shared trunk. The capture branch leaves the launch branch at clkbuf_2_1_0_clk and runs through
+four more buffers and the clock gate ``u_fill_engine.u_s1_gate``; most of the 6.9 ps builds up on
+its long nets, where sign-off reads more load (the net of clkbuf_leaf_4_clk 20.0 fF against
+18.2 fF, that of clkbuf_6_1__f_clk 27.4 against 26.1 fF): clkbuf_leaf_4_clk and clkbuf_8_1__f_clk
+add 1.6 and 2.2 ps. The gap is therefore one of extraction on the top's long clock nets, which the
+routed hold repair, timing on the flow's extraction, does not see. Whether it holds at the other
+85 ends under 10 ps was not measured.
+
+CI on a clean clone of 6ad7e04, with an empty home folder, passed 12 steps and failed none in
+13 min 38 s (818 s), alone on the machine.
 
 Not run
 =======

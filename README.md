@@ -94,8 +94,8 @@ Open:
   bank's pins and the held outline brings it into its band (`runs/crossbar-utilization.rst`).
 - The hold slack at FF is thin (bank and crossbar 4.2 ps, top 2.0 ps, flat timing 1.6 ps). At
   the top, sign-off reads up to 7.2 ps less hold than the flow near the bar, against 2.0 ps in
-  release 1.0, which the routed repair's 5 ps margin does not cover; the cause was not traced
-  (`runs/release-1.3.rst`, Hold correlation). Setup margins are lower than in release 1.1 (bank
+  release 1.0, which the routed repair's 5 ps margin does not cover. At the worst end the capture
+  clock's long nets take more load at sign-off (`runs/release-1.3.rst`, Hold correlation). Setup margins are lower than in release 1.1 (bank
   +20.6 ps against +36.6, crossbar +15.8 against +24.3, top +19.7 against +56.4).
 - Review row 23 (stale waiters on an AXI ID that is not outstanding) stays open; the integration
   notes say what the SoC must do.
@@ -139,7 +139,7 @@ bank's flow through global placement with its checks for unconstrained endpoints
 constraints, illegal macros and unconnected supplies; the equivalence proof of that netlist
 against the RTL; the floorplan and scan check on the placed bank and on bad cases that it must
 reject; and the early constraint check of every level. It ends with a line `N passed, N failed`.
-On cab77ab it passed 12 steps and failed none in 22 min 19 s, beside the release runs on the same machine.
+On a clean clone of 6ad7e04 it passed 12 steps and failed none in 13 min 38 s.
 
 The RTL is frozen at c384dbd; from then on an RTL change needs a reason from a report, a review
 or a failing test (specification, section RTL freeze).
