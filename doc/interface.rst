@@ -16,6 +16,9 @@ Every core port and both AXI4 channels are synchronous to ``clk`` (1,066 MHz, pe
 The AHB-Lite slave is synchronous to ``hclk`` (400 MHz, period 2.5 ns), which is asynchronous
 to ``clk``. In scan shift both clocks run at 100 MHz.
 
+``hclk`` may stop between AHB transfers. The core side keeps its set and its traffic, and a
+COMMIT, a FLUSH, the fetch after a core reset and the status snapshots wait until it runs again.
+
 Ports of rfc_top
 ================
 
@@ -257,16 +260,17 @@ xc = clamp(x, 0, PIC_WIDTH - 1) in 10 bits and yc = clamp(y, 0, PIC_HEIGHT - 1) 
 A request outside the picture therefore returns the nearest border line, and its tag is
 returned unchanged.
 
-``core{c}_req_ready`` is driven from a flop. Each port holds two requests, and only the
-oldest of them competes for its bank. The ready flop falls at the end of a cycle in which the
-port held a request, ready was 1 and the oldest request was not granted, and it rises again at
-the end of the cycle of the next grant. A grant is withheld only when another core is granted
-the same bank or the bank has no lookup credit left, so a core that sends to a free bank in
-every cycle is never held off. The port passes its requests to the banks in the order they
-were taken, so a request held for a busy bank also holds the requests behind it on that port.
-Each bank grants one request per cycle, round-robin over the cores starting after the core it
-granted last. A core that keeps requesting one bank waits for at most three grants to other
-cores there, plus any cycles in which the bank has no lookup credit.
+``core{c}_req_ready`` is driven from a flop. Each port holds two requests, and only the oldest
+of them competes for its bank. The ready flop falls at the end of a cycle in which the port held
+a request, ready was 1 and the oldest request was not granted, and it rises again at the end of
+the first cycle after which the port holds at most one request. A grant is withheld only when
+another core is granted the same bank or the bank has no lookup credit left, so a core that
+sends to a free bank in every cycle is never held off. The port passes its requests to the banks
+in the order they were taken, so a request held for a busy bank also holds the requests behind
+it on that port. Each bank grants one request per cycle, round-robin over the cores starting
+after the core it granted last, and with core 0 after a core reset. A core that keeps requesting
+one bank waits for at most three grants to other cores there, plus any cycles in which the bank
+has no lookup credit.
 
 ``core{c}_req_ready`` is 0 from the moment ``rst_n`` falls, and after the core-domain reset it
 stays 0 until the core side holds a register set (see `Resets`_).
@@ -359,8 +363,9 @@ outstanding read, which is not checked.
 A beat with ``axi_rresp[1]`` 0 (OKAY, or EXOKAY, which is not expected) is written into the
 cache, unless its miss was allocated without storing, and delivered to the requests waiting
 for the line. A beat with ``axi_rresp[1]`` 1 (SLVERR or DECERR) is an error. Each waiting
-request then gets a response whose line is zero, nothing is written, and STATUS.AXI_ERROR is
-set about 5 ``hclk`` cycles later.
+request then gets a response whose line is zero, and nothing is written. STATUS.AXI_ERROR is
+set about 5 ``hclk`` cycles after the fill engine passes the beat to its bank, which can wait
+for the bank's fill credit and comes before the first zero line.
 
 ``axi_arvalid`` and ``axi_rready`` are 0 from the moment ``rst_n`` falls. Reads that are
 outstanding at a core-domain reset are abandoned. The memory-side stop is reset with ``rst_n``
@@ -601,14 +606,16 @@ bits, and a core reset clears them to 000.
 Flush
 -----
 
-A flush command reaches all four banks. Each bank stops issuing lookups at once and starts its
-walk when no issued lookup is still waiting for its decision and its miss table is empty, so
-every miss decided before the command is filled and delivered first. The walk reads each of the
-256 sets and writes it back two cycles later, clearing every valid way whose reference slot is
-in the mask and lowering the owner's occupancy for each. It takes 512 cycles, and an idle bank
-finishes 515 cycles after the command reaches it. The bank then resumes issuing. Requests that
-arrive during a flush wait in the bank's lookup queue and the core ports, and they are decided
-after the walk. A flush command that reaches a bank during its reset walk is run after it.
+A flush command reaches all four banks. A bank registers the command at its port at edge C,
+issues its last lookup at edge C + 1 and no other until its walk ends. It starts its walk when
+no issued lookup is still waiting for its decision and its miss table is empty, so every miss
+decided before the command is filled and delivered first. The walk reads each of the 256 sets
+and writes it back two cycles later, clearing every valid way whose reference slot is in the
+mask and lowering the owner's occupancy for each. It takes 512 cycles, and an idle bank finishes
+at the 515th ``clk`` edge after the edge at which the core side sends the command. The bank then
+resumes issuing. Requests that arrive during a flush wait in the bank's lookup queue and the
+core ports, and they are decided after the walk. A flush command that reaches a bank during its
+reset walk is run after it.
 
 Resets
 ======
@@ -644,16 +651,18 @@ its reset at its port.
    * - ``hresetn`` alone
      - While ``hresetn`` is 0 no AHB transfer is accepted, and ``ahb_hreadyout`` is 1. The AHB
        registers and AXI_ERROR return to their reset values, and OCC reads 0 until the next
-       snapshot, about 4 ``hclk`` cycles after release. The core side keeps its set and its
-       traffic. It gets no new set until the next COMMIT, except the set of a COMMIT that was
-       complete before ``hresetn`` fell. The first transfer after release is accepted. A flush
-       in flight runs on through the AHB reset, so a write to COMMIT or FLUSH in the first cycle
-       after release is refused while FLUSH_BUSY is 1.
+       snapshot, which arrives within 5 ``hclk`` cycles of the release. The core side keeps its
+       set and its traffic. It gets no new set until the next COMMIT, except the set of a COMMIT
+       that was complete before ``hresetn`` fell. The first transfer after release is accepted.
+       A flush in flight runs on through the AHB reset, so a write to COMMIT or FLUSH in the
+       first cycle after release is refused while FLUSH_BUSY is 1.
    * - both
      - When ``hresetn`` is 0 for at least 3 ``hclk`` cycles while the core side is in reset,
        the reset values of the register set become the last committed set, and the core side
        gets them at its fetch. The handshake is cleared, so FLUSH_BUSY and COMMIT_BUSY read 0
-       after release and the first write to COMMIT or FLUSH is accepted. When the two resets
+       after release and the first write to COMMIT or FLUSH is accepted. When ``rst_n`` is
+       released first, the fetch starts as ``hresetn`` rises, so COMMIT_BUSY reads 1 until it is
+       acknowledged, and the first COMMIT or FLUSH waits behind it. When the two resets
        overlap by fewer than 3 ``hclk`` cycles, the last committed set is either the old one or
        the reset values, whole, and which of the two is free. Each reset then acts as it does
        alone, and a write in the first cycle after both have ended is accepted, or refused by

@@ -211,7 +211,7 @@ and a delivery is never squashed.
 
 A core port holds two requests. Its ready is a flop, written at edge n from the state before
 edge n, and cannot know that an entry frees at edge n. The port therefore computes ready as if
-the core sends in every cycle that ready is 1, so ``req_valid`` feeds no logic. With two
+the core sent in the last cycle that ready was 1, so ``req_valid`` only enters a flop. With two
 entries the second takes the request of the edge at which a grant was missed, and ready falls
 only then, so a core sending to a free bank in every cycle is never held off. Only the oldest
 request of a port competes for a bank.
@@ -420,8 +420,8 @@ Flush
 =====
 
 The core side sends a flush command with a mask of reference slots to all four banks for one
-cycle. A bank registers it, stops issuing lookups from the next cycle, and starts its walk only
-when all three of these hold:
+cycle. A bank registers the command at its port at edge C, issues its last lookup at edge C + 1
+and no other until its walk ends. It starts its walk only when all three of these hold:
 
 * issue has stopped,
 * no issued lookup is still waiting for its decision, and
@@ -434,7 +434,7 @@ write, so the walk takes 512 cycles. It clears each valid way whose tag bits 12:
 reference slot) are in the mask and lowers the owner's occupancy for each line it clears. A set
 with nothing to clear is not written. The bank writes ``flush_done`` for one cycle at the edge
 of the last write-back and issues lookups again from the next slot. An idle bank writes
-``flush_done`` 515 cycles after the flush command register.
+``flush_done`` at the 515th ``clk`` edge after the edge that raises its ``flush_valid``.
 
 A flush command that reaches a bank before its walk has started joins it, with the masks ORed.
 One that arrives during a walk runs as a second walk after it, with the OR of the masks that
@@ -2120,8 +2120,9 @@ except where the last column says otherwise.
        arrived during the flush are decided after the walk and may cache new lines of the slot.
      - the same
    * - Stop of issue
-     - from the cycle after the command is registered. Fills and deliveries go on while the
-       bank waits for its walk.
+     - a bank registers the command at its port at edge C, issues its last lookup at edge C + 1
+       and no other until its walk ends. Fills and deliveries go on while the bank waits for
+       its walk.
      - the same
    * - Walker
      - changes only the tag word. A cleared way keeps its data, which no lookup reads again.
