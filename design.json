@@ -75,7 +75,8 @@
       "+test=credit_flush,fetch_meet",
       "+test=random +seed=1",
       "+test=random_quota +seed=2",
-      "+test=regs,flush_refuse"
+      "+test=regs,flush_refuse",
+      "+test=cold_pulse,cold_status +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -259,7 +259,8 @@ interfaces, section Resets.
 No reset order is required for correct operation. The following order brings the block up with
 the first set that software writes already in place when the core ports open:
 
-1. Assert ``rst_n`` and ``hresetn``.
+1. Assert ``rst_n`` and ``hresetn`` together, at power-up for as long as Namchi-RFC interfaces,
+   section Resets, asks of a four-state simulation.
 2. Release ``hresetn`` on an ``hclk`` edge. Software writes the registers and a COMMIT, which
    completes while ``rst_n`` is still low.
 3. Release ``rst_n``. The core side fetches the committed set, and the core ports open once it

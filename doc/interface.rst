@@ -625,6 +625,11 @@ core side leaves reset on the same ``clk`` edge, three edges after the reset syn
 releases. The partitions' reset inputs rise one edge earlier, because each partition registers
 its reset at its port.
 
+A four-state simulation needs both resets asserted together for at least 10 ``hclk`` cycles at
+power-up, because only a reset of both domains that long gives the crossing's toggles known
+values. In the circuit any values that the toggles power up with form an idle handshake after
+the first reset of both domains.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -821,7 +826,9 @@ Scan chains
 
 Shift leaves every flop of the chains, the crossing's toggles, send control and flush flag
 among them, at the values shifted in. A reset of both domains, with ``hresetn`` 0 for at least
-3 ``hclk`` cycles while ``rst_n`` is 0, returns the design to its reset state after shift.
+3 ``hclk`` cycles while ``rst_n`` is 0, returns the design to its reset state after shift. The
+crossing's request and acknowledge toggles may then both keep the value 1, which is an idle
+handshake as well.
 ``hresetn`` alone does not clear the crossing, so a flush flag and an unanswered request left
 by shift would refuse every COMMIT and FLUSH.
 

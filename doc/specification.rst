@@ -471,10 +471,11 @@ two handshakes, each a request toggle and an acknowledge toggle through two-flop
 
 The first carries the register set (223 bits) and the commands from ``hclk`` to ``clk``. Its
 data is a held copy of the set on the AHB side, with a flush flag and the 4-bit mask, which
-changes only while no send is in flight. The edge that completes a COMMIT write loads the whole
-held copy at once, and a FLUSH write sets the flush flag and the mask. Every send that is not a
-flush (a COMMIT or the fetch after a core reset) and a reset of both domains clear the flush
-flag, so it marks only a flush. The fetch starts only when no write to COMMIT or FLUSH is in its
+changes only while no send is in flight, or in a reset of both domains once the core side can
+take no set (see `Resets`_). The edge that completes a COMMIT write loads the whole held copy at
+once, and a FLUSH write sets the flush flag and the mask. Every send that is not a flush (a
+COMMIT or the fetch after a core reset) and the reload after a reset of both domains clear the
+flush flag, so it marks only a flush. The fetch starts only when no write to COMMIT or FLUSH is in its
 data phase, so a write never meets the fetch start. Three ``hclk`` edges
 later the request toggle flips. A COMMIT or FLUSH that has completed is always sent, also when
 ``hresetn`` falls after it (see `Resets`_). The core side sees the request after its
@@ -501,9 +502,9 @@ cycles. The error flag is cleared when a snapshot takes it, so no error is lost 
 snapshots.
 
 Four synchronizers lead into ``hclk`` (the core reset, the two acknowledges and the flag that
-the core side holds a set) and two into ``clk`` (the two requests). The register that samples
-``hresetn`` for the register set and the crossing is an ordinary ``hclk`` path, because
-``hresetn`` is timed as a synchronous input of the AHB logic. Every data path of a crossing is
+the core side holds a set) and three into ``clk`` (the two requests and the register that
+samples ``hresetn``). That register is an ordinary ``hclk`` path, because ``hresetn`` is timed
+as a synchronous input of the AHB logic. Every data path of a crossing is
 stable for at least two destination cycles before it is sampled. The paths are bounded with a
 maximum delay of 0.9 ns, below one ``clk`` period, and hold is not checked on them.
 
@@ -632,12 +633,45 @@ send. The rule as seen at the ports is given in the interface document. An AHB r
 returns the AHB registers to their reset values. The core side keeps its set, because only a
 write to COMMIT sends a new one and a core reset fetches the held copy.
 
-When the register that samples ``hresetn`` is 0 while the AHB side also sees the core reset
-through its synchronizer, which needs about 3 ``hclk`` cycles of overlap, the AHB side clears the
-request toggle, the send control and the status loop. The registers take their reset values at
-that edge, and the held copy loads them one edge later. The core side needs no such step,
-because its acknowledge follows the request while it is in reset. What each reset alone does at
-the ports is tabulated in the interface document.
+A core side that has been reset takes no set while the AHB side is in reset. It samples the
+register that samples ``hresetn`` through a two-flop synchronizer, and while that reads 0 and
+the core side holds no set, it acknowledges a request without loading it, as it does in reset.
+The core ports therefore stay closed until ``hresetn`` rises, and the fetch after release brings
+the held copy. A core side that holds a set takes a COMMIT sent during an AHB reset as before.
+The synchronizer shows the AHB reset at most 5.3 ns after ``hresetn`` falls, and a core reset
+that begins with ``hresetn`` leaves its reset at least 4.7 ns after that, so only a core reset
+that begins within 0.6 ns of the fall can take a set while ``hresetn`` is 0.
+
+A cold reset is an ``hclk`` edge at which the register that samples ``hresetn`` is 0 while the
+AHB side also sees the core reset through its synchronizer, which needs about 3 ``hclk`` cycles
+of overlap. That synchronizer lags the core side by up to three ``hclk`` edges, so a core side
+that had only a short reset can already run again. At every cold reset the send control stops
+and the status loop is cleared, but the request toggle is kept. A changed toggle would be a new
+request to a core side that may have left its reset, while a core side in reset acknowledges
+whatever request it holds. The busy bits leave out the request in flight, which the core side
+acknowledges without acting on it, so FLUSH_BUSY and COMMIT_BUSY read 0 after release and the
+first write to COMMIT or FLUSH is accepted. It waits for that acknowledge like any write behind
+a send. A flush whose toggle changed less than four edges before the cold reset stays visible,
+because it may have reached a core side that had just left a short reset and still runs.
+
+After a cold reset the held copy takes the reset values of the register set, and the flush flag
+and mask are cleared, at the first ``hclk`` edge at which no send is in flight, also when that is
+after release. No request is then pending at the core side, so no capture sees the held copy
+change. The reset values are constants in rfc_cfg_cdc, because the registers can be written
+once ``hresetn`` has risen. After this reload the AHB side sends the held copy again by the
+fetch sequence, also to a core side that holds a set, unless a COMMIT or FLUSH is sent first.
+This covers a core side that left a short reset just before ``hresetn`` fell and took a set
+before it saw the AHB reset, while the AHB side, which sees the core reset late, still met a
+cold reset. Both sides then hold the reset values.
+
+A cold reset that has lasted four edges is settled. The core side was then in reset at a sample
+taken after every request in flight had reached it, so it holds no command, and it cannot take
+a set again before ``hresetn`` rises. From the fourth edge the held copy is reloaded also with a
+request in flight, and from the fifth the request toggle is cleared, which gives the toggles
+known values in a four-state simulation. The core side acknowledges the changed toggle without
+acting on it, or loads the reloaded copy, which has been stable for more than two ``clk``
+cycles, once ``hresetn`` has risen. What each reset alone does at the ports is tabulated in the
+interface document.
 
 In ``test_mode`` the core reset synchronizer is bypassed, so ``rst_n`` acts directly from its
 pin, and the port gate is ``rst_n`` ANDed with the hold flops. ``hresetn`` has no synchronizer.
@@ -1884,8 +1918,7 @@ records (runs/). The changes since the freeze are listed below.
      - Reason
    * - rfc_ahb_regs, rfc_cfg_cdc, rfc_top
      - The register set and the AHB side of the crossing take ``hresetn`` through one register.
-       At a cold reset the held copy loads the registers one edge after they are reset. A
-       COMMIT or FLUSH that has completed is sent without a check of ``hresetn``, and the
+       A COMMIT or FLUSH that has completed is sent without a check of ``hresetn``, and the
        two-flop copy of ``hresetn`` is removed. The copy into the held copy is qualified with
        the send control being idle. The flop count is unchanged.
      - Design review, rows 22 and 26
@@ -1894,6 +1927,12 @@ records (runs/). The changes since the freeze are listed below.
        and has no effect, where it was held with ``ahb_hreadyout`` 0 until the flush ended. The
        next states of data_command and hresp_q change, and no register is added.
      - Design review, row 24
+   * - rfc_cfg_cdc
+     - A cold reset keeps the request toggle until it is settled, reloads the held copy with
+       the reset values only while no send is in flight, hides the request it cut off from the
+       busy bits and sends the held copy again. A core side without a set acknowledges a request
+       without loading it while the AHB side is in reset. 11 flops are added.
+     - Bench runs cold_pulse and cold_status
 
 CI measures the testbench's coverage of the RTL from the freeze on. The partition budgets that
 hold at the freeze are given under `Partition budgets at RTL freeze`_.

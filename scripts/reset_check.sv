@@ -129,7 +129,9 @@ module reset_check_tb;
     repeat (count) @(posedge hclk);
   endtask
 
-  // both resets from time 0; checks start once they have reached every register stage
+  // both resets from time 0; checks start once they have reached every register stage. the
+  // crossing's toggles take known values only in a reset of both domains that lasts about 8 hclk
+  // cycles, so power-up holds both for 12
   initial begin
     int faults;
     for (int i = 0; i < CLK_CONTROLS; i++) clk_unknown[i] = 0;
@@ -137,6 +139,7 @@ module reset_check_tb;
     clk_cycles(8);
     hclk_cycles(2);
     checking = 1'b1;
+    hclk_cycles(10);
 
     // AMBA releases hresetn on an hclk edge, and the core reset follows a few cycles later
     @(posedge hclk);

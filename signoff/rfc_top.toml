@@ -76,8 +76,8 @@ reason = "core reset input, asserted asynchronously and released through the res
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_cdc.request_toggle", "u_cfg_cdc.status_request"]
-reason = "request toggles of the register-set and status handshakes, each sampled on clk through a two-flop synchronizer"
+from = ["u_cfg_cdc.request_toggle", "u_cfg_cdc.status_request", "u_ahb_regs.register_reset_n"]
+reason = "request toggles of the register-set and status handshakes, and the AHB side's registered reset, each sampled on clk through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -87,7 +87,7 @@ reason = "acknowledge toggles, the flag that the core side holds a set and the c
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.held_pic_width", "u_cfg_cdc.held_pic_height", "u_cfg_cdc.held_pitch", "u_cfg_cdc.held_ref_base", "u_cfg_cdc.held_quota", "u_cfg_cdc.held_mask", "u_cfg_cdc.held_flush"]
-reason = "held copy of the set and the flush command, which change only while no request is in flight and are taken on clk when the synchronized request toggle differs from the acknowledge"
+reason = "held copy of the set and the flush command, which change only while no request is in flight, or in a reset of both domains once the core side can take no set, and are taken on clk when the synchronized request toggle differs from the acknowledge"
 
 [[crossing]]
 scheme = "qualified"

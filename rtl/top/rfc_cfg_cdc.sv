@@ -75,15 +75,55 @@ module rfc_cfg_cdc (
   );
 
   // the handshake state is cleared only when both domains are in reset together
-  logic cold_reset;
-  logic cold_load;
+  logic       cold_reset;
+  logic [3:0] cold_history;
 
   assign cold_reset = !register_reset_n && !core_rst_n_sync;
 
-  // the registers take their reset values at the first edge of a cold reset, so the held copy
-  // loads one edge later
   always_ff @(posedge hclk) begin
-    cold_load <= cold_reset;
+    cold_history <= {cold_history[2:0], cold_reset};
+  end
+
+  // a cold reset that has lasted four edges saw the core side in reset after every request that
+  // was in flight reached it, and that cannot take a set again before hresetn rises. only then
+  // may the held copy change with a request in flight, and the request toggle be cleared
+  logic cold_settled;
+  logic cold_cleared;
+
+  assign cold_settled = cold_reset && (&cold_history[2:0]);
+  assign cold_cleared = cold_reset && (&cold_history);
+
+  // send: copy, wait three cycles, flip the request
+  logic       fetch_start;
+  logic       waiting;
+  logic [1:0] wait_count;
+  logic       fetching;
+  logic       in_flight;
+  logic       reload_pending;
+  logic       reload;
+  logic       resend;
+  logic       cut_off;
+
+  assign in_flight = request_toggle != ack_sync;
+  assign command_idle = !waiting && !in_flight;
+
+  // the reset values become the held set while no request is in flight, so no capture can see
+  // them change, and they are sent once more even to a core side that holds a set
+  assign reload = reload_pending && (command_idle || cold_settled);
+  assign fetch_start = command_idle && !command_pending && (!set_valid_sync || resend)
+    && core_rst_n_sync && register_reset_n;
+
+  always_ff @(posedge hclk) begin
+    if (cold_reset) begin
+      reload_pending <= 1'b1;
+    end else if (reload) begin
+      reload_pending <= 1'b0;
+    end
+    if (commit_start || flush_start || fetch_start) begin
+      resend <= 1'b0;
+    end else if (reload) begin
+      resend <= 1'b1;
+    end
   end
 
   // held copy of the committed set
@@ -98,39 +138,36 @@ module rfc_cfg_cdc (
 
   rfc_clock_gate u_held_gate (
     .clk       (hclk),
-    .enable    (commit_start || cold_load),
+    .enable    (commit_start || reload),
     .scan_en   (scan_en),
     .gated_clk (held_clk)
   );
 
-  // during a cold reset the registers hold their reset values, which become the held set
+  // the register block's reset values
   always_ff @(posedge held_clk) begin
-    held_pic_width <= reg_pic_width;
-    held_pic_height <= reg_pic_height;
-    held_pitch <= reg_pitch;
-    held_ref_base <= reg_ref_base;
-    held_quota <= reg_quota;
+    if (commit_start) begin
+      held_pic_width <= reg_pic_width;
+      held_pic_height <= reg_pic_height;
+      held_pitch <= reg_pitch;
+      held_ref_base <= reg_ref_base;
+      held_quota <= reg_quota;
+    end else begin
+      held_pic_width <= 11'd1024;
+      held_pic_height <= 12'd2048;
+      held_pitch <= 16'd1024;
+      held_ref_base <= '0;
+      held_quota <= {4{11'd1024}};
+    end
   end
-
-  // send: copy, wait three cycles, flip the request
-  logic       fetch_start;
-  logic       waiting;
-  logic [1:0] wait_count;
-  logic       fetching;
-  logic       in_flight;
-
-  assign in_flight = request_toggle != ack_sync;
-  assign command_idle = !waiting && !in_flight;
-  assign fetch_start = command_idle && !command_pending && !set_valid_sync && core_rst_n_sync && register_reset_n;
 
   always_ff @(posedge hclk) begin
     if (cold_reset) begin
       waiting <= 1'b0;
       wait_count <= '0;
       fetching <= 1'b0;
-      request_toggle <= 1'b0;
-      held_flush <= 1'b0;
-      held_mask <= '0;
+      if (cold_cleared) begin
+        request_toggle <= 1'b0;
+      end
     end else if (waiting) begin
       wait_count <= wait_count + 2'd1;
       if (wait_count == 2'd2) begin
@@ -143,15 +180,42 @@ module rfc_cfg_cdc (
     end else if (commit_start || flush_start || fetch_start) begin
       waiting <= 1'b1;
       wait_count <= '0;
-      fetching <= fetch_start;
+      fetching <= fetch_start && !resend;
+    end
+    if (commit_start || flush_start || fetch_start) begin
       held_flush <= flush_start;
       if (flush_start) begin
         held_mask <= flush_mask_start;
       end
+    end else if (reload) begin
+      held_flush <= 1'b0;
+      held_mask <= '0;
     end
   end
 
-  assign commit_busy = waiting || in_flight;
+  // edges since the request toggle last changed, up to 4
+  logic [2:0] request_age;
+
+  always_ff @(posedge hclk) begin
+    if (cold_cleared || waiting && wait_count == 2'd2) begin
+      request_age <= '0;
+    end else if (request_age != 3'd4) begin
+      request_age <= request_age + 3'd1;
+    end
+  end
+
+  // the busy bits leave out a request that a cold reset cut off and the core side acknowledges
+  // without acting on it. a flush whose toggle changed less than four edges before may instead
+  // have reached a core side that had just left a short reset, and then still runs
+  always_ff @(posedge hclk) begin
+    if (cold_reset && (!held_flush || request_age == 3'd4 || cold_settled)) begin
+      cut_off <= 1'b1;
+    end else if (!in_flight && !cold_reset) begin
+      cut_off <= 1'b0;
+    end
+  end
+
+  assign commit_busy = waiting || (in_flight && !cut_off);
   assign flush_busy = commit_busy && held_flush;
   assign set_valid_status = set_valid_sync;
 
@@ -171,7 +235,22 @@ module rfc_cfg_cdc (
     .q     (request_sync)
   );
 
-  assign capture = rst_n && request_sync != ack_toggle && !flush_active;
+  // after its own reset the core side takes no set while hresetn is 0: it acknowledges a
+  // request then without taking it, and the fetch after release brings the held copy
+  logic ahb_running;
+  logic pending;
+  logic decline;
+
+  rfc_sync u_ahb_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (register_reset_n),
+    .q     (ahb_running)
+  );
+
+  assign pending = request_sync != ack_toggle;
+  assign capture = rst_n && pending && !flush_active && (set_valid || ahb_running);
+  assign decline = rst_n && pending && !set_valid && !ahb_running;
 
   rfc_clock_gate u_set_gate (
     .clk       (clk),
@@ -215,6 +294,8 @@ module rfc_cfg_cdc (
           flush_active <= 1'b0;
           ack_toggle <= request_sync;
         end
+      end else if (decline) begin
+        ack_toggle <= request_sync;
       end
     end
   end
