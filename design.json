@@ -62,7 +62,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 28,
+    "seconds": 34,
     "plusargs": [
       "+test=workload",
       "+test=latency,reset_refuse,reset_flush,commit_phase",
@@ -70,13 +70,12 @@
       "+test=quota,fetch_flush",
       "+test=flush",
       "+test=axi_error",
-      "+test=core_reset,reset_overlap +seed=3",
+      "+test=core_reset,reset_overlap,cold_pulse,cold_status +seed=3",
       "+test=ahb_reset,commit_reset,flush_reset +seed=4",
       "+test=credit_flush,fetch_meet",
       "+test=random +seed=1",
       "+test=random_quota +seed=2",
-      "+test=regs,flush_refuse",
-      "+test=cold_pulse,cold_status +seed=5"
+      "+test=regs,flush_refuse"
     ]
   },
   "spec": "doc/specification.rst",
