@@ -13,6 +13,8 @@ write_spef $build/eco.spef
 read_spef $build/eco.spef
 read_both_modes
 read_extracted $build/eco.spef
+set hook $flow_dir/$level/eco_hook.tcl
+if {[file exists $hook]} { source $hook }
 report_modes eco_found
 
 # what is left to mend on the routed wires: setup, hold, and the slew, capacitance and fanout limits
