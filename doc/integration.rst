@@ -10,12 +10,11 @@ clock, reset and test logic in the top's own cells. What the block does at its p
 specified in Namchi-RFC interfaces, and how it is built in Namchi-RFC specification. This
 document gives what the SoC needs to place, connect, time and power it.
 
-The figures below come from one ``make signoff`` of a clean checkout of the release 1.3 commit,
-7da3f39, and the views and their comparison from ``make handoff`` and ``make handoff-compare`` on a
-second clean checkout whose design and flow files are those of 7da3f39 (run record Clean-checkout
-sign-off and release 1.3).
-This is release 1.3, in which every level is laid out again from the RTL (see
-`Changes in release 1.3`_). Each result names the run that measured it. Items still open are
+The figures below come from one ``make signoff`` of a clean checkout of the release 1.4 commit,
+29080cc, and the views and their comparison from ``make handoff`` and ``make handoff-compare`` in
+the same tree (run record Register crossing after a reset of both domains, release 1.4). This is
+release 1.4, in which the top is laid out again with a mended register crossing (see `Changes in
+release 1.4`_). Each result names the run that measured it. Items still open are
 listed at the end.
 
 Outline
@@ -35,7 +34,7 @@ to about 1 um from the east edges of u_bank0 and u_bank3.
 
 Coordinates are in um from the south-west corner of the block, with the block placed R0. The
 partitions are placed R0, and their positions are those of the final database of the top of
-release 1.3.
+release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -200,18 +199,16 @@ so the memory side needs no crossing of the block's own. A port budget counts fr
 clock arrival at the block's port registers, which the clock tree of the top aligns with those
 of every partition to within 30 ps.
 
-In the clean-checkout sign-off of 7da3f39 the mean clock arrivals at the port registers of the
-three levels spread by 29.3 ps at SS and 13.5 ps at FF (``make check-clock-skew``), against
-10.1 ps and 15.3 ps in release 1.1. The crossbar's port registers are the latest at SS. The
-budgets hold with this spread, since sign-off times every level with them, but they leave the
-SoC less room than in release 1.1 (see `Open items`_).
+In the clean-checkout sign-off of 29080cc the mean clock arrivals at the port registers of the
+three levels spread by 9.5 ps at SS and 7.6 ps at FF (``make check-clock-skew``), against 10.1 ps
+and 15.3 ps in release 1.1 and 29.3 ps and 13.5 ps in release 1.3.
 
 The delivered constraints carry the clock arrivals as numbers. For each level and corner they
 hold the clock arrival at the register nearest the mean clock arrival of the level's
 registers, early and late, from the clock pin with its driving cell, on extracted wires. The
 project's constraints take that register as the reference of the level's port budgets.
 ``make handoff`` measures these arrivals on the final databases and writes them into each
-level's constraints. On the layouts of release 1.3 they are, early and late in ps:
+level's constraints. On the layouts of release 1.4 they are, early and late in ps:
 
 .. list-table::
    :header-rows: 1
@@ -222,13 +219,13 @@ level's constraints. On the layouts of release 1.3 they are, early and late in p
      - TT
      - FF
    * - rfc_top, ``clk``
-     - 458.2, 524.3
-     - 345.8, 396.6
-     - 281.7, 322.0
+     - 419.5, 482.3
+     - 315.5, 363.3
+     - 257.9, 295.7
    * - rfc_top, ``hclk``
-     - 247.1, 286.6
-     - 188.3, 217.9
-     - 154.5, 178.4
+     - 260.4, 303.0
+     - 199.4, 231.1
+     - 164.4, 189.7
    * - rfc_xbar, ``clk``
      - 169.4, 203.9
      - 125.2, 149.3
@@ -292,8 +289,8 @@ Scan
 
 The block brings out 28 chains, which are not joined inside it. ``scan_in[n]`` feeds chain n
 and ``scan_out[n]`` ends it. Each chain holds flops of one clock only and at most 1,500 of
-them. The lengths are those of the layouts of release 1.3, the same as in releases 1.0 and 1.1,
-with the bank at its default miss-table depth; the spare flops are on no chain.
+them. The lengths are those of the layouts of release 1.4, with the bank at its default
+miss-table depth; the spare flops are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -308,12 +305,12 @@ with the bank at its default miss-table depth; the spare flops are on no chain.
      - rfc_top, own flops
      - ``clk``
      - 3
-     - 1,101
+     - 1,101 to 1,102
    * - 3
      - rfc_top, own flops
      - ``hclk``
      - 1
-     - 695
+     - 704
    * - 11:4
      - u_xbar
      - ``clk``
@@ -485,6 +482,27 @@ and Budget revision after flat timing). ``make handoff`` writes them as one tabl
 ``build/handoff/budgets.csv``, read from the partitions' constraints themselves, with a row for
 each level, mode, port group and direction.
 
+Changes in release 1.4
+======================
+
+Release 1.4 lays out the top again, with a register crossing that handles a reset of both domains
+as the interface manual gives it. The partitions' views are built again from unchanged files and
+are those of release 1.3. The ports, pins and pin order, the outline, the power grid and its
+bumps, the clocks and the port budgets are unchanged.
+
+* After a core reset the core ports stay closed while ``hresetn`` is 0, also when the core reset
+  ends first, and the set arrives with the fetch after ``hresetn`` rises.
+* After a reset of both domains the core side and the held copy hold one whole set, so a FLUSH
+  written later leaves the set in use unchanged, and FLUSH_BUSY and COMMIT_BUSY read 0 in the
+  first cycle after release when ``hresetn`` was 0 for at least 3 ``hclk`` cycles while the core
+  side was in reset and is released first.
+* A four-state simulation of the block needs both resets together for at least 10 ``hclk``
+  cycles at power-up (Namchi-RFC interfaces, section Resets).
+* The top's own scan chains hold 1,101 to 1,102 flops (``clk``) and 704 (``hclk``), 11 more than
+  in release 1.3.
+* The top carries 1,976 hold buffers instead of 1,156, because its routed ECO stage repaired
+  every end below its margin, and its least hold at FF is 8.8 ps instead of 2.0 ps.
+
 Changes in release 1.3
 ======================
 
@@ -644,8 +662,8 @@ Views
 ``make handoff`` builds the views of rfc_top and of both partitions from a clean checkout and
 the installed tools. It takes each level's final database from the layout flow, building it
 first where it is missing or out of date, and writes the views into ``build/handoff/LEVEL/``.
-Nothing that it writes is kept in the repository. With the layouts of release 1.3 in place, it
-took 41 s with four threads and wrote 417 MB, most of it layout and parasitics.
+Nothing that it writes is kept in the repository. With the layouts of release 1.4 in place, it
+took 40 s with four threads and wrote 419 MB, most of it layout and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -703,8 +721,8 @@ the delivered ones, in both modes at SS, TT and FF, on the final database with i
 read first. It fails where a delivered set leaves a port negative or unconstrained, or gives a
 port more than 0.5 ps more slack than the level's own constraints. The table gives how much the
 worst slack of each port bus moved in func mode, from the least to the most over the buses,
-where a negative value means that the delivered constraints are stricter (run record Clean-checkout
-sign-off and release 1.3). Shift mode moved by the same or less.
+where a negative value means that the delivered constraints are stricter (run record Register
+crossing after a reset of both domains, release 1.4). Shift mode moved by the same or less.
 
 .. list-table::
    :header-rows: 1
@@ -743,19 +761,19 @@ sign-off and release 1.3). Shift mode moved by the same or less.
    * - rfc_top
      - SS
      - 0.0
-     - -0.1 to 0.0
-     - -19.1 to 0.0
-     - -41.0 to -5.8
+     - 0.0
+     - -34.5 to -1.7
+     - -34.4 to -17.8
    * - rfc_top
      - FF
      - 0.0
      - 0.0 to +0.1
-     - -12.2 to -2.7
-     - -23.2 to -2.7
+     - -18.3 to -6.6
+     - -28.3 to -12.5
 
-Every port keeps a positive slack with the delivered constraints. The least is 4.2 ps of hold at
-``core2_rsp_data[101]`` of rfc_top at FF, then 5.1 ps of hold at ``bank2_rsp_data[25]`` of
-rfc_xbar and 5.9 ps of hold at ``lookup_ref[1]`` of rfc_bank, both at FF. A few input buses keep
+Every port keeps a positive slack with the delivered constraints. The least is 5.1 ps of hold at
+``bank2_rsp_data[25]`` of rfc_xbar at FF, then 5.9 ps of hold at ``lookup_ref[1]`` of rfc_bank
+and 7.6 ps of hold at ``scan_out[2]`` of rfc_top, both at FF. A few input buses keep
 up to 0.1 ps more hold with the delivered constraints than with the level's own, within the
 comparison's tolerance of 0.5 ps; where the 0.1 ps comes from was not traced. The top's ``rst_n`` has a path delay of 900 ps
 that ignores clock latency, and so ignores the reference register's arrival behind an output
@@ -790,15 +808,13 @@ specification's targets or leave little margin in the release.
    * - Item
      - State
    * - hold margins
-     - The least hold slack at FF is 4.2 ps in the bank and in the crossbar, 2.0 ps in the top
-       and 1.6 ps in flat timing, and the delivered constraints leave at least 4.2 ps at a port.
+     - The least hold slack at FF is 4.2 ps in the bank and in the crossbar, 8.8 ps in the top
+       and 4.2 ps in flat timing, and the delivered constraints leave at least 5.1 ps at a port.
        That leaves little to spare for the SoC's own extraction.
-   * - clock arrival spread
-     - The mean clock arrivals at the port registers of the three levels spread by 29.3 ps at SS
-       against 30 ps allowed (13.5 ps at FF), so a port budget has little room for a change of
-       the top's clock tree. On the layout flow's extraction, without via resistance, the spread is
-       15.6 ps. A trim that brought that figure to 8.8 ps cost the top's output ports their
-       hold and was not taken.
+   * - core reset at the fall of ``hresetn``
+     - A core reset that begins within 0.6 ns of the fall of ``hresetn`` can take a set while
+       ``hresetn`` is 0, because the core side sees the AHB reset through a synchronizer
+       (Namchi-RFC specification, section Resets).
 
 One fault of Namchi-RFC design review, section Open faults, is open and reaches the SoC.
 

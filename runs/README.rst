@@ -1217,3 +1217,36 @@ commit at the time of the run.
      - not recorded
      - 0 markers
      - least delivered port slack +4.2 ps hold (top, FF)
+   * - `Register crossing mend, first top layout <release-1.4.rst#layout>`__
+     - 2026-12-23 04:17 to 05:12
+     - rfc_top
+     - working tree of 566a727 with the RTL of bb3a493
+     - whole sign-off with --record: fails the bench count only (13 runs); flat timing -0.3 ps hold at FF in shift
+     - +51.7
+     - 0
+     - +3.6 FF
+     - 2 tracks, no edge short
+     - 0 markers
+     - 19,459 cells at global route
+   * - `Flat-timing ECO on the routed top <release-1.4.rst#layout>`__
+     - 2026-12-23 05:14 to 05:16
+     - rfc_top
+     - working tree of 6a87452 with the eco hook of 29080cc
+     - routed ECO stage: 945 hold buffers, 1,655 nets routed anew; flat timing met, +4.2 ps hold at FF
+     - +52.2 (flow)
+     - 0
+     - +7.9 FF (flow)
+     - not run
+     - 0 markers
+     - 1,976 hold buffers
+   * - `Clean-checkout sign-off and release 1.4 <release-1.4.rst#clean-checkout-sign-off>`__
+     - 2026-12-23 05:25 to 06:33
+     - all
+     - 29080cc, clean checkout
+     - whole sign-off with --record: SIGNOFF PASS at every level; checks pass; make handoff and handoff-compare, 0 faults
+     - +20.6 (bank), +15.8 (crossbar), +52.3 (top)
+     - 0
+     - +4.2 FF (bank, crossbar)
+     - not recorded
+     - 0 markers
+     - hold buffers 1,644, 2,985, 1,976; spares 136, 204, 136

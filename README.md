@@ -8,81 +8,75 @@ geometry, reference bases and per-tile quotas, and flushes reference slots, thro
 slave. The design is built in ASAP7 at 1,066 MHz as the top level `rfc_top` with a crossbar
 partition `rfc_xbar` and four instances of one bank partition `rfc_bank`, 36 SRAM macros in all.
 
-<img src="doc/pictures/rfc_top.png" width="300" alt="rfc_top as routed by the clean-checkout sign-off of 7da3f39: the crossbar on the west beside banks 1 and 2, banks 0 and 3 further west at the north and south, the top's own logic in the east strip, notch at the north-east">
+<img src="doc/pictures/rfc_top.png" width="300" alt="rfc_top as routed by the clean-checkout sign-off of 29080cc: the crossbar on the west beside banks 1 and 2, banks 0 and 3 further west at the north and south, the top's own logic in the east strip, notch at the north-east">
 
-This is release 1.3. Every level is laid out again from the RTL, and every level gives SIGNOFF
-PASS in one `make signoff` of a clean checkout of 7da3f39, where the project's checks pass, and
-again in `signoff run --release` (`runs/release-1.3.rst`). A second clean checkout with the same
-layout files rebuilt the same figures, and `make handoff` and `make handoff-compare` ran on it.
+This is release 1.4. The register crossing no longer restarts its handshake when a reset of both
+domains meets a core side that has left a short reset, and the top is laid out again from that
+RTL. Every level gives SIGNOFF PASS in one `make signoff` of a clean checkout of 29080cc, where
+the project's checks pass; `make handoff` and `make handoff-compare` ran in the same tree
+(`runs/release-1.4.rst`).
 
 ## Targets and results
 
 Timing is sign-off's, on extracted wires with 5% derates and 28 ps (setup) and 8 ps (hold) of
 uncertainty, setup at SS (0.63 V, 100 C) and hold at FF. The top is timed by the partitions'
 Liberty views; flat timing links all three routed netlists. Every figure comes from the
-clean-checkout `make signoff` of 7da3f39 and the release runs that followed it in the same tree,
-and the Run column names the check or the whole sign-off run that gave it. Short excerpts of the
+clean-checkout `make signoff` of 29080cc and the runs that followed it in the same tree, and the
+Run column names the check or the whole sign-off run that gave it. Short excerpts of the
 whole sign-off reports are in `runs/signoff/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, rfc_bank | 0.938 ns | setup +20.6 ps, hold +4.2 ps; SIGNOFF PASS | bank whole sign-off, recorded; release run |
-| Clock, rfc_xbar | 0.938 ns | setup +15.8 ps, hold +4.2 ps; SIGNOFF PASS | crossbar whole sign-off, recorded; release run |
-| Clock, rfc_top | 0.938 ns and hclk 2.5 ns | setup +19.7 ps, hold +2.0 ps; clock skew 52.6 ps, port skew 30.2 ps (at most 46.9 ps); SIGNOFF PASS | top whole sign-off, recorded; release run |
-| Flat timing, both modes | met at SS and FF | setup +17.1 ps, hold +1.6 ps (a top register at FF); every bank port compared with release 1.1 in all four contexts | `make check-flat-timing`, `make check-port-slack` |
-| Clock arrival across levels | mean at the port registers of every level within 30 ps | 29.3 ps at SS, 13.5 ps at FF | `make check-clock-skew` |
+| Clock, rfc_bank | 0.938 ns | setup +20.6 ps, hold +4.2 ps; SIGNOFF PASS | bank whole sign-off, recorded |
+| Clock, rfc_xbar | 0.938 ns | setup +15.8 ps, hold +4.2 ps; SIGNOFF PASS | crossbar whole sign-off, recorded |
+| Clock, rfc_top | 0.938 ns and hclk 2.5 ns | setup +52.3 ps, hold +8.8 ps; clock skew 27.3 ps, port skew 18.6 ps (at most 46.9 ps); SIGNOFF PASS | top whole sign-off, recorded |
+| Flat timing, both modes | met at SS and FF | setup +40.0 ps, hold +4.2 ps (a bank SRAM input at FF); every bank port compared with release 1.1 in all four contexts | `make check-flat-timing`, `make check-port-slack` |
+| Clock arrival across levels | mean at the port registers of every level within 30 ps | 9.5 ps at SS, 7.6 ps at FF | `make check-clock-skew` |
 | Sustained hit bandwidth | at least 136 GB/s | 136.46 GB/s | bench run workload, every level's sign-off |
 | Hit latency, worst bank | at most 10 cycles | 10 cycles | bench run latency, every level's sign-off |
-| Bench runs, coverage and mutants | all pass; sign-off's bars | pass at every level on the RTL and the final netlists; survivors: crossbar 103, top 97 and 103, as in release 1.2 | whole sign-off of each level |
+| Bench runs, coverage and mutants | all pass; sign-off's bars | pass at every level on the RTL and the final netlists; survivors: crossbar 103, top 97 and 103, the same mutants as in release 1.2 | whole sign-off of each level |
 | Utilization, rfc_bank | 54%, within 1 point | 54.5% routed (293.76 x 91.26 um core) | `make check-utilization` |
 | Utilization, rfc_xbar | 52%, within 1 point | 51.5% routed (46.22 x 184.68 um core) | `make check-utilization` |
 | Outline | square, 45 x 45 um notch at the north-east; 138,456 um2 at most | 372.096 um square (138,455 um2) | top whole sign-off |
 | Channels, SLVT share, pins, layers | specification | pass | `make checks` |
-| Cells, placed | estimates 20,000, 20,000 and 11,000 | bank 16,879, crossbar 21,960, top's own 19,845, spares and their ties included | whole sign-off of each level |
-| Spare cells | about 0.5% to 1% of each level's cells | 136 (0.81%), 204 (0.93%), 136 (0.69%) | `make report-spares` |
-| Hold buffers | crossbar at most 4,000; none above release 1.1 (1,925, 5,702, 3,065); area 15% below 1.1 | bank 1,644 (131.3 um2, -20%), crossbar 2,985 (205.0 um2, -58%), top 1,156 (99.4 um2, -61%) | `make report-hold-buffers` |
+| Cells, placed | estimates 20,000, 20,000 and 11,000 | bank 16,879, crossbar 21,960, top's own 20,453, spares and their ties included | whole sign-off of each level |
+| Spare cells | about 0.5% to 1% of each level's cells | 136 (0.81%), 204 (0.93%), 136 (0.66%) | `make report-spares` |
+| Hold buffers | crossbar at most 4,000; none above release 1.1 (1,925, 5,702, 3,065); area 15% below 1.1 | bank 1,644 (131.3 um2, -20%), crossbar 2,985 (205.0 um2, -58%), top 1,976 (147.3 um2, -42%) | `make report-hold-buffers` |
 | Static IR drop | 1.0% in a partition, 2.0% at the top | bank 0.30%, crossbar 0.29%, top 1.44% | whole sign-off of each level; `make check-ir-split` |
 | DRC and LVS | no class of error beyond a stock block's | 0 markers judged, LVS passes at every level | whole sign-off of each level |
 | Scan | every chain shifts | bank 4, crossbar 8 and top 28 chains shift through their lengths on the final netlists | `make check-scan-shift` |
-| Reset, four-state | no control output unknown after reset | 0 unknown in 822 clk and 308 hclk samples | `make check-reset` |
+| Reset, four-state | no control output unknown after reset | 0 unknown in 848 clk and 318 hclk samples, after both resets held for 12 hclk cycles at power-up | `make check-reset` |
 | Power | for the record | bank 58.0 mW, crossbar 10.8 mW, top 247.5 mW in all, at TT in the workload | whole sign-off of each level |
 
 `signoff/pending` is empty. The project's own checks run with `make checks`; each fails on its bad
 case in `tests/cases/` (`make checks-cases`).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 7da3f39, with the documents and records of the commits after it up to the
+Release 1.4 is commit 29080cc, with the documents and records of the commits after it up to the
 one that brings this section.
 
 What changed:
 
-- The change of release 1.2 is in the RTL and the testbench: a write to COMMIT or FLUSH during a
-  flush gets the two-cycle ERROR response and has no effect, and no transfer holds
-  `ahb_hreadyout` at 0 for more than 7 `hclk` cycles (interface manual, Commands during a flush).
-  The bank's and the crossbar's RTL are unchanged.
-- Every level carries spare cells for a change in the metal and via layers alone: groups of 17
-  (logic gates of the kinds that the change of release 1.2 and review row 23 would need, and a
-  scan flop on its region's clock) beside the bank's miss table and decision stage, the
-  crossbar's arbiters and response queues and the top's register block, crossing and fill
-  engine, 476 cells in all (specification, Spare cells; `runs/spare-cells.rst`). `make
-  report-spares` lists them, and the integration notes give the procedure that uses them.
-- Hold repair takes the kit's hold cells (HB1xp67 to HB4xp67), and the crossbar's clock gates
-  are low threshold, which shortens every port register's clock path. The top's global-route
-  repair estimates from the extraction rules and trims the partitions' clock branches, which took
-  its partition-pin class from 1,211 buffers to 411 (`runs/hold-buffers-1.3.rst`).
-- The crossbar's outline follows the hold cells' smaller growth: 46.22 x 184.68 um at full height
-  (48.60 x 181.17 um in 1.1), the nearest width that the top's straps allow; the banks, the die
-  and the channels keep their places (`runs/crossbar-utilization.rst`).
-- The bank's scan chains are ordered as a short path rather than a walk of the clock tree: chain
-  wire 20,741 to 9,868 um, hops across a macro 119 to 16 (`runs/scan-reorder.rst`).
-- The release 1.2 ECO's build has left the tree. `eco/` keeps the derivation of a change from the
-  equivalence proof for any level, and `make check-port-slack` compares the slack at every bank
-  port in all four contexts with release 1.1's flat timing.
-
-Closed: review row 24 (in release 1.2 as an ECO, now in the RTL); spare cells at every level; hold
-buffers 1,644, 2,985 and 1,156 against release 1.1's 1,925, 5,702 and 3,065 (bank, crossbar, top), with area
-20%, 58% and 61% below release 1.1; the top's partition-pin class; the crossbar at 51.5% against 52%.
+- The register crossing (rfc_cfg_cdc) keeps its request toggle through a reset of both domains
+  until the core side must have seen it, reloads the held copy with the reset values only while
+  no send is in flight and sends it again, leaves out of the busy bits a request that such a
+  reset cut off, and, after a core reset, takes no set while `hresetn` is 0 (specification,
+  Resets). The bench runs cold_pulse and cold_status failed on the RTL before the change and pass
+  on it.
+- A four-state simulation needs both resets together for 10 `hclk` cycles at power-up
+  (interface manual, Resets), and the reset check holds them for 12.
+- The top is laid out again from that RTL with the flow of release 1.3. The routed ECO stage now
+  sources a level's hook, and the top's keeps the reset synchronizer's removal checks 10 ps
+  further from the bar in shift mode, where flat timing read -0.3 ps. The ECO repairs every end
+  below its 5 ps margin, which took the top's hold buffers from 1,031 to 1,976 and its hold at
+  FF to +8.8 ps (`runs/release-1.4.rst`).
+- The partitions are built again from unchanged files and give the layouts of release 1.3.
+- The interface manual and the specification say when the core port's ready rises again, from
+  which edge an idle flush counts, which lookup is a bank's last before a walk, when OCC returns
+  after an AHB reset, that `hclk` may stop between transfers, where round-robin starts after a
+  core reset, when AXI_ERROR is set, and COMMIT_BUSY behind the fetch when `rst_n` is released
+  first.
 
 Open:
 
@@ -92,28 +86,30 @@ Open:
   `runs/scan-reorder.rst` gives.
 - The crossbar's outline changed in width, not in height: at full width no height between the
   bank's pins and the held outline brings it into its band (`runs/crossbar-utilization.rst`).
-- The hold slack at FF is thin (bank and crossbar 4.2 ps, top 2.0 ps, flat timing 1.6 ps). At
-  the top, sign-off reads up to 7.2 ps less hold than the flow near the bar, against 2.0 ps in
-  release 1.0, which the routed repair's 5 ps margin does not cover. At the worst end the capture
-  clock's long nets take more load at sign-off (`runs/release-1.3.rst`, Hold correlation). Setup margins are lower than in release 1.1 (bank
-  +20.6 ps against +36.6, crossbar +15.8 against +24.3, top +19.7 against +56.4).
+- The hold slack at FF is thin in the partitions (bank and crossbar 4.2 ps, flat timing 4.2 ps at
+  a bank SRAM input), and their setup margins are lower than in release 1.1 (bank +20.6 ps
+  against +36.6, crossbar +15.8 against +24.3).
 - Review row 23 (stale waiters on an AXI ID that is not outstanding) stays open; the integration
   notes say what the SoC must do.
 - Three mutants survive the mutation check within its bars (rfc_xbar 103, rfc_top 97 and 103).
-  They are argued from the documents to make no difference at the ports under legal stimulus, which is reasoning and not a proof (`runs/bench-survivors.rst`).
+  They are argued from the documents to make no difference at the ports under legal stimulus,
+  which is reasoning and not a proof (`runs/bench-survivors.rst`, `runs/release-1.4.rst`).
 - The 0.39 ns that the 7-cycle bound of the AHB stall keeps on the crossing rests on the
-  crossing's signed-off maximum delay and not on a simulation with delays.
-- The mean clock arrivals at the port registers spread by 29.3 ps at SS against 30 ps allowed
-  (10.1 ps in release 1.1). The top's trim aims each partition at the midway of its view's
-  clock tree path, which lies 8 ps (bank) and 12 ps (crossbar) below the mean of its port
-  registers, and sign-off's via resistance adds to it (15.6 ps on the flow's extraction). The
-  corrected aim, laid out, spread the arrivals by 8.8 ps on the flow's extraction but doubled
-  the top's hold buffers and failed hold at ten core outputs, so it was not taken
-  (`runs/release-1.3.rst`, Failed attempt).
+  crossing's signed-off maximum delay and not on a simulation with delays. The crossing's reset
+  handling is argued from synchronizer delays in the specification and tested at zero delay in
+  the bench, not in a simulation with delays.
+- A core reset that begins within 0.6 ns of the fall of `hresetn` can still take a set while
+  `hresetn` is 0, because the core side sees the AHB reset through a synchronizer
+  (specification, Resets).
 - The SRAM macros have typical timing views only, so the figures that rest on them are estimates
   (integration notes, Estimates).
 
 ## Earlier releases
+
+Release 1.3 is commit 7da3f39, which lays out every level again from the RTL with the change of
+release 1.2 in it, spare cells at every level, the kit's hold cells and the crossbar's new
+outline. To rebuild it, check out 7da3f39 into a clean working tree and run `make signoff` there
+(`runs/release-1.3.rst`).
 
 Release 1.2 is commit f1cdb36, the top of an all-layer ECO on the routed top of release 1.1 that
 closes review row 24, with the partitions of release 1.1. To rebuild it, check out f1cdb36 into a
@@ -139,7 +135,8 @@ bank's flow through global placement with its checks for unconstrained endpoints
 constraints, illegal macros and unconnected supplies; the equivalence proof of that netlist
 against the RTL; the floorplan and scan check on the placed bank and on bad cases that it must
 reject; and the early constraint check of every level. It ends with a line `N passed, N failed`.
-On a clean clone of 6ad7e04 it passed 12 steps and failed none in 13 min 38 s.
+On a clean clone of 29080cc with an empty HOME and `CI_CORES=2`, beside the clean-checkout
+sign-off, it passed 12 steps and failed none in 22 min 24 s.
 
 The RTL is frozen at c384dbd; from then on an RTL change needs a reason from a report, a review
 or a failing test (specification, section RTL freeze).
@@ -152,8 +149,8 @@ configuration are unchanged), and then the project's own checks (`make checks`):
 the slack at every bank port against release 1.1's, clock arrival across levels, scan shift, the
 four-state reset check, utilization, SLVT share, pin sides, channels, layers, the IR split and the
 top's power sources against the bumps of its power grid. Each check fails on its bad case in
-`tests/cases/` (`make checks-cases`). From a second clean checkout with the layout files of 7da3f39 it took 1 h
-21 min 27 s on fifteen cores, with the partitions built first (`runs/release-1.3.rst`).
+`tests/cases/` (`make checks-cases`). From a clean checkout of 29080cc it took 1 h 7 min 49 s on
+fifteen cores, with the partitions built first (`runs/release-1.4.rst`).
 
 Other targets: `make bank-detail`, `make xbar-detail` and `make top-detail` take a level through
 detailed placement, and `make bank-gds`, `make xbar-gds` and `make top-gds` to GDS (each stage
