@@ -1240,10 +1240,10 @@ commit at the time of the run.
      - 0 markers
      - 1,976 hold buffers
    * - `Clean-checkout sign-off and release 1.4 <release-1.4.rst#clean-checkout-sign-off>`__
-     - 2026-12-23 05:25 to 06:33
+     - 2026-12-23 05:25 to 07:14
      - all
      - 29080cc, clean checkout
-     - whole sign-off with --record: SIGNOFF PASS at every level; checks pass; make handoff and handoff-compare, 0 faults
+     - whole sign-off with --record and release runs: SIGNOFF PASS at every level; checks pass; make handoff and handoff-compare, 0 faults
      - +20.6 (bank), +15.8 (crossbar), +52.3 (top)
      - 0
      - +4.2 FF (bank, crossbar)

@@ -255,6 +255,15 @@ handoff-compare THREADS=1`` gave 18 comparisons and 0 faults in 24 s. The least 
 is 5.1 ps of hold at ``bank2_rsp_data[25]`` of rfc_xbar at FF, as in release 1.3; the top's least
 is 7.6 ps of hold at ``scan_out[2]`` at FF (4.2 ps at ``core2_rsp_data[101]`` in release 1.3).
 
+``signoff run --release`` on each level in the same tree, each with its record compared::
+
+    SIGNOFF PASS rfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS rfc_xbar: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS rfc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The bank's and the crossbar's ran from 06:04 to 06:41 and to 06:52 with 3 jobs each, beside the
+top's whole sign-off, and the top's from 06:34 to 07:14 with 6.
+
 CI on a clean clone of 29080cc with an empty HOME and ``CI_CORES=2``, beside the sign-off, passed 12
 steps and failed none in 22 min 24 s (05:45:49 to 06:08:13).
 
@@ -276,3 +285,7 @@ Not done
   the signed-off maximum delay of 0.9 ns on the crossing's paths, not on a simulation with
   delays.
 * ``make report-hold-correlation`` was not run on the new top.
+* Sign-off's equivalence check of the top proved 15,853 of its 15,873 compare points and left 20
+  (``u_fill_engine.s2_row_high[10]`` and 19 more, bits of the product of row and pitch) to 20,000
+  random cycles. It passes with that note. Whether the runs of release 1.3 gave the same note
+  was not recorded.

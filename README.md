@@ -13,8 +13,8 @@ partition `rfc_xbar` and four instances of one bank partition `rfc_bank`, 36 SRA
 This is release 1.4. The register crossing no longer restarts its handshake when a reset of both
 domains meets a core side that has left a short reset, and the top is laid out again from that
 RTL. Every level gives SIGNOFF PASS in one `make signoff` of a clean checkout of 29080cc, where
-the project's checks pass; `make handoff` and `make handoff-compare` ran in the same tree
-(`runs/release-1.4.rst`).
+the project's checks pass, and again in `signoff run --release`; `make handoff` and `make
+handoff-compare` ran in the same tree (`runs/release-1.4.rst`).
 
 ## Targets and results
 
@@ -27,9 +27,9 @@ whole sign-off reports are in `runs/signoff/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, rfc_bank | 0.938 ns | setup +20.6 ps, hold +4.2 ps; SIGNOFF PASS | bank whole sign-off, recorded |
-| Clock, rfc_xbar | 0.938 ns | setup +15.8 ps, hold +4.2 ps; SIGNOFF PASS | crossbar whole sign-off, recorded |
-| Clock, rfc_top | 0.938 ns and hclk 2.5 ns | setup +52.3 ps, hold +8.8 ps; clock skew 27.3 ps, port skew 18.6 ps (at most 46.9 ps); SIGNOFF PASS | top whole sign-off, recorded |
+| Clock, rfc_bank | 0.938 ns | setup +20.6 ps, hold +4.2 ps; SIGNOFF PASS | bank whole sign-off, recorded; release run |
+| Clock, rfc_xbar | 0.938 ns | setup +15.8 ps, hold +4.2 ps; SIGNOFF PASS | crossbar whole sign-off, recorded; release run |
+| Clock, rfc_top | 0.938 ns and hclk 2.5 ns | setup +52.3 ps, hold +8.8 ps; clock skew 27.3 ps, port skew 18.6 ps (at most 46.9 ps); SIGNOFF PASS | top whole sign-off, recorded; release run |
 | Flat timing, both modes | met at SS and FF | setup +40.0 ps, hold +4.2 ps (a bank SRAM input at FF); every bank port compared with release 1.1 in all four contexts | `make check-flat-timing`, `make check-port-slack` |
 | Clock arrival across levels | mean at the port registers of every level within 30 ps | 9.5 ps at SS, 7.6 ps at FF | `make check-clock-skew` |
 | Sustained hit bandwidth | at least 136 GB/s | 136.46 GB/s | bench run workload, every level's sign-off |
