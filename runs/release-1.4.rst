@@ -265,7 +265,9 @@ The bank's and the crossbar's ran from 06:04 to 06:41 and to 06:52 with 3 jobs e
 top's whole sign-off, and the top's from 06:34 to 07:14 with 6.
 
 CI on a clean clone of 29080cc with an empty HOME and ``CI_CORES=2``, beside the sign-off, passed 12
-steps and failed none in 22 min 24 s (05:45:49 to 06:08:13).
+steps and failed none in 22 min 24 s (05:45:49 to 06:08:13). On a clean clone of 9d50d4d, which
+adds only records, with ``CI_CORES=4`` on an idle machine, it passed 12 and failed none in 9 min
+13 s (07:17:28 to 07:26:41).
 
 Mutation check
 ==============

@@ -135,8 +135,8 @@ bank's flow through global placement with its checks for unconstrained endpoints
 constraints, illegal macros and unconnected supplies; the equivalence proof of that netlist
 against the RTL; the floorplan and scan check on the placed bank and on bad cases that it must
 reject; and the early constraint check of every level. It ends with a line `N passed, N failed`.
-On a clean clone of 29080cc with an empty HOME and `CI_CORES=2`, beside the clean-checkout
-sign-off, it passed 12 steps and failed none in 22 min 24 s.
+On a clean clone of 9d50d4d with an empty HOME and `CI_CORES=4` on an idle machine it passed 12
+steps and failed none in 9 min 13 s.
 
 The RTL is frozen at c384dbd; from then on an RTL change needs a reason from a report, a review
 or a failing test (specification, section RTL freeze).
