@@ -666,12 +666,15 @@ the first reset of both domains.
        the reset values of the register set become the last committed set, and the core side
        gets them at its fetch. The handshake is cleared, so FLUSH_BUSY and COMMIT_BUSY read 0
        after release and the first write to COMMIT or FLUSH is accepted. When ``rst_n`` is
-       released first, the fetch starts as ``hresetn`` rises, so COMMIT_BUSY reads 1 until it is
-       acknowledged, and the first COMMIT or FLUSH waits behind it. When the two resets
-       overlap by fewer than 3 ``hclk`` cycles, the last committed set is either the old one or
-       the reset values, whole, and which of the two is free. Each reset then acts as it does
-       alone, and a write in the first cycle after both have ended is accepted, or refused by
-       the rule above while a flush is still in flight.
+       released first, the fetch starts once ``hresetn`` has risen and the AHB side has seen the
+       end of the core reset, which it sees at most 15 ns after ``rst_n`` rises. COMMIT_BUSY
+       reads 1 from the start of the fetch until it is acknowledged, and a COMMIT or FLUSH
+       written after that start waits behind it. An ``hresetn`` that falls less than 10 ns after
+       ``rst_n`` rises counts as overlapping the core reset. When the two resets overlap by fewer
+       than 3 ``hclk`` cycles, the last committed set is either the old one or the reset values,
+       whole, and which of the two is free. Each reset then acts as it does alone, and a write
+       in the first cycle after both have ended is accepted, or refused by the rule above while
+       a flush is still in flight.
 
 A write to COMMIT is complete when ``hresetn`` is 1 at the ``hclk`` edge of its address phase
 and at every edge of its data phase at which ``ahb_hreadyout`` is 0. Since a COMMIT has at least
@@ -784,7 +787,9 @@ testbench must accept either.
        The core side, a later FLUSH and the fetch after a core reset use the old set or the
        whole new one, never a mix.
    * - Core reset while ``hresetn`` is 0
-     - The fetch waits until ``hresetn`` is 1, and the core ports stay closed until then.
+     - The fetch waits until ``hresetn`` is 1, and the core ports stay closed until then,
+       except after a core reset that begins within 0.6 ns of the fall of ``hresetn``, which can
+       take the last committed set while ``hresetn`` is 0.
    * - Access in the first cycle after a reset
      - After ``hresetn`` rises, the first AHB transfer is accepted, and a write to COMMIT or
        FLUSH is refused while a flush is in flight. After ``rst_n`` is released, a core request
