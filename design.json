@@ -70,7 +70,7 @@
       "+test=quota,fetch_flush",
       "+test=flush",
       "+test=axi_error",
-      "+test=core_reset,reset_overlap,cold_pulse,cold_status +seed=3",
+      "+test=core_reset,reset_overlap,cold_pulse,cold_status,cold_lines +seed=3 +limit_ns=400000",
       "+test=ahb_reset,commit_reset,flush_reset +seed=4",
       "+test=credit_flush,fetch_meet",
       "+test=random +seed=1",

@@ -674,7 +674,8 @@ the first reset of both domains.
        than 3 ``hclk`` cycles, the last committed set is either the old one or the reset values,
        whole, and which of the two is free. Each reset then acts as it does alone, and a write
        in the first cycle after both have ended is accepted, or refused by the rule above while
-       a flush is still in flight.
+       a flush is still in flight. A core side that has taken a set after its reset keeps it
+       until the next COMMIT, so no line cached under that set is served under the other.
 
 A write to COMMIT is complete when ``hresetn`` is 1 at the ``hclk`` edge of its address phase
 and at every edge of its data phase at which ``ahb_hreadyout`` is 0. Since a COMMIT has at least

@@ -640,32 +640,41 @@ The core ports therefore stay closed until ``hresetn`` rises, and the fetch afte
 the held copy. A core side that holds a set takes a COMMIT sent during an AHB reset as before.
 The synchronizer shows the AHB reset at most 5.3 ns after ``hresetn`` falls, and a core reset
 that begins with ``hresetn`` leaves its reset at least 4.7 ns after that, so only a core reset
-that begins within 0.6 ns of the fall can take a set while ``hresetn`` is 0.
+that begins within 0.6 ns of the fall can take a set while ``hresetn`` is 0. That set is the
+last committed one, and the core side keeps it, as below.
 
 A cold reset is an ``hclk`` edge at which the register that samples ``hresetn`` is 0 while the
-AHB side also sees the core reset through its synchronizer, which needs about 3 ``hclk`` cycles
-of overlap. That synchronizer lags the core side by up to three ``hclk`` edges, so a core side
-that had only a short reset can already run again. At every cold reset the send control stops
-and the status loop is cleared, but the request toggle is kept. A changed toggle would be a new
-request to a core side that may have left its reset, while a core side in reset acknowledges
-whatever request it holds. The busy bits leave out the request in flight, which the core side
-acknowledges without acting on it, so FLUSH_BUSY and COMMIT_BUSY read 0 after release and the
-first write to COMMIT or FLUSH is accepted. It waits for that acknowledge like any write behind
-a send. A flush whose toggle changed less than four edges before the cold reset stays visible,
-because it may have reached a core side that had just left a short reset and still runs.
+AHB side also sees the core reset through its synchronizer. That synchronizer lags the core
+side by up to three ``hclk`` edges, so the AHB side meets a cold reset also when ``hresetn``
+falls up to about 7 ns after ``rst_n`` has risen (7.2 ns in zero-delay simulation), with no
+overlap at the pins, and a core side that had only a short reset can then already run again.
+At every cold reset the send control stops and the status loop is cleared, but the request
+toggle is kept. A changed toggle would be a new request to a core side that may have left its
+reset, while a core side in reset acknowledges whatever request it holds. The busy bits leave
+out the request in flight, which the core side acknowledges without acting on it, so FLUSH_BUSY
+and COMMIT_BUSY read 0 after release and the first write to COMMIT or FLUSH is accepted. It
+waits for that acknowledge like any write behind a send. A flush whose toggle changed less than
+four edges before the cold reset stays visible, because it may have reached a core side that
+had just left a short reset and still runs.
 
-After a cold reset the held copy takes the reset values of the register set, and the flush flag
-and mask are cleared, at the first ``hclk`` edge at which no send is in flight, also when that is
-after release. No request is then pending at the core side, so no capture sees the held copy
-change. The reset values are constants in rfc_cfg_cdc, because the registers can be written
-once ``hresetn`` has risen. After this reload the AHB side sends the held copy again by the
-fetch sequence, also to a core side that holds a set, unless a COMMIT or FLUSH is sent first.
-This covers a core side that left a short reset just before ``hresetn`` fell and took a set
-before it saw the AHB reset, while the AHB side, which sees the core reset late, still met a
-cold reset. Both sides then hold the reset values.
+A cold reset marks the held copy for a reload, which is decided once no send has been in flight
+for two ``hclk`` edges. The flag that the core side holds a set can trail the acknowledge by one
+edge, so only the second edge reads it for the state after the last acknowledge. A core side
+without a set gets the reset values of the register set: the held copy takes them, the flush
+flag and mask are cleared, also when that is after release, and the fetch after release sends
+them. No request is then pending at the core side, so no capture sees the held copy change. The
+reset values are constants in rfc_cfg_cdc, because the registers can be written once
+``hresetn`` has risen. A core side that holds a set and is out of reset keeps it. The mark is
+dropped, and the held copy stays the set that the core side took from it, which a later FLUSH
+sends. This covers a core side that left a short reset and took a set before it saw the AHB
+reset, while the AHB side, which sees the core reset late, still met a cold reset. A core side
+that holds a set therefore gets a new one only from a COMMIT, which software writes with a
+flush of the slots that it changes, so no line cached under one set is served under another.
+The fetch and the writes to COMMIT and FLUSH wait until the reload is decided, as they wait
+behind a send.
 
 A cold reset that has lasted four edges is settled. The core side was then in reset at a sample
-taken after every request in flight had reached it, so it holds no command, and it cannot take
+taken after every request in flight had reached it, so it holds no set and no command, and it cannot take
 a set again before ``hresetn`` rises. From the fourth edge the held copy is reloaded also with a
 request in flight, and from the fifth the request toggle is cleared, which gives the toggles
 known values in a four-state simulation. The core side acknowledges the changed toggle without
@@ -1930,10 +1939,16 @@ records (runs/). The changes since the freeze are listed below.
      - Design review, row 24
    * - rfc_cfg_cdc
      - A cold reset keeps the request toggle until it is settled, reloads the held copy with
-       the reset values only while no send is in flight, hides the request it cut off from the
-       busy bits and sends the held copy again. A core side without a set acknowledges a request
-       without loading it while the AHB side is in reset. 11 flops are added.
+       the reset values only while no send is in flight and hides the request it cut off from
+       the busy bits. A core side without a set acknowledges a request without loading it while
+       the AHB side is in reset. 11 flops are added.
      - Bench runs cold_pulse and cold_status
+   * - rfc_cfg_cdc
+     - The reload after a cold reset is decided once no send has been in flight for two edges.
+       Only a core side without a set gets the reset values, and one that holds a set keeps it,
+       where the held copy had been sent to it again. The writes to COMMIT and FLUSH and the
+       fetch wait for the decision. The flop count is unchanged.
+     - Bench run cold_lines
 
 CI measures the testbench's coverage of the RTL from the freeze on. The partition budgets that
 hold at the freeze are given under `Partition budgets at RTL freeze`_.

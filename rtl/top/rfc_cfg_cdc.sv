@@ -99,30 +99,36 @@ module rfc_cfg_cdc (
   logic [1:0] wait_count;
   logic       fetching;
   logic       in_flight;
+  logic       send_idle;
+  logic       send_idle_q;
+  logic       settle;
   logic       reload_pending;
   logic       reload;
-  logic       resend;
+  logic       keep_set;
   logic       cut_off;
 
   assign in_flight = request_toggle != ack_sync;
-  assign command_idle = !waiting && !in_flight;
+  assign send_idle = !waiting && !in_flight;
 
-  // the reset values become the held set while no request is in flight, so no capture can see
-  // them change, and they are sent once more even to a core side that holds a set
-  assign reload = reload_pending && (command_idle || cold_settled);
-  assign fetch_start = command_idle && !command_pending && (!set_valid_sync || resend)
+  always_ff @(posedge hclk) begin
+    send_idle_q <= send_idle;
+  end
+
+  // set_valid_sync can trail the acknowledge by a cycle, so whether the core side holds a set is
+  // read only once no send has been in flight for two edges. a core side that holds one keeps
+  // it, and the held copy is its set, so only a core side without a set gets the reset values
+  assign settle = send_idle && send_idle_q;
+  assign reload = reload_pending && (cold_settled || settle && !set_valid_sync);
+  assign keep_set = reload_pending && settle && set_valid_sync && core_rst_n_sync;
+  assign command_idle = send_idle && (!reload_pending || reload || keep_set);
+  assign fetch_start = command_idle && !command_pending && !set_valid_sync
     && core_rst_n_sync && register_reset_n;
 
   always_ff @(posedge hclk) begin
     if (cold_reset) begin
       reload_pending <= 1'b1;
-    end else if (reload) begin
+    end else if (reload || keep_set) begin
       reload_pending <= 1'b0;
-    end
-    if (commit_start || flush_start || fetch_start) begin
-      resend <= 1'b0;
-    end else if (reload) begin
-      resend <= 1'b1;
     end
   end
 
@@ -180,7 +186,7 @@ module rfc_cfg_cdc (
     end else if (commit_start || flush_start || fetch_start) begin
       waiting <= 1'b1;
       wait_count <= '0;
-      fetching <= fetch_start && !resend;
+      fetching <= fetch_start;
     end
     if (commit_start || flush_start || fetch_start) begin
       held_flush <= flush_start;
