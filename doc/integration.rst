@@ -10,11 +10,11 @@ clock, reset and test logic in the top's own cells. What the block does at its p
 specified in Namchi-RFC interfaces, and how it is built in Namchi-RFC specification. This
 document gives what the SoC needs to place, connect, time and power it.
 
-The figures below come from one ``make signoff`` of a clean checkout of the release 1.4 commit,
-29080cc, and the views and their comparison from ``make handoff`` and ``make handoff-compare`` in
-the same tree (run record Register crossing after a reset of both domains, release 1.4). This is
-release 1.4, in which the top is laid out again with a mended register crossing (see `Changes in
-release 1.4`_). Each result names the run that measured it. Items still open are
+The figures below come from one ``make signoff`` of a clean checkout of the release 1.5 commit,
+75dc276, and the views and their comparison from ``make handoff`` and ``make handoff-compare`` in
+the same tree (run record Register crossing keeps the core side's set, release 1.5). This is
+release 1.5, in which the top is laid out again with a mended register crossing (see `Changes in
+release 1.5`_). Each result names the run that measured it. Items still open are
 listed at the end.
 
 Outline
@@ -34,7 +34,7 @@ to about 1 um from the east edges of u_bank0 and u_bank3.
 
 Coordinates are in um from the south-west corner of the block, with the block placed R0. The
 partitions are placed R0, and their positions are those of the final database of the top of
-release 1.4.
+release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -199,16 +199,17 @@ so the memory side needs no crossing of the block's own. A port budget counts fr
 clock arrival at the block's port registers, which the clock tree of the top aligns with those
 of every partition to within 30 ps.
 
-In the clean-checkout sign-off of 29080cc the mean clock arrivals at the port registers of the
-three levels spread by 9.5 ps at SS and 7.6 ps at FF (``make check-clock-skew``), against 10.1 ps
-and 15.3 ps in release 1.1 and 29.3 ps and 13.5 ps in release 1.3.
+In the clean-checkout sign-off of 75dc276 the mean clock arrivals at the port registers of the
+three levels spread by 15.9 ps at SS and 13.8 ps at FF (``make check-clock-skew``), against 10.1
+ps and 15.3 ps in release 1.1, 29.3 ps and 13.5 ps in release 1.3 and 9.5 ps and 7.6 ps in
+release 1.4.
 
 The delivered constraints carry the clock arrivals as numbers. For each level and corner they
 hold the clock arrival at the register nearest the mean clock arrival of the level's
 registers, early and late, from the clock pin with its driving cell, on extracted wires. The
 project's constraints take that register as the reference of the level's port budgets.
 ``make handoff`` measures these arrivals on the final databases and writes them into each
-level's constraints. On the layouts of release 1.4 they are, early and late in ps:
+level's constraints. On the layouts of release 1.5 they are, early and late in ps:
 
 .. list-table::
    :header-rows: 1
@@ -219,13 +220,13 @@ level's constraints. On the layouts of release 1.4 they are, early and late in p
      - TT
      - FF
    * - rfc_top, ``clk``
-     - 419.5, 482.3
-     - 315.5, 363.3
-     - 257.9, 295.7
+     - 443.7, 506.6
+     - 334.4, 383.4
+     - 273.2, 312.3
    * - rfc_top, ``hclk``
-     - 260.4, 303.0
-     - 199.4, 231.1
-     - 164.4, 189.7
+     - 232.4, 270.8
+     - 177.2, 204.2
+     - 145.0, 167.2
    * - rfc_xbar, ``clk``
      - 169.4, 203.9
      - 125.2, 149.3
@@ -289,7 +290,7 @@ Scan
 
 The block brings out 28 chains, which are not joined inside it. ``scan_in[n]`` feeds chain n
 and ``scan_out[n]`` ends it. Each chain holds flops of one clock only and at most 1,500 of
-them. The lengths are those of the layouts of release 1.4, with the bank at its default
+them. The lengths are those of the layouts of release 1.5, with the bank at its default
 miss-table depth; the spare flops are on no chain.
 
 .. list-table::
@@ -431,7 +432,7 @@ full activity, which is 25.5 mW in each bank and 102 mW in the block.
      - whole sign-off of rfc_xbar
    * - power at TT in the sustained hit workload, block
      - none given
-     - 247.5 mW
+     - 247.3 mW
      - whole sign-off of rfc_top
 
 Port budgets
@@ -481,6 +482,25 @@ after the first flat timing (Namchi-RFC specification, sections Partition budget
 and Budget revision after flat timing). ``make handoff`` writes them as one table,
 ``build/handoff/budgets.csv``, read from the partitions' constraints themselves, with a row for
 each level, mode, port group and direction.
+
+Changes in release 1.5
+======================
+
+Release 1.5 lays out the top again, with a register crossing that keeps the set of a core side
+that holds one through a reset of both domains. The partitions' views are built again from
+unchanged files and are those of release 1.3. The ports, pins and pin order, the outline, the
+power grid and its bumps, the clocks, the port budgets and the scan chains are unchanged.
+
+* A core side that has taken a set after its reset keeps it until the next COMMIT, also when the
+  AHB side meets the two resets as a reset of both domains, so the banks serve no line cached
+  under one set after the core side has taken another. An ``hresetn`` that falls less than 10 ns
+  after ``rst_n`` rises counts as overlapping the core reset (Namchi-RFC interfaces, section
+  Resets).
+* A write to COMMIT or FLUSH right after such a reset can wait one ``hclk`` cycle longer, within
+  the bound of 7 cycles of ``ahb_hreadyout`` 0.
+* The top carries 2,419 hold buffers instead of 1,976, because its routed ECO stage now also keeps
+  the ``clk`` outputs and the AXI read data inputs further from the hold bar, which flat timing
+  needs. Its least hold at FF is 8.0 ps.
 
 Changes in release 1.4
 ======================
@@ -662,8 +682,9 @@ Views
 ``make handoff`` builds the views of rfc_top and of both partitions from a clean checkout and
 the installed tools. It takes each level's final database from the layout flow, building it
 first where it is missing or out of date, and writes the views into ``build/handoff/LEVEL/``.
-Nothing that it writes is kept in the repository. With the layouts of release 1.4 in place, it
-took 40 s with four threads and wrote 419 MB, most of it layout and parasitics.
+Nothing that it writes is kept in the repository. With the layouts of release 1.5 in place, it
+took 1 min 13 s with four threads, beside three sign-off runs, and wrote 419 MB, most of it
+layout and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -722,7 +743,7 @@ read first. It fails where a delivered set leaves a port negative or unconstrain
 port more than 0.5 ps more slack than the level's own constraints. The table gives how much the
 worst slack of each port bus moved in func mode, from the least to the most over the buses,
 where a negative value means that the delivered constraints are stricter (run record Register
-crossing after a reset of both domains, release 1.4). Shift mode moved by the same or less.
+crossing keeps the core side's set, release 1.5). Shift mode moved by the same or less.
 
 .. list-table::
    :header-rows: 1
@@ -762,18 +783,18 @@ crossing after a reset of both domains, release 1.4). Shift mode moved by the sa
      - SS
      - 0.0
      - 0.0
-     - -34.5 to -1.7
-     - -34.4 to -17.8
+     - -36.7 to -9.4
+     - -36.7 to -9.4
    * - rfc_top
      - FF
      - 0.0
-     - 0.0 to +0.1
-     - -18.3 to -6.6
-     - -28.3 to -12.5
+     - 0.0
+     - -19.1 to -5.5
+     - -19.1 to -5.5
 
 Every port keeps a positive slack with the delivered constraints. The least is 5.1 ps of hold at
 ``bank2_rsp_data[25]`` of rfc_xbar at FF, then 5.9 ps of hold at ``lookup_ref[1]`` of rfc_bank
-and 7.6 ps of hold at ``scan_out[2]`` of rfc_top, both at FF. A few input buses keep
+and 10.0 ps of hold at ``ahb_hwdata[19]`` of rfc_top, both at FF. A few input buses keep
 up to 0.1 ps more hold with the delivered constraints than with the level's own, within the
 comparison's tolerance of 0.5 ps; where the 0.1 ps comes from was not traced. The top's ``rst_n`` has a path delay of 900 ps
 that ignores clock latency, and so ignores the reference register's arrival behind an output
@@ -808,13 +829,14 @@ specification's targets or leave little margin in the release.
    * - Item
      - State
    * - hold margins
-     - The least hold slack at FF is 4.2 ps in the bank and in the crossbar, 8.8 ps in the top
+     - The least hold slack at FF is 4.2 ps in the bank and in the crossbar, 8.0 ps in the top
        and 4.2 ps in flat timing, and the delivered constraints leave at least 5.1 ps at a port.
        That leaves little to spare for the SoC's own extraction.
    * - core reset at the fall of ``hresetn``
      - A core reset that begins within 0.6 ns of the fall of ``hresetn`` can take a set while
        ``hresetn`` is 0, because the core side sees the AHB reset through a synchronizer
-       (Namchi-RFC specification, section Resets).
+       (Namchi-RFC specification, section Resets). The set taken is the last committed one,
+       and the core side keeps it.
 
 One fault of Namchi-RFC design review, section Open faults, is open and reaches the SoC.
 

@@ -541,8 +541,8 @@ behind two trim buffers. On extracted wires the route stage adds, removes and si
 to bring each partition's mean arrival, taken midway between SS and FF, within about 10 ps of
 the top's own. In the layouts of release 1.1 the mean arrivals at the port registers of the three
 levels spread by 10.1 ps at SS and 15.3 ps at FF (run record Clean-checkout sign-off and release
-1.1). In those of release 1.4 they spread by 9.5 ps at SS and 7.6 ps at FF (run record Register
-crossing after a reset of both domains, release 1.4). The midway of a partition view's clock tree
+1.1). In those of release 1.5 they spread by 15.9 ps at SS and 13.8 ps at FF (run record Register
+crossing keeps the core side's set, release 1.5), against 9.5 and 7.6 ps in release 1.4. The midway of a partition view's clock tree
 path, at which the trim aims, lies below the mean arrival at its port registers by 11 ps at SS and
 5 ps at FF in the bank and by 16 and 8 ps in the crossbar, and the route stage's tolerance does
 not hide that gap, since the top's global-route stage trims to 5 ps. On release 1.3's top the
@@ -746,7 +746,7 @@ one clock, and no chain ends on the first stage of a synchronizer. Clock gates t
      - 3
 
 The counts are those of the chains stitched in the final netlists, as ``make check-scan-shift``
-shifted them in the clean-checkout sign-off of 29080cc, with the bank at its default MISS_DEPTH
+shifted them in the clean-checkout sign-off of 75dc276, with the bank at its default MISS_DEPTH
 of 16. The crossbar's count is set by its four six-entry response
 queues of 266 bits (6,384 flops) and four 264-bit core response registers (1,056). The bank's
 is set by the miss table (about 70 flops an entry), the pseudo-LRU (768 flops), the fill buffer
@@ -907,20 +907,21 @@ database.
      - 52%, 51.5% routed
    * - rfc_top
      - 11,000 of its own
-     - 20,453 of its own
+     - 20,958 of its own
      - the five partitions
      - 372.096 um square
      - derived
 
 Utilization is cell, tap and macro area over core area. The cells of the final layout and the
-measured utilization are those of the clean-checkout sign-off of 29080cc (run record Register
-crossing after a reset of both domains, release 1.4); release 1.1 routed the crossbar at 52.7% on
+measured utilization are those of the clean-checkout sign-off of 75dc276 (run record Register
+crossing keeps the core side's set, release 1.5); release 1.1 routed the crossbar at 52.7% on
 48.60 x 181.17 um. The cell counts are sign-off's, without taps and fillers. They include the hold
-buffers (1,644 in the bank, 2,985 in the crossbar and 1,976 in the top, against 1,925, 5,702 and
+buffers (1,644 in the bank, 2,985 in the crossbar and 2,419 in the top, against 1,925, 5,702 and
 3,065 in release 1.1), the spare cells with their ties (160, 240 and 160) and the top's port
 buffers. With the kit's hold cells, and low-threshold clock gates in the crossbar, the hold
 buffers came down from release 1.1's by the causes that the run record Hold buffers in release 1.3
-gives. The top's routed ECO stage added 945 of its 1,976.
+gives. The top's routed ECO stage added 1,282 of its 2,419, to meet the budgets that its hook adds
+for flat timing at the ``clk`` outputs and the AXI read data inputs.
 
 The plan sized the levels as follows. A 256x128 macro is 16.72 x 84.0 um and the 256x64 macro 16.72
 x 42.0 um, so a bank holds 8 x 1,404.5 + 702.2 = 11,938 um2 of macros. Taking a mean bank cell of
@@ -1514,14 +1515,14 @@ Spare cells as placed
      - 26.8 um2
      - 3.42 um
    * - rfc_top (own)
-     - 20,453
+     - 20,958
      - 136
-     - 0.66%
+     - 0.65%
      - 17.9 um2
-     - 2.14 um
+     - 1.81 um
 
 The placed cells are sign-off's count on the final database of the clean-checkout sign-off of
-29080cc, spares and their ties included; the spares and the distances are those of ``make
+75dc276, spares and their ties included; the spares and the distances are those of ``make
 report-spares`` on the same databases. A group takes 2.1 um2 and its ties 0.13 um2. Every spare
 and tie of the placed layout is in the routed one, and none lies farther from its group's anchor
 than the last column gives, measured from the cell's centre.

@@ -1250,3 +1250,36 @@ commit at the time of the run.
      - not recorded
      - 0 markers
      - hold buffers 1,644, 2,985, 1,976; spares 136, 204, 136
+   * - `Crossing keeps the core side's set, first top layout <release-1.5.rst#layout>`__
+     - 2026-12-23 08:13 to 09:59
+     - rfc_top
+     - working tree of 4337fd7
+     - whole sign-off with --record: SIGNOFF PASS; flat timing -1.9 ps hold at FF (axi_araddr)
+     - +45.0
+     - 0
+     - +3.6 FF
+     - 6 tracks, no edge short
+     - 0 markers
+     - 19,611 cells at global route; the ECO stage found nothing to mend
+   * - `Flat-timing ECO budgets at the top's ports <release-1.5.rst#layout>`__
+     - 2026-12-23 10:00 to 10:28
+     - rfc_top
+     - working tree of 75dc276
+     - routed ECO stage: 1,282 hold buffers, 2,089 nets routed anew; flat timing met, +4.2 ps hold at FF
+     - +40.0 (flow)
+     - 0
+     - +7.6 FF (flow)
+     - not run
+     - 0 markers
+     - a first try with 35 ps at the outputs inserted 1,788 and left -11.9 ps (flow)
+   * - `Clean-checkout sign-off and release 1.5 <release-1.5.rst#clean-checkout-sign-off>`__
+     - 2026-12-23 10:03 to 12:11
+     - all
+     - 75dc276, clean checkout
+     - whole sign-off with --record: SIGNOFF PASS at every level; checks pass; make handoff and handoff-compare, 0 faults
+     - +20.6 (bank), +15.8 (crossbar), +44.9 (top)
+     - 0
+     - +4.2 FF (bank, crossbar)
+     - not recorded
+     - 0 markers
+     - hold buffers 1,644, 2,985, 2,419; spares 136, 204, 136

@@ -21,19 +21,19 @@ rfc_top,bench_hit_gbps,136.46
 rfc_top,bench_hit_latency_cycles,10
 rfc_top,bench_hit_window_end_ns,3668.6
 rfc_top,bench_hit_window_start_ns,1492.5
-rfc_top,cell_area_um2,2974.99
+rfc_top,cell_area_um2,2996.1
 rfc_top,core_area_um2,138429
 rfc_top,die_area_um2,138455
 rfc_top,excepted_endpoints,1686
 rfc_top,exceptions,14
-rfc_top,hold_slack_ns,0.008808
+rfc_top,hold_slack_ns,0.008019
 rfc_top,max_delays_ns,0.9
 rfc_top,period_ns,0.938
-rfc_top,power_mw,247.459
-rfc_top,setup_slack_ns,0.052315
-rfc_top,synth_cells,8423
+rfc_top,power_mw,247.316
+rfc_top,setup_slack_ns,0.044919
+rfc_top,synth_cells,8541
 rfc_top,timed_endpoints,23885
-rfc_top,wire_length_um,331742
+rfc_top,wire_length_um,323417
 rfc_top_eco,bench_cycles,4546
 rfc_top_eco,bench_hit_gbps,136.46
 rfc_top_eco,bench_hit_latency_cycles,10

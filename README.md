@@ -8,20 +8,20 @@ geometry, reference bases and per-tile quotas, and flushes reference slots, thro
 slave. The design is built in ASAP7 at 1,066 MHz as the top level `rfc_top` with a crossbar
 partition `rfc_xbar` and four instances of one bank partition `rfc_bank`, 36 SRAM macros in all.
 
-<img src="doc/pictures/rfc_top.png" width="300" alt="rfc_top as routed by the clean-checkout sign-off of 29080cc: the crossbar on the west beside banks 1 and 2, banks 0 and 3 further west at the north and south, the top's own logic in the east strip, notch at the north-east">
+<img src="doc/pictures/rfc_top.png" width="300" alt="rfc_top as routed by the clean-checkout sign-off of 75dc276: the crossbar on the west beside banks 1 and 2, banks 0 and 3 further west at the north and south, the top's own logic in the east strip, notch at the north-east">
 
-This is release 1.4. The register crossing no longer restarts its handshake when a reset of both
-domains meets a core side that has left a short reset, and the top is laid out again from that
-RTL. Every level gives SIGNOFF PASS in one `make signoff` of a clean checkout of 29080cc, where
-the project's checks pass, and again in `signoff run --release`; `make handoff` and `make
-handoff-compare` ran in the same tree (`runs/release-1.4.rst`).
+This is release 1.5. The register crossing no longer gives a core side that holds a set the
+reset values after a reset of both domains, and the top is laid out again from that RTL. Every
+level gives SIGNOFF PASS in one `make signoff` of a clean checkout of 75dc276, where the
+project's checks pass; `make handoff` and `make handoff-compare` ran in the same tree
+(`runs/release-1.5.rst`).
 
 ## Targets and results
 
 Timing is sign-off's, on extracted wires with 5% derates and 28 ps (setup) and 8 ps (hold) of
 uncertainty, setup at SS (0.63 V, 100 C) and hold at FF. The top is timed by the partitions'
 Liberty views; flat timing links all three routed netlists. Every figure comes from the
-clean-checkout `make signoff` of 29080cc and the runs that followed it in the same tree, and the
+clean-checkout `make signoff` of 75dc276 and the runs that followed it in the same tree, and the
 Run column names the check or the whole sign-off run that gave it. Short excerpts of the
 whole sign-off reports are in `runs/signoff/`.
 
@@ -29,9 +29,9 @@ whole sign-off reports are in `runs/signoff/`.
 |---|---|---|---|
 | Clock, rfc_bank | 0.938 ns | setup +20.6 ps, hold +4.2 ps; SIGNOFF PASS | bank whole sign-off, recorded; release run |
 | Clock, rfc_xbar | 0.938 ns | setup +15.8 ps, hold +4.2 ps; SIGNOFF PASS | crossbar whole sign-off, recorded; release run |
-| Clock, rfc_top | 0.938 ns and hclk 2.5 ns | setup +52.3 ps, hold +8.8 ps; clock skew 27.3 ps, port skew 18.6 ps (at most 46.9 ps); SIGNOFF PASS | top whole sign-off, recorded; release run |
-| Flat timing, both modes | met at SS and FF | setup +40.0 ps, hold +4.2 ps (a bank SRAM input at FF); every bank port compared with release 1.1 in all four contexts | `make check-flat-timing`, `make check-port-slack` |
-| Clock arrival across levels | mean at the port registers of every level within 30 ps | 9.5 ps at SS, 7.6 ps at FF | `make check-clock-skew` |
+| Clock, rfc_top | 0.938 ns and hclk 2.5 ns | setup +44.9 ps, hold +8.0 ps; clock skew 26.3 ps, port skew 9.3 ps (at most 46.9 ps); SIGNOFF PASS | top whole sign-off, recorded; release run |
+| Flat timing, both modes | met at SS and FF | setup +39.9 ps, hold +4.2 ps (a bank SRAM input at FF); every bank port compared with release 1.1 in all four contexts | `make check-flat-timing`, `make check-port-slack` |
+| Clock arrival across levels | mean at the port registers of every level within 30 ps | 15.9 ps at SS, 13.8 ps at FF | `make check-clock-skew` |
 | Sustained hit bandwidth | at least 136 GB/s | 136.46 GB/s | bench run workload, every level's sign-off |
 | Hit latency, worst bank | at most 10 cycles | 10 cycles | bench run latency, every level's sign-off |
 | Bench runs, coverage and mutants | all pass; sign-off's bars | pass at every level on the RTL and the final netlists; survivors: crossbar 103, top 97 and 103, the same mutants as in release 1.2 | whole sign-off of each level |
@@ -39,44 +39,38 @@ whole sign-off reports are in `runs/signoff/`.
 | Utilization, rfc_xbar | 52%, within 1 point | 51.5% routed (46.22 x 184.68 um core) | `make check-utilization` |
 | Outline | square, 45 x 45 um notch at the north-east; 138,456 um2 at most | 372.096 um square (138,455 um2) | top whole sign-off |
 | Channels, SLVT share, pins, layers | specification | pass | `make checks` |
-| Cells, placed | estimates 20,000, 20,000 and 11,000 | bank 16,879, crossbar 21,960, top's own 20,453, spares and their ties included | whole sign-off of each level |
-| Spare cells | about 0.5% to 1% of each level's cells | 136 (0.81%), 204 (0.93%), 136 (0.66%) | `make report-spares` |
-| Hold buffers | crossbar at most 4,000; none above release 1.1 (1,925, 5,702, 3,065); area 15% below 1.1 | bank 1,644 (131.3 um2, -20%), crossbar 2,985 (205.0 um2, -58%), top 1,976 (147.3 um2, -42%) | `make report-hold-buffers` |
+| Cells, placed | estimates 20,000, 20,000 and 11,000 | bank 16,879, crossbar 21,960, top's own 20,958, spares and their ties included | whole sign-off of each level |
+| Spare cells | about 0.5% to 1% of each level's cells | 136 (0.81%), 204 (0.93%), 136 (0.65%) | `make report-spares` |
+| Hold buffers | crossbar at most 4,000; none above release 1.1 (1,925, 5,702, 3,065); area 15% below 1.1 | bank 1,644 (131.3 um2, -20%), crossbar 2,985 (205.0 um2, -58%), top 2,419 (170.3 um2, -32%) | `make report-hold-buffers` |
 | Static IR drop | 1.0% in a partition, 2.0% at the top | bank 0.30%, crossbar 0.29%, top 1.44% | whole sign-off of each level; `make check-ir-split` |
 | DRC and LVS | no class of error beyond a stock block's | 0 markers judged, LVS passes at every level | whole sign-off of each level |
 | Scan | every chain shifts | bank 4, crossbar 8 and top 28 chains shift through their lengths on the final netlists | `make check-scan-shift` |
 | Reset, four-state | no control output unknown after reset | 0 unknown in 848 clk and 318 hclk samples, after both resets held for 12 hclk cycles at power-up | `make check-reset` |
-| Power | for the record | bank 58.0 mW, crossbar 10.8 mW, top 247.5 mW in all, at TT in the workload | whole sign-off of each level |
+| Power | for the record | bank 58.0 mW, crossbar 10.8 mW, top 247.3 mW in all, at TT in the workload | whole sign-off of each level |
 
 `signoff/pending` is empty. The project's own checks run with `make checks`; each fails on its bad
 case in `tests/cases/` (`make checks-cases`).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 29080cc, with the documents and records of the commits after it up to the
+Release 1.5 is commit 75dc276, with the documents and records of the commits after it up to the
 one that brings this section.
 
 What changed:
 
-- The register crossing (rfc_cfg_cdc) keeps its request toggle through a reset of both domains
-  until the core side must have seen it, reloads the held copy with the reset values only while
-  no send is in flight and sends it again, leaves out of the busy bits a request that such a
-  reset cut off, and, after a core reset, takes no set while `hresetn` is 0 (specification,
-  Resets). The bench runs cold_pulse and cold_status failed on the RTL before the change and pass
-  on it.
-- A four-state simulation needs both resets together for 10 `hclk` cycles at power-up
-  (interface manual, Resets), and the reset check holds them for 12.
-- The top is laid out again from that RTL with the flow of release 1.3. The routed ECO stage now
-  sources a level's hook, and the top's keeps the reset synchronizer's removal checks 10 ps
-  further from the bar in shift mode, where flat timing read -0.3 ps. The ECO repairs every end
-  below its 5 ps margin, which took the top's hold buffers from 1,031 to 1,976 and its hold at
-  FF to +8.8 ps (`runs/release-1.4.rst`).
+- The register crossing (rfc_cfg_cdc) decides the reload after a cold reset once no send has
+  been in flight for two `hclk` edges. A core side without a set gets the reset values, and one
+  that holds a set keeps it, where release 1.4 sent it the reset values and the banks then served
+  lines cached under its old set (specification, Resets). The bench run cold_lines served 144
+  stale lines in 12 of 160 rounds on the RTL of release 1.4 and none on this one.
+- The interface manual says when the fetch starts with `rst_n` released first, that an `hresetn`
+  falling less than 10 ns after `rst_n` rises counts as overlapping the core reset, and that a
+  core reset within 0.6 ns of the fall of `hresetn` can take the last committed set.
+- The top is laid out again from that RTL with the flow of release 1.4. Its ECO hook now also
+  keeps the `clk` outputs 15 ps and the AXI read data inputs 5 ps further from the hold bar,
+  because flat timing, whose port reference is a bank register, read `axi_araddr` at -1.9 ps at
+  FF. The ECO inserted 1,282 hold buffers, so the top carries 2,419 (`runs/release-1.5.rst`).
 - The partitions are built again from unchanged files and give the layouts of release 1.3.
-- The interface manual and the specification say when the core port's ready rises again, from
-  which edge an idle flush counts, which lookup is a bank's last before a walk, when OCC returns
-  after an AHB reset, that `hclk` may stop between transfers, where round-robin starts after a
-  core reset, when AXI_ERROR is set, and COMMIT_BUSY behind the fetch when `rst_n` is released
-  first.
 
 Open:
 
@@ -93,18 +87,29 @@ Open:
   notes say what the SoC must do.
 - Three mutants survive the mutation check within its bars (rfc_xbar 103, rfc_top 97 and 103).
   They are argued from the documents to make no difference at the ports under legal stimulus,
-  which is reasoning and not a proof (`runs/bench-survivors.rst`, `runs/release-1.4.rst`).
+  which is reasoning and not a proof (`runs/bench-survivors.rst`, `runs/release-1.5.rst`).
 - The 0.39 ns that the 7-cycle bound of the AHB stall keeps on the crossing rests on the
   crossing's signed-off maximum delay and not on a simulation with delays. The crossing's reset
   handling is argued from synchronizer delays in the specification and tested at zero delay in
   the bench, not in a simulation with delays.
 - A core reset that begins within 0.6 ns of the fall of `hresetn` can still take a set while
   `hresetn` is 0, because the core side sees the AHB reset through a synchronizer
-  (specification, Resets).
+  (specification, Resets). It keeps that set, which is the last committed one.
+- The testbench's response monitor does not accept a request in flight at a COMMIT that is
+  clamped with one set and addressed with the other, which the interface manual allows, so
+  cold_lines keeps its lines inside both pictures (`runs/release-1.5.rst`).
+- The arrival spread across levels rose from 9.5 to 15.9 ps at SS with the new top, and the
+  top's hold buffers from 1,976 to 2,419; neither was traced beyond the ECO's added budgets.
+  `make report-hold-correlation` was not run on the new top.
 - The SRAM macros have typical timing views only, so the figures that rest on them are estimates
   (integration notes, Estimates).
 
 ## Earlier releases
+
+Release 1.4 is commit 29080cc, which lays out the top again with a register crossing that keeps
+its request toggle through a reset of both domains and takes no set while `hresetn` is 0 after a
+core reset. To rebuild it, check out 29080cc into a clean working tree and run `make signoff`
+there (`runs/release-1.4.rst`).
 
 Release 1.3 is commit 7da3f39, which lays out every level again from the RTL with the change of
 release 1.2 in it, spare cells at every level, the kit's hold cells and the crossbar's new
@@ -135,8 +140,8 @@ bank's flow through global placement with its checks for unconstrained endpoints
 constraints, illegal macros and unconnected supplies; the equivalence proof of that netlist
 against the RTL; the floorplan and scan check on the placed bank and on bad cases that it must
 reject; and the early constraint check of every level. It ends with a line `N passed, N failed`.
-On a clean clone of 9d50d4d with an empty HOME and `CI_CORES=4` on an idle machine it passed 12
-steps and failed none in 9 min 13 s.
+On a clean clone of 75dc276 with an empty HOME and `CI_CORES=2`, beside the release runs, it
+passed 12 steps and failed none in 24 min 35 s.
 
 The RTL is frozen at c384dbd; from then on an RTL change needs a reason from a report, a review
 or a failing test (specification, section RTL freeze).
@@ -149,8 +154,8 @@ configuration are unchanged), and then the project's own checks (`make checks`):
 the slack at every bank port against release 1.1's, clock arrival across levels, scan shift, the
 four-state reset check, utilization, SLVT share, pin sides, channels, layers, the IR split and the
 top's power sources against the bumps of its power grid. Each check fails on its bad case in
-`tests/cases/` (`make checks-cases`). From a clean checkout of 29080cc it took 1 h 7 min 49 s on
-fifteen cores, with the partitions built first (`runs/release-1.4.rst`).
+`tests/cases/` (`make checks-cases`). From a clean checkout of 75dc276 it took 40 min 38 s on
+fifteen cores, with the partitions built first (`runs/release-1.5.rst`).
 
 Other targets: `make bank-detail`, `make xbar-detail` and `make top-detail` take a level through
 detailed placement, and `make bank-gds`, `make xbar-gds` and `make top-gds` to GDS (each stage
