@@ -1273,10 +1273,10 @@ commit at the time of the run.
      - 0 markers
      - a first try with 35 ps at the outputs inserted 1,788 and left -11.9 ps (flow)
    * - `Clean-checkout sign-off and release 1.5 <release-1.5.rst#clean-checkout-sign-off>`__
-     - 2026-12-23 10:03 to 12:11
+     - 2026-12-23 10:03 to 12:34
      - all
      - 75dc276, clean checkout
-     - whole sign-off with --record: SIGNOFF PASS at every level; checks pass; make handoff and handoff-compare, 0 faults
+     - whole sign-off with --record and release runs: SIGNOFF PASS at every level; checks pass; make handoff and handoff-compare, 0 faults
      - +20.6 (bank), +15.8 (crossbar), +44.9 (top)
      - 0
      - +4.2 FF (bank, crossbar)

@@ -242,6 +242,24 @@ s. The least delivered slack is 5.1 ps of hold at ``bank2_rsp_data[25]`` of rfc_
 5.9 ps at ``lookup_ref[1]`` of rfc_bank; the top's least is 10.0 ps of hold at ``ahb_hwdata[19]``
 at FF.
 
+``signoff run --release`` on each level in the same tree, each with its record compared, from
+11:46 with 3, 3 and 6 jobs side by side::
+
+    SIGNOFF PASS rfc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS rfc_xbar: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS rfc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+They ended at 12:23, 12:31 and 12:31.
+
+``make report-hold-correlation`` in the same tree matched every end of every level. At the top
+at FF the worst hold is 8.4 ps on the flow's extraction and 8.0 ps at sign-off, but at the 54 ends
+within 10 ps of the bar at sign-off, sign-off reads up to 12.4 ps less than the flow
+(``u_xbar/bank2_rsp_data[256]``: flow 22.2 ps, sign-off 9.8 ps)::
+
+    rfc_top   final   func  FF     sign-off<10       54   -3.60   -0.73  -12.38   -8.42  -12.44  u_xbar/bank2_rsp_data[256] (22.2, 9.8)
+
+Those ends were not traced.
+
 CI on a clean clone of 75dc276 with an empty HOME and ``CI_CORES=2``, beside the release runs,
 passed 12 steps and failed none in 24 min 35 s (11:46:34 to 12:11:09).
 
@@ -261,6 +279,5 @@ Not done
   the signed-off maximum delay of 0.9 ns, not on a simulation with delays.
 * Sign-off's equivalence check of the top left 20 of 15,873 compare points
   (``u_fill_engine.s2_row_high[10]`` and 19 more) to 20,000 random cycles, as in release 1.4.
-* ``make report-hold-correlation`` was not run on the new top.
 * The rise of the arrival spread (9.5 to 15.9 ps at SS) and of the top's hold buffers (1,976 to
   2,419) was not traced beyond the ECO's added budgets.

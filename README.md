@@ -13,8 +13,8 @@ partition `rfc_xbar` and four instances of one bank partition `rfc_bank`, 36 SRA
 This is release 1.5. The register crossing no longer gives a core side that holds a set the
 reset values after a reset of both domains, and the top is laid out again from that RTL. Every
 level gives SIGNOFF PASS in one `make signoff` of a clean checkout of 75dc276, where the
-project's checks pass; `make handoff` and `make handoff-compare` ran in the same tree
-(`runs/release-1.5.rst`).
+project's checks pass, and again in `signoff run --release`; `make handoff` and `make
+handoff-compare` ran in the same tree (`runs/release-1.5.rst`).
 
 ## Targets and results
 
@@ -100,7 +100,9 @@ Open:
   cold_lines keeps its lines inside both pictures (`runs/release-1.5.rst`).
 - The arrival spread across levels rose from 9.5 to 15.9 ps at SS with the new top, and the
   top's hold buffers from 1,976 to 2,419; neither was traced beyond the ECO's added budgets.
-  `make report-hold-correlation` was not run on the new top.
+  At the top's ends within 10 ps of the bar, sign-off reads up to 12.4 ps less hold at FF than
+  the flow (`make report-hold-correlation`), which the ECO's 5 ps margin does not cover; the
+  sign-off figures pass regardless.
 - The SRAM macros have typical timing views only, so the figures that rest on them are estimates
   (integration notes, Estimates).
 
